@@ -1,0 +1,243 @@
+==========================
+Wight-CGRA design review
+==========================
+
+Before any design work, the plan was reviewed against the requirements alone.
+The reviewers worked concrete cases through it (area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards), recomputed its budgets, and reported only
+faults that they could show with a failing case. DR-01 to DR-19 come from that
+review. A later review of the revised plan found DR-20 to DR-24. The fixes of
+both are part of spec.rst and interface.rst.
+
+A finding is serious when it would have given wrong results, a hang, lost data
+or a missed target, and minor when it was a narrower case or a budget
+correction.
+
+The last column names what covers each case: a run of the top-level testbench
+(``+test=NAME``), or a flow or sign-off run. It does not say that the case
+passes. Results and figures come from the runs recorded in runs/ and in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 33 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - ``s_axis_tvalid`` drops for one cycle while the array steps with invalid
+       slots. The bubble takes a place in each lane's FIR delay line, and the
+       next 11 outputs of each lane mix samples from both sides of the gap.
+       Beat counts stay right, so nothing flags it.
+     - serious
+     - adv rises only to commit a beat that is already in the input buffer, with
+       an output credit held. The array steps without input only to flush (after
+       tlast, before a switch or a load of the active context, on FLUSH), with
+       zero data, so each packet starts from a zero state.
+     - gaps
+   * - DR-02
+     - A 12-tap FIR over both tiles of a column needs the sample and the partial
+       sum to go north and the result to come south, three streams on one link
+       each way. The 48 multiply-accumulates per cycle and the peak-power
+       workload cannot run.
+     - serious
+     - Two 6-tap filters in series in each column (bottom tile, top tile, result
+       back through the bottom tile's switch). Duplex runs 3 + 3 taps and
+       triplex 2 + 2.
+     - workload (``FIGURE macs_per_cycle``, 48), duplex (24), triplex (16)
+   * - DR-03
+     - ``ctl_ctx_sel`` changes in all tiles on one cycle while about 35 beats
+       per lane are in flight at different taps. Beats mix two contexts, and a
+       switch from simplex to duplex makes the new comparators see old results,
+       which stalls the stream and counts against healthy elements.
+     - serious
+     - A switch happens only on a flushed array: the open packet is finished,
+       the array flushed, all tiles switched in one cycle, and the stream
+       resumed four cycles later.
+     - switch
+   * - DR-04
+     - ``m_axis_tready`` is low for 20 cycles. An upset result register, frozen
+       by its clock gate, is reported by its voter in every cycle, the count
+       saturates and a healthy element is demoted by one upset. A held duplex
+       mismatch likewise demotes both elements.
+     - serious
+     - Voters, comparators and the tracker count only in checked slots (adv
+       high, a valid word). Duplex mismatches count per pair and raise an alarm
+       for software, with no automatic demotion.
+     - demotion
+   * - DR-05
+     - The scrubber reads a word, an AHB write of a new word wins the next
+       cycle, and the scrubber then writes back its copy of the old word. The
+       old word is a valid codeword, so the loss is silent and the next load
+       installs old coefficients.
+     - serious
+     - The scrubber holds its SRAM from its read to its write-back, and the AHB
+       write waits.
+     - ecc
+   * - DR-06
+     - Both elements of a duplex pair are demoted, or a demoted element is used
+       in a simplex set. Its lane never holds a valid word, the assembler never
+       sends a beat, the other lanes back up, and ``s_axis_tready`` stays low
+       with no interrupt.
+     - serious
+     - ``st_set_lost`` is raised for a set without a healthy member in the
+       active context, and the top handles it like a mismatch (stop and
+       interrupt). An abort reloads the active contexts.
+     - demotion
+   * - DR-07
+     - ``pm_arr_pgood`` glitches low for 300 ps. A raw clamp drops one lane
+       word, the synchronizer misses the pulse, and the sequencer stays in RUN.
+       Lane 0 is then one word behind the others for good.
+     - serious
+     - The clamp enable is a release flip-flop that a low ``pm_arr_pgood`` clears
+       asynchronously and only the sequencer sets. The sequencer takes its cut
+       indication from it, so each clamp event is a handled cut.
+     - power
+   * - DR-08
+     - ``pm_arr_on_ack`` fell on leaving RUN, so the power manager cut VDD_ARR
+       while the array was still draining, and each orderly power-down became a
+       cut without warning. DRAIN could also wait forever under back-pressure.
+     - serious
+     - The acknowledgement falls only in OFF, once the clamps are set, the
+       tiles' clock is gated and their inputs are parked. DRAIN ends after at
+       most 4,096 cycles, and at once on a mismatch.
+     - power
+   * - DR-09
+     - The 50 um bump pitch is shared by two rails, so a VDD_ARR bump feeds
+       about 5,000 um². At about 1.6 W/mm² the top's drop alone is near 2.5%,
+       over the 1.8% that the first split gave it, and the strip's one bump row
+       carries the SRAMs' 20 mW on a few VDD bumps.
+     - serious
+     - The 2.4% at peak is split 0.4% to the tile and 2.0% to the top. M8 and M9
+       carry VDD_ARR and VSS over the tiles and VDD and VSS over the strip, the
+       channels take VDD along straps, and bumps are modelled as pads. A
+       grid-only IR run precedes each outline.
+     - grid-only IR runs (runs/), then sign-off IR at both levels
+   * - DR-10
+     - The SRAM's signal pins are small M4 squares on a long edge, and M4 is
+       horizontal. Turned a quarter, they can only be reached by a via from M5
+       whose M4 enclosure may overlap the macro's M4 obstruction. Left upright,
+       the SRAM needs a strip of about 90 um, and the top's utilization falls to
+       about 25% against 52%.
+     - serious
+     - One turned SRAM (signal pins and supply stripes) is routed before the
+       strip is fixed. If that fails, the SRAMs stand upright and the 52% target
+       is listed as missed, with the SRAM's shape as its cause.
+     - turned-SRAM trial route (runs/), macro orientation in the CI floorplan
+       check
+   * - DR-11
+     - A cut or an abort under back-pressure dropped ``m_axis_tvalid`` without a
+       transfer, which AXI4-Stream forbids, and threw away checked beats.
+     - minor
+     - A presented beat always completes. An abort or DRAIN discards only the
+       tiles and lane stages, and the lane FIFOs drain. A cut also empties the
+       FIFOs behind the presented beat, for the reason in DR-24.
+     - mismatch, power (stream protocol assertions)
+   * - DR-12
+     - ``rst_core_n`` arrives just before an edge while ``s_axis_tready`` is
+       high. The source completes a transfer that the reset then clears.
+     - minor
+     - ``s_axis_tready`` falls asynchronously with the core reset.
+     - resets
+   * - DR-13
+     - VDD_ARR sags below the tiles' corner before ``pm_arr_pgood`` falls, and a
+       false ``st_demote_req`` is committed to the health table, which keeps it
+       across the cut.
+     - minor
+     - A request commits only after a 256-cycle hold-off (241 ns), longer than
+       the ``pm_arr_pgood`` delay plus the synchronizer, and a cut drops it. The
+       SoC must drop ``pm_arr_pgood`` within 235 ns.
+     - power
+   * - DR-14
+     - BIST runs while the array is off. Power returns, LOAD reads the March C-
+       patterns (all-zero words are valid codewords), and the tiles enter RUN
+       with zero contexts.
+     - minor
+     - BIST clears MEM_VALID, which software sets again after rewriting the
+       contexts, and LOAD waits for it.
+     - bist
+   * - DR-15
+     - The three copies of the health table have the same next state and reset,
+       so synthesis merges them and the table loses its upset protection.
+     - minor
+     - Synthesis keeps all 144 flip-flops.
+     - health-table flip-flop count in the CI floorplan check
+   * - DR-16
+     - Neighbouring tiles that split at the centre of the tree share little
+       clock. 5% OCV on about 450 ps of unshared clock adds about 22 ps of hold
+       pessimism at FF on 340 link bits, which the 20 ps neighbour skew left out.
+     - minor
+     - The link hold budget includes the OCV term, 52 ps in all, of which each
+       tile covers 26 ps.
+     - flat timing across the hierarchy
+   * - DR-17
+     - The outline was sized before the scan flip-flops (0.073 um² more each)
+       and the growth from the clock tree and repair, which take a tile from 56%
+       to over 60%.
+     - minor
+     - The first outline is sized from the scan-swapped area with a growth
+       allowance, and corrected after the first routed run.
+     - utilization script
+   * - DR-18
+     - The stream budgets of 535 and 490 ps leave out OCV and clock spread,
+       which leave about 457 and 407 ps in practice.
+     - minor
+     - The specification derives the budgets with derates and spread (457 and
+       407 ps for the derated data path). Registering at the port stands.
+     - sign-off timing of the port paths
+   * - DR-19
+     - The tile's size table summed to 26,000 cells, not 28,000.
+     - minor
+     - Element 3,300 cells and control 2,200 cells.
+     - cell count at the first synthesis
+   * - DR-20
+     - VDD_ARR is cut during RESET or LOAD. The release flip-flop is 0 until RUN,
+       so its clear shows nothing, and the array later runs with tiles that
+       missed their reset and loads.
+     - serious
+     - A second flip-flop on VDD, ``arr_alive``, is set on leaving POWER_UP and
+       cleared asynchronously by a low ``pm_arr_pgood``. Synchronized, it is the
+       cut indication in all later states. It is kept out of scan.
+     - power (cut during LOAD)
+   * - DR-21
+     - One upset context bit makes a healthy triplex element lose every vote.
+       Its count reaches the threshold within as many cycles, far sooner than
+       the background rewrite repairs the bit, and the element is demoted for
+       good.
+     - serious
+     - Two strikes. At the first threshold crossing the tile's active context is
+       reloaded and the element's count cleared, and only a second crossing
+       demotes it. MULACC accumulators are not restored from the voted state,
+       which is left as an open point.
+     - demotion
+   * - DR-22
+     - After BIST in RUN, the background rewrite loads erased (all-zero, valid)
+       words into the active contexts. Software edits of the active context's
+       SRAM words are likewise copied one word at a time into a running array.
+     - serious
+     - While MEM_VALID is clear, rewrites, reloads, loads and commits wait. A
+       dirty flag for each context, set by AHB writes to its words and by BIST,
+       blocks rewrites and strike reloads of the active context until a flushed
+       reload of it.
+     - bist, ecc
+   * - DR-23
+     - The stream resumes in the middle of a packet after an abort. The delay
+       lines mix samples from both sides of the discarded beats, and the
+       packet's tlast can be lost.
+     - serious
+     - The packet is broken: the input discards its remaining beats through
+       its tlast, its output ends with a closing beat (data 0, tlast 1), and
+       BROKEN and DROPPED count it.
+     - mismatch
+   * - DR-24
+     - Results computed while VDD_ARR collapses, before ``pm_arr_pgood`` falls,
+       are still delivered from the output buffer as checked data.
+     - serious
+     - On a cut the lane FIFOs are emptied except the presented beat, and the
+       beats sent in the 256 cycles before the cut was seen are counted as
+       suspect.
+     - power

@@ -1,0 +1,1331 @@
+========================
+Wight-CGRA specification
+========================
+
+Wight-CGRA is the fault-tolerant reconfigurable array of a space payload
+processor, which carries two of them. The array takes one 64-bit AXI4-Stream
+beat per cycle at 1.06 GHz, runs it through 48 processing elements in eight
+tiles, and returns one 64-bit beat per cycle. A context groups neighbouring
+elements as simplex, duplex or triplex sets, which gives 48, 24 or 16
+multiply-accumulates per cycle. The kit is ASAP7, and the slow corner is SS at
+0.63 V and 100 C.
+
+The tiles sit on VDD_ARR, which the board's latch-up limiter can cut at any
+time, with or without warning. Whatever must outlive a cut sits in the top on
+the always-on VDD: four SRAMs of SEC-DED context words with their loaders and
+scrubbers, a triplicated health table, the isolation sequencer, the stream
+buffers, and the AHB-Lite slave with memory BIST.
+
+The lockstep checking follows the enhanced dual-core lockstep of "Frieren: A
+Fault-Tolerant Reconfigurable Energy-Efficient Computing Architecture"
+(section II.C), and its TMR fault-logging registers are the model for our
+health table. The scrubbed context memory follows the SEC-DED scrubbing
+discussed in "Single Event Effects Assessment of UltraScale+ MPSoC Systems
+under Atmospheric Radiation" (section IV-A), where nearly all upsets were
+single-bit.
+
+Ports, formats, registers, and the rules for contention and resets are given in
+interface.rst. Figures marked as estimates are first estimates, made before
+any run. Measured figures are recorded in runs/ and in the README, each with
+the command that made it.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - tile module and partition
+     - ``wight_tile``, hardened once and placed eight times
+   * - top module
+     - ``wight_array``, flat apart from the tiles and the SRAMs
+   * - tile instances
+     - ``u_tile_C_R``, column C = 0 to 3 from the west, row R = 0 (south) or 1
+   * - tile index
+     - t = 2C + R, used for health bits, masks and register fields
+   * - element index
+     - 6t + e for element Ee of tile t (0 to 47)
+   * - SRAM instances
+     - ``u_ctx_mem_C``, one under each column (``wight_sram`` holding one
+       ``fakeram_256x128``)
+   * - wrappers
+     - ``wight_icg`` (clock gate), ``wight_sync`` (two-flip-flop
+       synchronizer), ``wight_reset_sync``, ``wight_clamp``
+   * - clocks
+     - ``clk_core`` (943 ps), ``hclk`` (2.5 ns, asynchronous to ``clk_core``)
+   * - modes
+     - top: ``func``, ``array_off``, ``scan_shift``. Tile: ``func``,
+       ``scan_shift``
+   * - supplies
+     - VDD (top), VDD_ARR (tiles), VSS (shared)
+   * - sizing parameter
+     - ``NUM_CONTEXTS``, contexts per element, 2 to 8, planned 4
+
+
+Tile
+====
+
+A tile holds six elements (E0 to E5), a switch, four registered 17-bit
+neighbour ports (N, E, S and W), a tracker, the context flip-flops and a
+configuration slave. Data registers hold link words of 16 data bits and a valid
+bit.
+
+All data-path registers of the array, in the tiles and in the strip's lane
+stages, move together on one advance enable (adv) and hold while it is low. We
+count the pipeline in steps, one for each cycle with adv high.
+
+Elements
+--------
+
+An element has two operand registers (``op_a`` and ``op_b``), a forward
+register, a 16-bit ALU, a two-stage 16x16 multiply-accumulate with a 40-bit
+accumulator, and a result register. The forward register takes ``op_a`` one step
+later, so that a stream can run along a chain of elements while each one uses
+it. The ALU and the multiply-accumulate both take two steps from the operand
+registers to the result register, which gives all operations the same latency.
+Coefficient, shift and rounding come from the active context. The operation
+codes and their arithmetic are listed with the element record in
+interface.rst.
+
+The result's valid bit is the one that ``op_a`` held two steps earlier (NOP
+gives 0). The valid bit of ``op_b`` is not used by the data path, and ``op_b``
+reads zero when the context sets ``b_zero``. A MULACC accumulator adds on valid
+slots, and any step with an invalid slot in stage 2 clears it, which restarts
+it with each packet.
+
+A result reaches a neighbouring element's operand register one step after it is
+written, and an element of the next tile three steps after (port output
+register, port input register, operand register), against the four that the
+requirements allow. The path that sets the tile's clock runs from a result
+register through the 16-way switch multiplexer, the voter and the element's
+operand select into an operand register in one cycle, through the densest wiring
+of the tile.
+
+Switch, sets and voters
+-----------------------
+
+The switch has 16 sources (six results, six forwards and the four port input
+registers) and 16 outputs (twelve operand inputs and the four port output
+registers). Each output names one source. A port output whose enable is clear
+drives 0.
+
+The tile's mode in the active context fixes the sets:
+
+- simplex: each element alone
+- duplex: {E0,E1}, {E2,E3}, {E4,E5}
+- triplex: {E0,E1,E2}, {E3,E4,E5}
+
+Each switch output passes a 2-of-3 voter and a duplex comparator. The voter's
+first input (in0) is the selected source. For an element source the other
+inputs take the same kind of register (result or forward) from the other
+members of that element's set, in ascending element order. Only in0 therefore
+needs a full 16-way multiplexer. Port sources have no replicas and pass
+unchecked, as do all sources in simplex.
+
+A member is healthy when the health table has not demoted it
+(``ctl_dem_mask``, registered in the tile). With H healthy members in the set the
+output is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - H
+     - output
+     - check
+   * - 3
+     - bitwise majority of the three 17-bit words
+     - outvote or mismatch
+   * - 2
+     - word of the healthy member with the lower element index
+     - the two words are compared
+   * - 1
+     - word of the healthy member
+     - none (the set is unchecked)
+   * - 0
+     - in0
+     - none (the set is lost)
+
+For example, a triplex set {E0,E1,E2} whose E1 result feeds an operand votes
+over the results of E1, E0 and E2, in that order. Once E2 is demoted, the output
+is the result of E0, and a difference between E0 and E1 is a mismatch.
+
+Voters and comparators count only in a checked slot, which is a cycle with adv
+high in which at least one healthy member's word has its valid bit set. Valid
+bits take part in the comparison. With three healthy members, a member that
+alone differs from the majority is outvoted, and two or more members that differ
+make a mismatch. With two healthy members any difference is a mismatch. A frozen
+or flushing array therefore raises nothing, and an upset held in a stopped
+register is counted once.
+
+Tracker and status
+------------------
+
+The tracker keeps a 4-bit saturating count for each element and for each duplex
+pair ({E0,E1}, {E2,E3}, {E4,E5}).
+
+- An element's count goes up by one in a cycle in which any voter outvotes it.
+- A pair's count goes up by one in a cycle in which any voter of that pair
+  reports a mismatch in duplex mode. Mismatches in triplex mode count against no
+  pair.
+- With ``ctl_threshold`` (the THRESHOLD register) at 0 both comparisons are off.
+  Otherwise an element at or above the threshold raises its ``st_demote_req``
+  bit, and a pair at or above it raises its ``st_pair_alarm`` bit. Both are
+  levels.
+- ``st_outvote`` and ``st_dup_mismatch`` are one-cycle pulses in the cycle after
+  the event.
+- ``st_set_lost`` is high while an enabled element of the active context belongs
+  to a set with no healthy member. In simplex the set is the element itself, so
+  a demoted element in use loses its set.
+- ``st_unchecked`` is high while an enabled element of the active context belongs
+  to a duplex or triplex set with one healthy member.
+
+Counts are cleared by the tile reset and by the TRACKER_CLEAR command of the cfg
+port, but not by DATAPATH_CLEAR. When a clear and an increment of the same count
+meet in one cycle, the count ends at 1. All status outputs are registers, active
+high and 0 in reset.
+
+Contexts
+--------
+
+Each element has ``NUM_CONTEXTS`` element records and the tile has
+``NUM_CONTEXTS`` tile records, all held in flip-flops without reset and written
+through clock gates by the cfg port. ``ctl_ctx_sel``, registered in the tile,
+picks the active records. The tile may register the selected record once more,
+so the top holds adv low for four cycles after it changes ``ctl_ctx_sel``. A cfg
+write to an active record takes effect within two cycles, which is how the
+background rewrite repairs an upset bit while the stream runs. Writes to
+contexts at or above ``NUM_CONTEXTS`` are ignored.
+
+
+Stream path and flow control
+============================
+
+Lanes and latency
+-----------------
+
+Lane C of a beat (bits 16C+15 to 16C) belongs to column C. A committed beat
+leaves the 4-entry input buffer at the strip's west end as four link words with
+the valid bit set. Each word passes three input lane stages to the S port input
+register of tile (C,0). The filtered word comes back out of the same tile's S
+port output register, through its clamp and eight return lane stages, into a
+16-entry lane FIFO. The output assembler sends a beat when all four lane FIFOs
+hold a word, and it takes the beat's tlast from the 128-entry tlast FIFO, which
+holds one bit for each committed beat in order. The lane stages move with adv
+like the tiles. The lane FIFOs do not.
+
+The lane stages also act as pipeline registers along the strip. Lane 3 crosses
+about 310 um from the input buffer to column 3, and the return lane of column 0
+about as far to the output assembler.
+
+As an example, the simplex workload (two 6-tap filters per column, see
+Verification) returns a beat 44 steps after its commit. The count is three input
+lane stages, 32 registers in the two tiles of the column (each filter takes 12
+steps from its first operand register to its last result, and the port registers
+add the rest), eight return stages and the write into the lane FIFO.
+
+A configuration must keep three rules, which the hardware does not check:
+
+- All four lanes have the same latency, because credits are counted for the
+  four lanes together.
+- A beat returns within 112 steps of its commit, which leaves 100 steps from the
+  bottom tile's S input register to its S output register, both included. The
+  tlast FIFO then holds all beats in flight plus full lane FIFOs
+  (112 + 16 = 128). The flow controller stops committing while the tlast FIFO is
+  full, and a configuration that breaks the rule stalls without losing anything.
+- Each lane returns one word for each beat, also a lane that computes nothing
+  (for example through PASS elements with the same latency as the other lanes).
+
+The advance enable
+------------------
+
+The flow controller sits with the input buffer at the west end of the strip. In
+each cycle its decision register decides whether the array takes a step. The
+decision reaches each consumer through exactly three register stages: two in
+the top plus the tile's input register for the tiles, and three in the strip for
+the lane stages. All consumers therefore stop and restart on the same cycle, and
+the three stages double as the fan-out of adv across the die. Inside a tile, adv
+drives the enables of the clock gates of the data-path register groups, and
+never the D input of a flip-flop.
+
+A step either commits a beat or flushes. A commit needs all of the following:
+
+- the sequencer in RUN, CTRL.RUN set and MEM_VALID set
+- the stream not stopped, and no abort, switch, flush or flushed load in
+  progress
+- a beat in the input buffer, and no flush waiting after a tlast beat
+- a credit, and room in the tlast FIFO
+
+A gap in the input stream therefore freezes the array, and a bubble cannot enter
+a delay line. Clearing CTRL.RUN in the middle of a packet freezes it the same
+way, and setting it again continues the packet without a gap. The array steps
+without input only to flush.
+
+Credits and buffer depths
+-------------------------
+
+Credits keep the lane FIFOs from overflowing. The flow controller has 16
+credits, less the words in a lane FIFO, less the steps that have been decided
+but whose slot has not yet reached the FIFO input. Each step costs a credit,
+because each step pushes one slot out of the last return stage. The credit comes
+back when the slot arrives invalid. A valid slot keeps its credit until its beat
+leaves the FIFOs.
+
+At one beat per cycle, a credit is out for five cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - event
+   * - 0
+     - the decision register takes the step and spends a credit
+   * - 3
+     - the consumers see adv high, and at the end of the cycle the last return
+       stage writes into the lane FIFOs
+   * - 4
+     - the word is at the FIFO head, and the beat moves into the output register
+       at the end of the cycle
+   * - 5
+     - the freed credit is counted and can be spent again
+
+Five credits would just keep one beat per cycle. With 16, the lane FIFOs also
+absorb back-pressure. While ``m_axis_tready`` is low they fill up to 16 words,
+and no beat is lost or repeated. When the sink takes beats again, the 16 queued
+beats cover the five cycles that the first new commit needs to arrive, and the
+output carries on without a gap. The spare entries also allow for a register
+that placement may add to the adv or return paths.
+
+The input buffer has four entries, so that ``s_axis_tready`` can come from a
+register and still stay high at one beat per cycle while commits run.
+
+Flush
+-----
+
+A flush is a run of steps whose input words are zero with the valid bit clear.
+It lasts until every committed beat has returned to the lane FIFOs. A flush
+follows each tlast beat, precedes a context switch and a load of the active
+context, and runs on the FLUSH command. Flush steps need credits like commits,
+so back-pressure slows a flush but cannot overflow the FIFOs.
+
+After a flush, each delay-line register holds values computed from zero inputs,
+because a kernel cannot remember a value for longer than its latency. Each packet
+therefore starts from a zero state, and the array holds beats of at most one
+packet. A packet of n beats costs about n + 45 cycles in the workload's
+configuration, and only long packets come near the full rate. Packets of 4,096
+beats reach 98.9%.
+
+A packet is open when some of its beats have been committed and its tlast beat
+has not. FLUSH on an open packet breaks it, because the zero steps would
+otherwise sit inside its delay lines. Its committed beats still return normally,
+and it is then closed as described under `Broken packets`_.
+
+Context switch
+--------------
+
+CMD.SWITCH names the new context, and the switch runs as follows.
+
+1. If a packet is open, commits go on until its tlast beat has been committed.
+2. Commits stop, and the flush that follows that beat runs until all
+   committed beats have returned.
+3. The switch waits until the loaders have finished the word or load in
+   progress, so that no tile runs a context that is still being written.
+4. ``ctl_ctx_sel`` of all eight tiles changes in one cycle, and STATUS shows the
+   new context.
+5. The decision register stays low for four cycles, and commits resume.
+
+No beat mixes two contexts, and no comparator sees results of the old context.
+With the workload's configuration and idle loaders, the next packet's first
+commit comes about 50 cycles after the tlast commit of the last one.
+
+
+Checking and recovery
+=====================
+
+Mismatch and abort
+------------------
+
+A mismatch (``st_dup_mismatch``) or a lost set (``st_set_lost``) from any tile
+passes its clamp and one top register, and stops commits and flushes at once.
+The top latches STOPPED and raises the MISMATCH or SET_LOST cause. Beats already
+in the lane FIFOs were checked and leave normally.
+
+Software recovers with the ABORT command, which runs these steps.
+
+1. Commits stop, if they have not stopped already.
+2. The abort waits until any load in progress has finished and adv is low at all
+   consumers.
+3. DATAPATH_CLEAR goes to all tiles, and the lane stages are cleared in the same
+   cycle.
+4. The committed beats that had not returned are added to DROPPED, and the
+   packet in the array, if there is one, is broken.
+5. The loaders reload the active context of all tiles from the SRAMs, because an
+   upset context flip-flop is the likely cause of a repeated mismatch. This waits
+   while MEM_VALID is clear.
+6. STOPPED clears, and commits resume four cycles later.
+
+Tracker counts are kept, since they are the evidence for demotion. With idle
+loaders an abort takes about 40 cycles (estimate). ABORT also works while the
+stream is not stopped, with the same steps. If the reload meets an uncorrectable
+word, the stream stays stopped and the ECC_UNCORR cause is raised. Software then
+rewrites the word and writes ABORT again.
+
+Depth of the return path
+------------------------
+
+No word may leave the return lane before all mismatch flags that could concern
+it have arrived. The worst case is a mismatch in the voter of a bottom tile's S
+output, since that word goes straight into the return lane. Take step 0 as the
+step in which the mismatching word is written into the S port output register.
+The flag then needs six register stages to stop the consumers:
+
+1. the tile's status register (``st_dup_mismatch``)
+2. the top's register behind the clamp
+3. the decision register
+4. the first adv stage
+5. the second adv stage
+6. the third adv stage (the tile's input register, or the strip's third stage)
+
+The consumers take steps 1 to 5 before adv falls, and the word moves from the
+port register into return stage 5 at most. Five return stages would just hold
+it. We use eight, which leaves three stages for a register that placement may
+add on the status or adv paths. A lost set stops the stream through the same
+path. The abort then clears the held word with the rest of the lane stages.
+
+Demotion
+--------
+
+An element whose count reaches the threshold raises ``st_demote_req``. The top
+acts on a request only after it has stayed high for 256 consecutive cycles with
+no cut seen (the hold-off, derived below), and it serves requests one at a time
+in ascending element index. The first time it acts on an element, the element
+takes a strike:
+
+1. The element's strike bit is set.
+2. The column's loader reloads the active context of that tile (three words).
+   This waits while MEM_VALID is clear or the active context is dirty.
+3. TRACKER_CLEAR clears the element's count, and its hold-off starts again from
+   zero.
+
+The second time, the health table demotes the element and raises the DEMOTED
+cause. A single upset context bit therefore costs one reload, not a healthy
+element. Requests from elements that are already demoted are ignored.
+
+Take as an example a triplex set with one odd coefficient held in the SRAM
+(which is how the testbench makes a fault) and THRESHOLD 8 at full rate. The odd
+element is outvoted on each valid result, its count reaches 8 after eight beats,
+and the strike follows 256 cycles later. The reload brings the odd coefficient
+back and the count reaches 8 again. The element is demoted about 550 cycles
+after its first outvote. The set then runs as a compared pair.
+
+A demoted element drops out of its set's vote. A triplex set falls back to a
+compared pair and then to an unchecked single member, which ``st_unchecked``
+reports. A set left with no healthy member, or a demoted element in a simplex
+set of the active context, raises ``st_set_lost``, which stops the stream like a
+mismatch. Software then selects a context that avoids the element.
+
+A duplex mismatch cannot name the faulty element, so it counts only against its
+pair. A pair at the threshold raises ``st_pair_alarm`` and the PAIR_ALARM cause,
+and software remaps the pair, for example into a triplex set, which will name
+the element. HEALTH_CLEAR in RUN also clears the tracker counts of all tiles,
+which is how software clears a pair alarm after remapping.
+
+Health table
+------------
+
+The table holds one demotion bit for each of the 48 elements, in three copies on
+VDD. In each cycle all three copies are rewritten with their bitwise majority,
+so one upset is corrected on the next cycle. Synthesis must keep all 144
+flip-flops, and the CI floorplan check counts them. Only ``rst_core_n`` and
+HEALTH_CLEAR reset the table. A cut does not touch it, and after power returns
+the sequencer drives the masks to the tiles in LOAD, before it releases the
+clamps. ``ctl_dem_mask`` of tile t carries the majority of bits 6t+5 to 6t in
+LOAD, RUN and DRAIN, and is parked at 0 in the other states.
+
+The 48 strike bits sit beside the table in single copies and reset with it. An
+upset strike bit can at most bring one demotion forward by a strike.
+
+Hold-off
+--------
+
+A sagging VDD_ARR can make the tiles miscompute before ``pm_arr_pgood`` falls,
+and the errors can raise a demotion request that the table would keep across the
+cut. The hold-off makes each request wait until a cut, if one is coming, has been
+seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - term
+     - cycles
+     - ns
+   * - hold-off
+     - 256
+     - 241.4
+   * - synchronizer of ``arr_alive`` (two edges, and one for the asynchronous
+       arrival)
+     - 3
+     - 2.8
+   * - top register behind the clamp
+     - 1
+     - 0.9
+   * - left for the power manager
+     - 252
+     - 237.6
+
+The power manager must therefore drop ``pm_arr_pgood`` within 235 ns of VDD_ARR
+leaving its tolerance, which we pass to the SoC as an integration requirement.
+The clamps also force all requests to 0 the moment ``pm_arr_pgood`` falls, and
+the cut drops all pending requests. We count the synchronizer anyway, to avoid
+resting on the clamp alone. The same 256-cycle window sets which output beats
+count as suspect after a cut.
+
+Broken packets
+--------------
+
+A packet is broken when an abort, a cut, DRAIN or FLUSH stops it before its tlast
+beat is committed, or when an abort, a cut or the drain limit discards committed
+beats of it. A broken packet is closed so that the sink still sees one packet
+for each source packet, and not a silent splice of two.
+
+- The output appends a closing beat (data 0, tlast 1) after the packet's last
+  delivered beat, and ahead of any beat of a later packet.
+- If the packet's tlast beat has not been committed, the input discards the
+  packet's remaining beats up to and including its tlast. ``s_axis_tready`` stays
+  high while discarding, also with the array off, and STATUS shows DISCARDING.
+- BROKEN counts the packet and the BROKEN cause is raised. DROPPED counts each
+  discarded beat, committed or not. Closing beats are not counted.
+
+Since the array holds at most one packet, an abort, a FLUSH or a DRAIN breaks at
+most one. A cut can break two, one whose beats were emptied from the lane FIFOs
+and one in the array, and each gets a closing beat. Discarding ends only with a
+tlast beat or a core reset.
+
+As an example, a mismatch stops a 100-beat packet after 60 commits, when 20
+beats have returned. ABORT adds 40 to DROPPED, and the input then discards beats
+61 to 100 and adds 40 more. The sink receives beats 1 to 20 and a closing beat,
+and BROKEN goes up by one.
+
+
+Context memory
+==============
+
+Four ``fakeram_256x128`` SRAMs hold the context words, one under each column.
+SRAM C serves the two tiles of column C over a separate loader channel. A word
+holds 120 data bits and 8 SEC-DED check bits, and its layout and the address map
+are in interface.rst. Each SRAM is arbitrated in the order BIST, AHB, loader, scrubber,
+and the scrubber holds its SRAM from its read to its write-back, so that an AHB
+write to the same word cannot be overwritten by a stale copy.
+
+Loader
+------
+
+A loader reads a word, corrects a single-bit error, and sends the word to its
+tile as four 32-bit beats in consecutive cycles on the cfg port, beat 0 first.
+Its jobs, in order of priority when several wait, are:
+
+1. the DATAPATH_CLEAR and the reload of the active context for an abort
+2. the LOAD state's load of all contexts, or a CMD.LOAD of the active context
+   (both with the array flushed)
+3. a strike reload with its TRACKER_CLEAR, and the TRACKER_CLEAR of HEALTH_CLEAR
+4. a CMD.LOAD of an inactive context, which runs while the stream goes on
+5. a background rewrite
+
+A job that has started runs to its end unless a cut cancels it. A word takes
+about four to six cycles, and the LOAD state loads the 24 words of a column at
+``NUM_CONTEXTS`` 4 in about 100 to 150 cycles (estimate).
+
+An uncorrectable word is not sent. It is counted in ECC_UNCORR and raises the
+ECC_UNCORR cause, and then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - job
+     - after an uncorrectable word
+   * - LOAD state
+     - the load stops, and the sequencer waits in LOAD for LOAD_RETRY, which
+       restarts the load from its first word
+   * - CMD.LOAD, abort reload
+     - the job ends there. If it was writing the active context, the stream
+       stays stopped (STOPPED) until an ABORT whose reload succeeds. A context
+       whose CMD.LOAD ended this way must be loaded again before it is used.
+   * - strike reload, background rewrite
+     - the word is skipped and the job goes on, since the tile still holds a
+       copy of it
+
+Background rewrite
+------------------
+
+With CTRL.REWRITE set and the sequencer in RUN, each loader rewrites one word of
+the active context of its two tiles, once 64 cycles have passed since its last
+rewrite and it has no other job. It takes the six words in turn (row 0 parts 0
+to 2, then row 1 parts 0 to 2), and a round takes 6 x 64 = 384 cycles (362 ns).
+An upset bit of the active context therefore lives for about one round, plus
+any time the loader spends on other jobs. Rewrites wait while MEM_VALID is clear
+or the active context is dirty.
+
+Scrubber
+--------
+
+With CTRL.SCRUB set, each scrubber reads the next word of its SRAM (0 to 255,
+wrapping) after 64 cycles in which the SRAM had no other access. A single error
+is corrected, written back and counted in ECC_CORR. An uncorrectable word is
+counted in ECC_UNCORR, raises the ECC_UNCORR cause and is left as it is. A pass
+over the 256 words takes at least 16,384 cycles (15.5 us). The scrubbers run in
+all sequencer states, since the SRAMs are on VDD, and pause during BIST.
+
+BIST
+----
+
+CMD.BIST_START runs March C- on all four SRAMs at once, with ECC bypassed and
+solid 128-bit patterns: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
+up(r0). That is ten operations per word, 2,560 cycles or 2.4 us in all. The
+all-zero and all-one words are both valid codewords. BIST_STATUS reports done
+and one fail bit per SRAM, and the BIST_DONE cause is raised at the end. All
+words are 0 afterwards.
+
+BIST starts only while the stream is stopped and no load is pending (the exact
+conditions are in interface.rst), and otherwise sets BIST_REFUSED. It starts
+once the scrubbers and loaders have finished the word in progress, and holds all
+four SRAMs until it is done. At its start it clears MEM_VALID and marks all
+contexts dirty.
+
+Memory-valid and dirty flags
+----------------------------
+
+MEM_VALID says that the SRAMs hold the contexts that software means to run. It
+is 0 after a core reset and from the start of BIST, and software sets it with
+SET_MEM_VALID after writing the contexts. While it is 0:
+
+- the sequencer waits in LOAD and raises the LOAD_WAIT cause
+- commits, CMD.LOAD, abort reloads, strike reloads and background rewrites wait
+
+This keeps the all-zero words that BIST leaves out of a running array.
+
+A dirty flag for each context says that its SRAM words may differ from the copy
+in the tiles. An AHB write (with or without ECC) to part 0, 1 or 2 of a context,
+in any column and row, sets the flag of that context, and BIST sets all of them.
+A load that covers a context in all eight tiles clears its flag when it starts.
+These loads are the LOAD state, an abort reload (active context), and a CMD.LOAD
+with all tiles in its mask. STATUS shows the flag of the active context as
+ACTIVE_DIRTY. While it is set, background rewrites and strike reloads wait,
+because they would copy new words one at a time into a running array. Software
+puts its edits into effect with a CMD.LOAD of the context, which runs flushed if
+the context is active.
+
+
+Power domains and sequencing
+============================
+
+Isolation
+---------
+
+Each tile output that enters the top passes a clamp, an AND gate on VDD in its
+own module (``wight_clamp``), placed beside the tile pin. A clamped net has no
+other load in the top, and the top inserts no buffer on it. Clamps pass 0, which
+is why all tile outputs are active high. There are 244 clamped nets: 18 status
+bits and 4 scan outputs for each tile, and the 17-bit S port output of each
+bottom tile. Links between tiles are not clamped, because both ends lose power
+together and no top cell sits on them. The top ties the unused tile inputs low
+(N inputs of the top row, W inputs of column 0, E inputs of column 3) and leaves
+the unused outputs open.
+
+Two flip-flops on VDD hold the isolation state. Like the reset synchronizers,
+both are cleared asynchronously and kept out of the scan chains.
+
+- ``clamp_release`` is the clamp enable. Only the sequencer sets it, on entering
+  RUN, and the sequencer clears it on entering CLAMP or OFF. A low
+  ``pm_arr_pgood`` clears it asynchronously, so a cut without warning clamps at
+  once and stays clamped even if ``pm_arr_pgood`` only glitched.
+- ``arr_alive`` says that the array has been powered since the last POWER_UP.
+  The sequencer sets it on leaving POWER_UP and clears it in OFF, and a low
+  ``pm_arr_pgood`` clears it asynchronously.
+
+A core reset clears both at the next ``clk_core`` edge. In ``test_mode`` the
+clamp enable follows ``pm_arr_pgood`` alone.
+
+The sequencer reads both flip-flops through synchronizers. A cut is seen when
+the synchronized ``arr_alive`` is 0 in LOAD, RUN, DRAIN, CLAMP or RESET (in RESET
+from its third cycle, once the set value has passed the synchronizer), or when
+the synchronized ``clamp_release`` is 0 in RUN or DRAIN after the release has
+passed the synchronizer. ``arr_alive`` is what makes a cut during RESET or LOAD
+visible, since ``clamp_release`` is 0 until RUN. Each clamp event is therefore a
+handled cut.
+
+While the array is off (OFF and POWER_UP), the sequencer parks all top-to-tile
+signals at 0 and gates the tiles' clock at the root of their branch.
+
+Sequencer
+---------
+
+The sequencer runs on ``clk_core``. Its inputs ``pm_arr_on_req`` and
+``pm_arr_pgood`` pass two-flip-flop synchronizers, and "seen" below means seen
+through them (two or three cycles after the change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 6 12 11 10 10 6 34
+
+   * - state
+     - code
+     - tile clock
+     - tile rst_n
+     - tile inputs
+     - clamps
+     - ack
+     - leaves
+   * - OFF
+     - 0
+     - gated
+     - low
+     - parked
+     - set
+     - 0
+     - to POWER_UP when ``pm_arr_on_req`` and ``pm_arr_pgood`` are both seen
+       high
+   * - POWER_UP
+     - 1
+     - gated
+     - low
+     - parked
+     - set
+     - 0
+     - to RESET after 64 cycles with ``pm_arr_pgood`` high, setting
+       ``arr_alive``. Back to OFF if either input is seen low.
+   * - RESET
+     - 2
+     - running
+     - low
+     - driven, masks 0
+     - set
+     - 0
+     - to LOAD after 16 cycles
+   * - LOAD
+     - 3
+     - running
+     - high
+     - driven
+     - set
+     - 0
+     - to RUN when all contexts of all tiles are loaded, with the masks
+       driven
+   * - RUN
+     - 4
+     - running
+     - high
+     - driven
+     - released
+     - 1
+     - to DRAIN when ``pm_arr_on_req`` is seen low
+   * - DRAIN
+     - 5
+     - running
+     - high
+     - driven
+     - released
+     - 1
+     - to CLAMP when all committed beats have returned, or after 4,096 cycles
+   * - CLAMP
+     - 6
+     - running
+     - high
+     - driven, masks 0
+     - set
+     - 1
+     - to OFF after 4 cycles
+
+Code 7 is unused. In RESET and LOAD, a low ``pm_arr_on_req`` sends the
+sequencer to CLAMP, and a load in progress is dropped. DRAIN and CLAMP always
+run on to OFF, and a new request is served from OFF. A cut, seen in any state
+from RESET on, sends the sequencer to OFF (see `Cuts`_).
+
+``pm_arr_on_ack`` rises one cycle after RUN is entered and falls one cycle after
+OFF is entered, once the clamps are set, the tiles' clock has stopped and their inputs
+are parked. The power manager therefore does not cut a draining array in an
+orderly power-down.
+
+A power-up takes two or three cycles to see the request, 64 in POWER_UP, 16 in
+RESET and about 100 to 150 in LOAD at ``NUM_CONTEXTS`` 4, so
+``pm_arr_on_ack`` rises about 185 to 235 cycles (0.17 to 0.22 us) after
+``pm_arr_on_req`` (estimate). LOAD also waits for MEM_VALID.
+
+An orderly power-down runs DRAIN, which stops commits and flushes. An open
+packet is broken. DRAIN ends when all committed beats have returned or after
+DRAIN_LIMIT = 4,096 cycles, even under back-pressure, and discards and counts
+what is left. A mismatch or lost set in DRAIN, or DRAIN entered with the stream
+already stopped, ends it at once with the same discard, and without a reload.
+The DRAIN_DONE cause is raised when DRAIN ends. The lane FIFOs, on VDD, drain
+normally. The worst case from ``pm_arr_on_req`` falling to ``pm_arr_on_ack``
+falling is about 3 + 4,096 + 4 + 1 cycles (3.9 us). The workload without
+back-pressure needs about 55 cycles.
+
+Cuts
+----
+
+When ``pm_arr_pgood`` falls, the clamps are set at once and the sequencer sees
+the cut two or three cycles later. It then:
+
+1. discards the beats in the tiles and lane stages and adds them to DROPPED
+2. empties the lane FIFOs, except the beat already presented on ``m_axis``, which
+   completes, and adds the emptied beats to DROPPED
+3. closes the broken packets
+4. adds to SUSPECT the beats that left on ``m_axis`` in the 256 cycles up to and
+   including the cycle in which the cut is seen, plus the presented beat
+5. cancels loads, an abort, a flush or a flushed load in progress, drops pending
+   demotion requests, clears STOPPED, and lets a pending switch take effect
+6. raises the CUT cause and goes to OFF
+
+The output is emptied because beats computed while VDD_ARR sagged, up to 235 ns
+before ``pm_arr_pgood`` fell, may be wrong although they passed the comparators.
+For the same reason, the beats that left in that window are reported as
+suspect. A beat is computed at least nine cycles before it reaches the lane
+FIFOs, and any beat computed in the sag therefore leaves inside the window. Since
+``pm_arr_pgood`` is asynchronous, the cycle in which the cut is seen is known to
+within one cycle. An abort and a DRAIN leave the lane FIFOs to drain normally.
+
+A glitch of 300 ps on ``pm_arr_pgood`` clears both flip-flops even when the
+synchronizer misses it. The sequencer handles it as a full cut, and the array
+comes back through POWER_UP, RESET and LOAD with its lanes aligned. A cut during
+RESET or LOAD is seen through ``arr_alive``, and the array cannot run with
+tiles that missed their reset.
+
+
+Clocks, resets and modes
+========================
+
+Clock plan
+----------
+
+``clk_core`` enters at the northwest corner from the SoC clock generator beyond
+it. The targets are a mean insertion delay of 600 ps at SS from the port, all
+registers of the tiles and the strip inside a 100 ps window, and the clock pins
+of neighbouring tiles within 20 ps of each other.
+
+A trunk runs from the corner port east along the north margin, where its
+repeaters and delay cells are placed, then south down the channel between
+columns 1 and 2 to the centre of the tile array, about 266 um in all. At the
+centre the tree splits in two. The strip's branch runs on down the same channel
+and spreads along the strip. The tiles' branch passes the one clock gate of the
+tiles, held open in test mode, and continues as an H-tree in the channels:
+
+- 90 um west and east along the channel between the rows
+- 40 um south along the channels between columns 0 and 1 and between columns 2
+  and 3
+- 90 um to each of four tile clock pins, at the centre of each tile's south edge
+
+Each tile pin is therefore about 220 um of tree from the centre. The wires need
+an estimated 300 to 350 ps of insertion delay, including the trees inside the
+tiles. The rest of the 600 ps comes from delay cells in the trunk, ahead of the first
+split, where all registers share them and they add no skew or OCV between tiles.
+
+Tiles of the same half share the tree down to its second level. The worst
+neighbours are tiles (1,R) and (2,R), which split at the centre and share only
+the trunk. Their unshared clock is about 450 ps for both branches together,
+tiles' trees included (estimate), and this sets the OCV term of the link budget
+below.
+
+``hclk`` enters on the south edge beside the AHB pins and clocks only the AHB
+slave, the hclk side of the bridge and the ``irq`` register.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are asserted asynchronously and released through
+reset synchronizers. All other registers use synchronous resets, since ASAP7's
+scan flip-flops have none. The tile's ``rst_n`` is a synchronous reset driven by
+the sequencer, and it resets everything in the tile except the context
+flip-flops. A reset of one domain leaves the other running. interface.rst gives
+the effect of each reset at the ports and the outcome of an access in the first
+cycle after each one.
+
+The AHB slave is still held by its reset synchronizer for two ``hclk`` edges
+after ``hresetn`` rises, while a master may already start a transfer. Two
+flip-flops without reset record a transfer whose address phase meets that
+window and drive an ERROR response for it, so that the transfer is refused
+rather than completed with no effect. They sample 0 while ``hresetn`` is low,
+since the bus is idle then.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - mode
+     - meaning
+   * - ``func``
+     - array on, both clocks at speed
+   * - ``array_off``
+     - the top alone, clamps set. With tile outputs forced unknown, no top
+       output and no always-on register may go unknown.
+   * - ``scan_shift``
+     - both clocks at 100 MHz, ``scan_en`` and ``test_mode`` high
+
+
+Floorplan
+=========
+
+The tiles are 80 um squares in four columns by two rows, with 10 um channels
+(at most 12 um). The strip runs along the south edge. From west to east it holds
+the input buffer and flow controller, then the AHB slave, sequencer, health
+table and BIST, then the output assembler with its lane FIFOs. The four SRAMs lie
+along the strip's south side, one under each column, turned a quarter so that
+their pins face north towards the loaders. The lane stages run along the strip's
+north side, under the tiles' S ports.
+
+::
+
+     clk_core
+     o===== clock trunk in the north margin ======+
+     | +-----------+ +-----------+  | +-----------+ +-----------+
+     | |           | |           |  | |           | |           |
+     | | u_tile_0_1| | u_tile_1_1|  | | u_tile_2_1| | u_tile_3_1|
+     | |           | |           |  | |           | |           |
+     | +-----S-----+ +-----S-----+  | +-----S-----+ +-----S-----+
+     |                              * centre of the tile array
+     | +-----------+ +-----------+    +-----------+ +-----------+
+     | |           | |           |    |           | |           |
+     | | u_tile_0_0| | u_tile_1_0|    | u_tile_2_0| | u_tile_3_0|
+     | |           | |           |    |           | |           |
+     | +-----S-----+ +-----S-----+    +-----S-----+ +-----S-----+
+     |  input lane stages ==>               <== return lane stages
+     | input buffer,  | AHB slave, sequencer,    | output assembler,
+     | flow control   | health table, BIST       | lane FIFOs
+     | [u_ctx_mem_0 ] [u_ctx_mem_1 ]  [u_ctx_mem_2 ] [u_ctx_mem_3 ]
+     +------------------------------------------------------------+
+      s_axis (west)   AHB, power, resets, scan (south)   m_axis (east)
+
+Outline
+-------
+
+The outline below is a first estimate. It is sized from the scan-swapped area of
+the first synthesis with an allowance for the clock tree and repair, and
+corrected from the first routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - estimate
+   * - average cell, after the scan swap, tree and repair
+     - 0.128 um² (a scan flip-flop SDFHx1 is 0.365 um², 0.073 um² more than
+       DFFHQNx1)
+   * - tile cells
+     - 28,000 x 0.128 = 3,584 um²
+   * - tile side at 56%
+     - sqrt(3,584 / 0.56) = 80 um
+   * - strip contents
+     - 17,000 x 0.128 = 2,176 um² of cells, plus four SRAMs of
+       84 x 16.72 = 1,404 um² each, 7,794 um² in all
+   * - strip height at 52% over 350 um
+     - 7,794 / 0.52 / 350 = 43 um
+   * - die width
+     - 3 + 4 x 80 + 3 x 10 + 3 = 356 um
+   * - die height
+     - 43 (strip) + 10 + 80 + 10 + 80 + 3 (north margin) = 226 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region (estimate)
+     - x (um)
+     - y (um)
+   * - strip core
+     - 3 to 353
+     - 0 to 43
+   * - channel under the bottom row
+     - 3 to 353
+     - 43 to 53
+   * - bottom row, columns 0 to 3
+     - 3-83, 93-173, 183-263, 273-353
+     - 53 to 133
+   * - channel between the rows
+     - 3 to 353
+     - 133 to 143
+   * - top row, columns 0 to 3
+     - as the bottom row
+     - 143 to 223
+   * - north margin (clock trunk)
+     - 0 to 356
+     - 223 to 226
+
+Utilization is measured by the project's script on the routed design, with
+scan, clock tree and repair cells counted and fill, decap and tap cells left
+out. A tile's figure is its cell area over its core. The top's is its standard
+cells and SRAMs over the strip's core, since the channels hold only the clock
+tree, clamps and links. The targets are 56% for the tiles and 52% for the top.
+
+SRAM orientation
+----------------
+
+The SRAM is 16.72 by 84 um with all signal pins on M4 along one long edge. Its
+LEF allows a quarter turn, which lays the long side along the strip and faces
+the pins north. M4 is horizontal, though, so the turned pins can only be reached
+by a via from M5, and that via's M4 enclosure may overlap the macro's M4
+obstruction. The first floorplan therefore routes one turned SRAM, signal pins
+and supply stripes, before the strip is fixed, and the result is recorded in
+runs/. If that fails, the SRAMs stand upright, the strip grows to about 90 um,
+and the top's utilization falls to about 25% (7,794 um² over 350 x 90 um). The
+52% target is then listed as missed, with the SRAM's shape as its cause.
+
+Pins
+----
+
+A tile has its S port and all pins that connect to the top on its south edge,
+118 pins in all, with ``clk_core`` at the edge's centre. The N, E and W ports sit
+on the matching edges, 34 pins each. Each output pin faces its partner across the
+channel at the same offset, so that links between tiles are straight wires
+without a buffer. Pins on the south and north edges are on M5, and those on the
+east and west edges on M4. The top row's interface nets run over the bottom row
+on M7 and drop into the channel between the rows.
+
+The top's pins follow the data flow: ``clk_core`` at the northwest corner, the
+67 ``s_axis_*`` pins on the strip's west edge, the 67 ``m_axis_*`` pins on its
+east edge, and AHB, ``hclk``, power control, resets and scan on the south edge
+between them.
+
+
+Power grid and IR budget
+========================
+
+Tiles route signals up to M5 and carry their grid on M5 and M6, with their
+supply pins on M6. The top routes up to M7. M8 and M9 carry both rails, VDD_ARR
+with VSS over the tiles and VDD with VSS over the strip, each under its own
+bumps. The channels' cells (clock tree and clamps) take VDD from the strip's
+grid through straps along the channels. Bumps at 50 um pitch cover the outline,
+and each bump is modelled as a pad-sized set of feed points on its straps.
+
+The limit is a static drop of 3% per rail at 1.25 times peak power. Peak load is
+all 48 elements in simplex on random data at full stream rate with scrubbing
+on, and each SRAM counts 5 mW on top of its Liberty view. Since the drop scales
+with current, the limit at peak is 3% / 1.25 = 2.4%. The drops of the two levels
+add on VDD_ARR, and we share the 2.4% out between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - share at peak
+     - at 0.7 V
+   * - tile grid (M5, M6)
+     - 0.4%
+     - 2.8 mV
+   * - top grid (bumps, M9, M8 and the drop to the tile's M6 pins)
+     - 2.0%
+     - 14.0 mV
+   * - total, VDD_ARR
+     - 2.4%
+     - 16.8 mV
+
+The tile gets the small share because its grid spans only 80 um between feed
+points, while the top carries the current from bumps shared by two rails. VDD,
+which only the top carries, is held to the top's 2.0% as well.
+
+For scale, the 50 um grid gives about 28 bump sites, three rows over the tiles
+and one over the strip, and a VDD_ARR bump feeds about 5,000 um² of tile. At an
+estimated 1.6 W/mm² over the tiles, a tile draws about 10 mW at peak and the
+eight tiles about 82 mW (117 mA). The four SRAMs add 20 mW on the few VDD bumps
+of the strip. These are estimates, to be replaced by the workload's power.
+
+The six multipliers of a tile draw the highest current under M5 straps that the
+switch also routes on, so the tile's strap pitch is set from its IR map. A
+grid-only IR run with estimated currents is made before either outline is
+fixed, and recorded in runs/.
+
+
+Timing budgets
+==============
+
+All timing is at SS with 5% OCV, with hold also checked at FF. Setup uncertainty
+is 3% of the period (28.3 ps for ``clk_core``, 75 ps for ``hclk``) and hold
+uncertainty 10 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs
+drive 10 fF. SLVT cells are at most 32% of all cells.
+
+Stream ports
+------------
+
+The stream's external delays are 380 ps on inputs and 425 ps on outputs. We
+assume that the SoC launches and captures the stream with a clock balanced to
+our 600 ps mean insertion delay (that is why the target exists), and that its
+own variation is inside those delays. Our port register can sit anywhere in the
+100 ps window, up to 50 ps off the mean, and 5% OCV applies to its clock path
+and to the data path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - term (ps)
+     - input
+     - output
+   * - period
+     - 943
+     - 943
+   * - external delay
+     - -380
+     - -425
+   * - setup uncertainty
+     - -28.3
+     - -28.3
+   * - budget before derates and spread
+     - 534.7
+     - 489.7
+   * - register up to half the window off the mean
+     - -50
+     - -50
+   * - 5% OCV on our clock (550 ps early, 650 ps late)
+     - -27.5
+     - -32.5
+   * - budget for the derated data path
+     - 457.2
+     - 407.2
+   * - data path at SS before its 5% derate (divide by 1.05)
+     - 435
+     - 388
+
+Both sides are registered at the port. The port paths are a register, a buffer
+or two and the wire to the pin, well inside 388 ps, and ``m_axis_tready`` has
+room for the few gates of the output register's load enable.
+
+Neighbour links
+---------------
+
+A link runs from a port output register in one tile, across the channel, to a
+port input register in the next. Both tiles are the same hardened block, and
+each side gets the same budget, measured from the clock of its register (the
+insertion delays inside the two tiles cancel along the link).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - term (ps)
+     - setup at SS
+     - hold at FF
+   * - skew between neighbouring tile pins
+     - 20
+     - 20
+   * - 5% OCV on about 450 ps of unshared clock
+     - 22
+     - 22
+   * - uncertainty
+     - 28.3
+     - 10
+   * - channel wire
+     - at most 20
+     - at least 0
+   * - sending tile, register clock to output pin
+     - at most 400
+     - at least 26
+   * - receiving tile, input pin to register
+     - at most 400
+     - at least 26
+   * - total against the cycle
+     - 890 of 943
+     - 52 needed, 52 given
+
+Setup is easy, since a link is a register, a buffer and a short wire on each
+side. Hold needs 10 + 20 + 22 = 52 ps. The tile constraints give each side
+half of it, and the top adds no buffer on the 340 link bits. Flat timing across
+the hierarchy checks the sum with real clock arrivals.
+
+Top-to-tile paths
+-----------------
+
+The cfg, control and status ports run between a tile and the strip, whose
+registers may sit anywhere in the 100 ps window. The tile's side gets at most
+300 ps in each direction and the top gets the rest, which covers the M7 route of
+the top row over the bottom row. Hold on these paths is fixed on the top's side,
+after the clamp on tile outputs, since the net between a tile pin and its clamp
+takes no buffer.
+
+AHB, crossings and scan
+-----------------------
+
+AHB-Lite has 1.25 ns of external delay each way in a 2.5 ns period, which leaves
+2,500 - 1,250 - 75 = 1,175 ps before derates. With an ``hclk`` tree under
+200 ps (estimate), over 950 ps remain, and these paths are not critical.
+
+Register accesses between ``clk_core`` and ``hclk`` use a four-phase req/ack
+handshake through two-flip-flop synchronizers, with the address, write data and
+read data held stable while they cross. The held buses are bounded by one period
+of the receiving clock (943 ps into ``clk_core``, 2.5 ns into ``hclk``).
+``irq`` comes from a synchronizer in ``hclk``. ``pm_arr_on_ack`` is a
+``clk_core`` register that the power manager synchronizes.
+
+``pm_arr_pgood`` and ``pm_arr_on_req`` are asynchronous and pass ``wight_sync``.
+Recovery and removal on the asynchronous clear of ``clamp_release`` and
+``arr_alive`` are not timed. The sequencer sets either flip-flop only after
+``pm_arr_pgood`` has been high and synchronized for at least 64 cycles, and if
+the end of a glitch meets the one cycle that sets ``clamp_release``, ``arr_alive``
+still shows the cut.
+
+In ``scan_shift`` each port has 40% of the 10 ns shift period.
+
+
+Test
+====
+
+Full scan and clock gating run throughout. Each clock gate is a wrapped ICG
+(``wight_icg``) with its test enable on ``scan_en``, except the gate of the
+tiles' clock branch, which ``test_mode`` holds open. Each tile has four chains.
+At the top, tile chain k (k = 0 to 3) runs through the eight tiles in the order
+``u_tile_0_0``, ``u_tile_0_1``, ``u_tile_1_1``, ``u_tile_1_0``, ``u_tile_2_0``,
+``u_tile_2_1``, ``u_tile_3_1``, ``u_tile_3_0``, with each tile's scan output
+passing its clamp. The strip's ``clk_core`` flip-flops form chains 4 to 6 and its
+``hclk`` flip-flops chain 7. The reset synchronizers, ``clamp_release`` and
+``arr_alive``, which are cleared asynchronously, are the only flip-flops left out
+of the chains. In ``scan_shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high.
+
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - estimate (cells)
+   * - element (x6)
+     - 3,300
+   * - switch, voters, comparators
+     - 6,000
+   * - ports, tracker, configuration slave, control
+     - 2,200
+   * - tile
+     - 28,000
+   * - stream input, output and flow control
+     - 3,500
+   * - four loaders with SEC-DED, and scrubbers
+     - 7,000
+   * - AHB slave, BIST, sequencer, health table, clamps, SRAM hold buffers
+     - 6,500
+   * - top
+     - 17,000
+   * - whole block (8 tiles and the top)
+     - 241,000
+
+``NUM_CONTEXTS`` moves a tile by roughly 700 cells per context. It is set after
+the first synthesis, within 2 to 8, to bring the tile nearest 28,000 cells.
+
+
+Verification
+============
+
+The reference model is a SystemVerilog package that the testbench imports. The
+self-checking top-level testbench is written from this specification by someone
+other than the RTL's author, and checks each output beat against the model.
+Faults are made through the ports. A duplex pair loaded with two different
+coefficients mismatches on each result, a triplex set with one odd coefficient
+is outvoted on each result, and raw SRAM writes plant single- and double-bit
+errors.
+
+The workload streams random data through two 6-tap FIR filters in series in each
+lane, all in simplex, with scrubbing on. The bottom tile of a column filters the
+lane and sends its result north, the top tile filters that, and the result comes
+back south through the bottom tile's switch. Each column therefore uses one link
+each way. The sample moves one element in two steps and the partial sum in
+three, in the same direction, so consecutive taps see consecutive samples. In
+each tile, element k is tap k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - element or port
+     - record (simplex)
+   * - E0
+     - MULADD, ``sel_a`` = 14 (S input), ``b_zero`` = 1, coefficient c0
+   * - Ek, k = 1 to 5
+     - MULADD, ``sel_a`` = 6 + k - 1 (forward of E(k-1)), ``sel_b`` = k - 1
+       (result of E(k-1)), coefficient ck
+   * - bottom tile ports
+     - ``sel_n`` = 5 (result of E5) enabled, ``sel_s`` = 12 (N input) enabled
+   * - top tile ports
+     - ``sel_s`` = 5 enabled, N disabled
+   * - both tiles
+     - all ``en`` bits set, mode simplex, E and W disabled
+
+Each tile computes y = c0 x[m] + ... + c5 x[m+5], with rounding and saturation
+after each tap in that order, which is an FIR filter with h[i] = c(5-i). Duplex
+uses three taps per tile on the pairs ({E0,E1} tap 0 and so on, both members with
+the same record, tap k+1 reading the lower member of tap k) with the output from
+E4. Triplex uses two taps on {E0,E1,E2} and {E3,E4,E5}, tap 1 reading E0, with
+the output from E3. The workload run prints ``FIGURE macs_per_cycle``, taps per
+lane times four lanes times output beats per cycle over the steady window, which
+must be 48. It is also the power workload.
+
+The testbench runs (``+test=NAME``) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - checks
+   * - workload
+     - simplex FIR at full rate, 48 multiply-accumulates per cycle, activity for
+       power
+   * - duplex
+     - the duplex mapping, 24 per cycle
+   * - triplex
+     - the triplex mapping, 16 per cycle
+   * - gaps
+     - random input gaps with random back-pressure, each beat against the model
+   * - switch
+     - context switches between simplex, duplex and triplex in mid-stream, with
+       no mismatch or outvote
+   * - mismatch
+     - duplex mismatch, stop, abort and broken packets, under back-pressure
+   * - demotion
+     - outvotes under back-pressure, two strikes, demotion, set lost and pair
+       alarms
+   * - ecc
+     - corrected and uncorrectable words in loads and scrubbing, and AHB writes
+       racing the scrubber
+   * - power
+     - cuts with and without warning, a ``pm_arr_pgood`` glitch, orderly
+       power-down under back-pressure, a cut during LOAD, suspect counting
+   * - resets
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       each reset ends
+   * - bist
+     - March C- with planted faults, BIST with the array off followed by a
+       power-up, BIST in RUN
+
+Stream protocol assertions run in all of them. Beside the testbench, the
+project's scripts run a scan shift simulation through all chains, a short
+four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy, the utilization measurement, and the CI floorplan
+check (utilization, keep-outs, pin sides, macro orientation, scan chains,
+routing layers and the health table's 144 flip-flops). Their results, like all
+other figures, are recorded in runs/ and the README.
+
+
+Open points
+===========
+
+- MULACC accumulators are not restored from the voted state after a strike
+  reload. A MULACC element in a triplex set keeps its wrong accumulator until the
+  next invalid slot clears it, so within a long packet it can reach the threshold
+  again and be demoted although it is healthy.
+- Equal lane latencies and the 112-step limit are rules for the configuration,
+  which the hardware does not check.
+- Discarding waits for a tlast beat. A source that never sends one keeps the
+  input discarding until a core reset.
+- The 235 ns limit on the delay of ``pm_arr_pgood`` is a requirement on the
+  SoC's power manager.
