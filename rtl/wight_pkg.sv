@@ -13,6 +13,10 @@ package wight_pkg;
   localparam int NUM_COLUMNS = 4;
   localparam int ACC_WIDTH = 40;
 
+  // Contexts per element, set from the first synthesis to bring the tile nearest its
+  // planned size (2 to 8 accepted)
+  localparam int CONTEXTS_PER_ELEMENT = 8;
+
   // operation codes
   localparam logic [3:0] OP_NOP = 4'd0;
   localparam logic [3:0] OP_PASS = 4'd1;

@@ -6,7 +6,7 @@
 module wight_tile
   import wight_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = CONTEXTS_PER_ELEMENT
 ) (
   input  logic                      clk_core,
   input  logic                      rst_n,
