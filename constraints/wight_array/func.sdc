@@ -1,0 +1,27 @@
+# wight_array, functional mode with the array on (ps, fF)
+
+# clk_core
+set core_period 943
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# hclk, asynchronous to clk_core
+set bus_period 2500
+create_clock -name hclk -period $bus_period [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# Scan is off in functional mode: the chains and the clock gates' test enables stay idle.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in functional mode, so the clamps follow the sequencer.
+set_case_analysis 0 [get_ports test_mode]
+
+# budgets
+set stream_input 380
+set stream_output 425
+set bus_input 1250
+set bus_output 1250
+set core_scan_budget [expr {0.4 * $core_period}]
+set bus_scan_budget [expr {0.4 * $bus_period}]
+source constraints/wight_array/ports.sdc

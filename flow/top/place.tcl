@@ -1,0 +1,87 @@
+# Placement of the top's cells at the slow corner
+
+source [file dirname [info script]]/setup.tcl
+read_db $out_dir/2_pdn.odb
+source $platform_dir/setRC.tcl
+read_sdc $::env(SDC)
+if {[info exists ::env(DONT_USE)]} {
+  set_dont_use $::env(DONT_USE)
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+# First placement, for the chain order
+set density 0.60
+global_placement -density $density
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Timing-driven placement of the stitched netlist
+global_placement -timing_driven -density $density
+
+# Clamps beside their tile pins
+# Every tile output that enters the strip has one clamp as its only load. The
+# clamp goes 1 um outside the pin's edge and the net gets no buffer.
+set clamps 0
+set unclamped {}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "wight_tile"} {
+    continue
+  }
+  set tile_box [$tile getBBox]
+  foreach term [$tile getITerms] {
+    set net [$term getNet]
+    if {[[$term getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $tile} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] > 1 || [[[lindex $loads 0] getMaster] getType] ne "CORE"} {
+      if {[llength $loads] > 1} {
+        lappend unclamped "[$tile getName]/[[$term getMTerm] getName] ([llength $loads] loads)"
+      }
+      continue
+    }
+    set pin_box [$term getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$pin_box yMin] == [$tile_box yMin] ? [$tile_box yMin] - $units : [$pin_box yMax] + $units}]
+    [lindex $loads 0] setLocation $x $y
+    set_dont_touch [get_nets [$net getName]]
+    incr clamps
+  }
+}
+puts "clamps: $clamps placed beside their tile pins, [llength $unclamped] tile outputs with more than one load"
+foreach name $unclamped {
+  puts "  more than one load: $name"
+}
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Placed timing, ideal clocks
+file mkdir $out_dir/reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out_dir/reports/3_place_hold.rpt
+report_design_area
+global_connect
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
