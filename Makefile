@@ -1,0 +1,142 @@
+# Wight-CGRA build by level and step; tools/tools.mk names the programs
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+include tools/tools.mk
+
+# ASAP7 views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+kit_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call kit_libs,SS)
+FAST_LIBS := $(call kit_libs,FF)
+TYPICAL_LIBS := $(call kit_libs,TT)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# The platform's sparse-pin cells, and DFFHQx4, which has no scan twin. Scan flip-flops and
+# clock gates come only from the scan swap and the RTL's own gates.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS RC_TCL DONT_USE SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+
+# Content stamps
+# A step reruns when the content of its inputs or its settings change, not their dates.
+# Its stamp lists their hashes and is rewritten only when that list differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# wight_tile
+TILE := $(BUILD)/tile
+TILE_RTL := rtl/wight_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/wight_tile/func.sdc
+TILE_SDCS := $(filter-out %/views.sdc,$(wildcard constraints/wight_tile/*.sdc))
+# The outline, fixed from the eight-context synthesis; left empty, the floorplan sizes the
+# tile afresh from the synthesis area.
+TILE_SIDE ?= 85.86
+TILE_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_SIDE=$(TILE_SIDE)
+TILE_FLOW := flow/common/setup.tcl flow/tile/constraints.tcl
+TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile early-tile check-tile check-tile-routed ir-tile views-tile equiv-tile clean-tile
+
+synth-tile: $(TILE)/synth/wight_tile.v
+floorplan-tile: $(TILE)/2_floorplan.def
+place-tile: $(TILE)/3_place.def
+cts-tile: $(TILE)/4_cts.def
+route-tile: $(TILE)/5_route.def
+gds-tile: $(TILE)/6_final.gds
+
+$(TILE)/synth.stamp: $(TILE_RTL) $(TILE_SDCS) tools/synth.tcl FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/synth/wight_tile.v: $(TILE)/synth.stamp
+	$(call synthesize,wight_tile,$(TILE)/synth,$(TILE_SDC),$(TILE_RTL))
+
+$(TILE)/floorplan.stamp: $(TILE)/synth/wight_tile.v $(TILE_SDCS) $(TILE_FLOW) flow/tile/floorplan.tcl \
+    flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/scan_swap.tcl FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/2_floorplan.def: $(TILE)/floorplan.stamp
+	$(call layout,flow/tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log,OUT_DIR=$(TILE) NETLIST=$(TILE)/synth/wight_tile.v SDC=$(TILE_SDC) TILE_SIDE=$(TILE_SIDE))
+
+$(TILE)/place.stamp: $(TILE)/2_floorplan.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/place.tcl \
+    flow/common/scan_stitch.tcl $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/3_place.def: $(TILE)/place.stamp
+	$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
+
+$(TILE)/cts.stamp: $(TILE)/3_place.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/cts.tcl $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/4_cts.def: $(TILE)/cts.stamp
+	$(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
+
+$(TILE)/route.stamp: $(TILE)/4_cts.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/route.tcl $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/5_route.def: $(TILE)/route.stamp
+	$(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
+
+# timing views and abstract, one session per corner
+TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE)/wight_tile_$(corner).lib)
+views-tile: $(TILE_VIEWS) $(TILE)/wight_tile.lef
+
+$(TILE)/wight_tile_%.lib: $(TILE)/5_route.def constraints/wight_tile/views.sdc flow/tile/abstract.tcl
+	$(call layout,flow/tile/abstract.tcl,$(TILE)/logs/views_$*.log,OUT_DIR=$(TILE) CORNER=$*)
+
+# The slow corner's session also writes the abstract LEF and the netlist.
+$(TILE)/wight_tile.lef $(TILE)/wight_tile.v: $(TILE)/wight_tile_slow.lib
+	@test -f $@
+
+# GDS merge in KLayout, whose technology file must name the LEFs by absolute path
+$(TILE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TILE)/6_final.gds: $(TILE)/5_route.def $(TILE)/klayout.lyt
+	klayout -zz -rd design_name=wight_tile -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd layer_map= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/6_final_gds.log 2>&1 || { tail -20 $(TILE)/logs/6_final_gds.log; exit 1; }
+
+# checks of the placed tile
+early-tile: $(TILE)/3_place.def
+	signoff run signoff/wight_tile.toml --early $< --out $(TILE)/signoff_early -j $(THREADS)
+
+check-tile: $(TILE)/3_place.def
+	$(call layout,scripts/check_tile.tcl,$(TILE)/logs/check_placed.log,DEF=$< STAGE=placed)
+
+check-tile-routed: $(TILE)/5_route.def
+	$(call layout,scripts/check_tile.tcl,$(TILE)/logs/check_routed.log,DEF=$< STAGE=routed)
+
+$(TILE)/3_place_equiv.v: $(TILE)/3_place.def flow/tile/equiv_netlist.tcl
+	$(call layout,flow/tile/equiv_netlist.tcl,$(TILE)/logs/3_place_equiv.log,OUT_DIR=$(TILE))
+
+# The placed netlist against the RTL in functional mode, scan_en low
+equiv-tile: $(TILE)/3_place_equiv.v
+	$(call prove,wight_tile,$(TILE)/equiv,$<,$(TILE_RTL),clk_core,$(TILE)/synth/stages,scan_en: 0,scan_out)
+
+ir-tile: $(TILE)/3_place.def
+	$(call layout,flow/tile/ir_estimate.tcl,$(TILE)/logs/ir_estimate.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
+
+clean-tile:
+	rm -rf $(TILE)
+
+# The top's steps, when present
+-include flow/top/top.mk

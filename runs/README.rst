@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each layout run that decided something. Setup figures are at SS and hold
+figures at FF, both with 5% OCV. The last row of a routed run is sign-off's, on extracted
+wires; earlier stages use estimated wires. Overflow is the global route's, and DRC the
+detailed router's count of violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 7 8 8 6 14
+
+   * - record
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area
+   * - `2026-12-21-tile-ir-grid <2026-12-21-tile-ir-grid.rst>`_
+     - placed
+     -
+     -
+     -
+     -
+     -
+     - grid only
+   * - `2026-12-21-tile-first-layout <2026-12-21-tile-first-layout.rst>`_
+       (4 contexts, 81.00 um)
+     - routed
+     - +15.6
+     - 0
+     - +5.0
+     - not kept
+     - 0
+     - 3,423 um², 55.1%
+   * - `2026-12-21-tile-outline <2026-12-21-tile-outline.rst>`_
+       (8 contexts, 85.86 um)
+     - routed
+     - +31.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,913 um², 55.9%
+   * - `2026-12-21-top-sram-trial <2026-12-21-top-sram-trial.rst>`_
+       (one SRAM turned R270)
+     - routed trial
+     -
+     -
+     -
+     -
+     - 534
+     -
+   * - `2026-12-21-top-sram-trial <2026-12-21-top-sram-trial.rst>`_
+       (one SRAM upright MY)
+     - routed trial
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - `2026-12-21-top-grid-ir <2026-12-21-top-grid-ir.rst>`_
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - grid only
+   * - `2026-12-21-top-place <2026-12-21-top-place.rst>`_
+       (tile 85.86 um; hold at SS, ideal clocks)
+     - placed
+     - +73.7
+     - 0
+     - +29.0
+     -
+     -
+     - 3,793 um², 27.2%
