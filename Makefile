@@ -140,3 +140,6 @@ clean-tile:
 
 # The top's steps, when present
 -include flow/top/top.mk
+
+# The project's own checks across levels
+-include scripts/checks.mk
