@@ -1,0 +1,424 @@
+// Flow controller: decides every advance step of the array and runs flushes, context switches,
+// flushed loads, aborts and the drain. A step commits the head beat of the input buffer only with a
+// credit for the lane FIFOs in hand, and otherwise flushes zero words through until every committed
+// beat has returned. Mismatches stop the steps at once, and an abort then settles the advance
+// pipeline, clears the lane stages and the tiles, trims the partial beats out of the lane FIFOs and
+// reloads the active contexts.
+module wight_flow_ctrl (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            seq_run,
+  input  logic            seq_drain,
+  input  logic            live,
+  input  logic            cut,
+
+  input  logic            ctrl_run,
+  input  logic            mem_valid,
+  input  logic            cmd_abort,
+  input  logic            cmd_flush,
+  input  logic            cmd_switch,
+  input  logic            cmd_load,
+  input  logic [2:0]      cmd_ctx,
+  input  logic [7:0]      cmd_tiles,
+  input  logic            seq_load_phase,
+
+  input  logic            mismatch,
+  input  logic            set_lost,
+
+  input  logic            head_valid,
+  input  logic            head_last,
+  input  logic            discarding,
+
+  input  logic [3:0][4:0] lane_count,
+  input  logic [7:0]      tlast_count,
+  input  logic [3:0]      lane_push,
+  input  logic            closing_pending,
+
+  output logic            flow_req,
+  output logic            flow_req_clear,
+  output logic [2:0]      flow_req_ctx,
+  output logic [7:0]      flow_req_tiles,
+  input  logic            flow_done,
+  input  logic            flow_error,
+  input  logic            load_busy,
+
+  output logic            commit,
+  output logic            adv_tile,
+  output logic            adv_lane,
+  output logic            lane_clear,
+  output logic            hold_output,
+  output logic            truncate,
+  output logic            truncate_drops_last,
+  output logic            closing_request,
+  output logic            packet_open,
+  output logic            discard_start,
+  output logic            broken,
+  output logic            drain_done,
+  output logic            dirty_clear,
+  output logic [2:0]      active_ctx,
+  output logic            stopped,
+  output logic            stream_idle
+);
+
+  localparam logic [4:0] CREDIT_LIMIT = 5'd11;
+
+  localparam logic [2:0] M_NORMAL = 3'd0;
+  localparam logic [2:0] M_SETTLE = 3'd1;
+  localparam logic [2:0] M_CLEAR = 3'd2;
+  localparam logic [2:0] M_CLEAR_WAIT = 3'd3;
+  localparam logic [2:0] M_RELOAD = 3'd4;
+  localparam logic [2:0] M_RELOAD_WAIT = 3'd5;
+  localparam logic [2:0] M_LOAD = 3'd6;
+  localparam logic [2:0] M_SWITCH_WAIT = 3'd7;
+
+  localparam logic [31:0] DRAIN_LIMIT = wight_pkg::DRAIN_LIMIT_CYCLES - 1;
+  localparam logic [31:0] SWITCH_WAIT = wight_pkg::SWITCH_WAIT_CYCLES - 1;
+  localparam logic [11:0] DRAIN_LAST = DRAIN_LIMIT[11:0];
+  localparam logic [2:0] SWITCH_LAST = SWITCH_WAIT[2:0];
+
+  logic [2:0]       mode;
+  logic [3:0]       adv_q;
+  logic [3:0][7:0]  outstanding;
+  logic             flush_mode;
+  logic             abort_pending;
+  logic             abort_for_drain;
+  logic             switch_pending;
+  logic [2:0]       switch_ctx;
+  logic             flushed_load_pending;
+  logic [2:0]       flushed_load_ctx;
+  logic [7:0]       flushed_load_tiles;
+  logic             direct_load_pending;
+  logic [2:0]       direct_load_ctx;
+  logic [7:0]       direct_load_tiles;
+  logic             request_is_direct;
+  logic             drain_active;
+  logic             drain_finished;
+  logic [11:0]      drain_timer;
+  logic             drain_expired;
+  logic [2:0]       wait_count;
+
+  logic             outstanding_any;
+  logic             returned;
+  logic             credit_ok;
+  logic             stop_event;
+  logic             hold;
+  logic             step_ok;
+  logic             flush_step;
+  logic             broken_now;
+  logic             drain_end;
+  logic             load_of_active;
+  logic             switch_apply;
+  logic             request_clear;
+  logic             request_reload;
+  logic             issue_flushed;
+  logic             issue_direct;
+
+  // Credits. A step needs a FIFO word in every lane for itself and for each of the four steps that
+  // may still be in the advance pipeline, so it waits while any lane FIFO holds more than 11 words.
+  always_comb begin
+    credit_ok = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (lane_count[c] > CREDIT_LIMIT) begin
+        credit_ok = 1'b0;
+      end
+    end
+  end
+
+  assign outstanding_any = (outstanding != '0);
+  assign returned = !outstanding_any && (adv_q == 4'd0);
+
+  // step decision
+  assign stop_event = mismatch || set_lost;
+  assign hold = (switch_pending || flushed_load_pending) && !packet_open;
+  assign step_ok = (mode == M_NORMAL) && (seq_run || seq_drain) && !stopped && !stop_event
+                   && !abort_pending && !closing_pending && credit_ok;
+  assign commit = step_ok && seq_run && ctrl_run && mem_valid && head_valid && !discarding
+                  && !flush_mode && !hold && (tlast_count < 8'd127);
+  assign flush_step = step_ok && flush_mode && outstanding_any;
+
+  assign adv_tile = adv_q[2];
+  assign adv_lane = adv_q[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      adv_q <= 4'd0;
+    end else begin
+      adv_q <= {adv_q[2:0], commit || flush_step};
+    end
+  end
+
+  // beats in flight per lane
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut || (mode == M_CLEAR)) begin
+      outstanding <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (commit && !lane_push[c]) begin
+          outstanding[c] <= outstanding[c] + 8'd1;
+        end else if (!commit && lane_push[c] && (outstanding[c] != 8'd0)) begin
+          outstanding[c] <= outstanding[c] - 8'd1;
+        end
+      end
+    end
+  end
+
+  // Discarding in-flight beats breaks the open packet, or the flushing one if any of its beats is lost.
+  assign broken_now = packet_open || outstanding_any;
+  assign drain_end = seq_drain && drain_active && !drain_finished && (mode == M_NORMAL)
+                     && !abort_pending && returned;
+
+  assign lane_clear = (mode == M_CLEAR);
+  assign truncate = (mode == M_CLEAR);
+  assign hold_output = (mode == M_SETTLE) || (mode == M_CLEAR);
+  assign truncate_drops_last = (mode == M_CLEAR) && !packet_open && outstanding_any;
+  assign discard_start = (((mode == M_CLEAR) || drain_end || cut) && packet_open);
+  assign drain_done = drain_end || ((mode == M_CLEAR) && abort_for_drain);
+
+  assign load_of_active = (cmd_ctx == active_ctx) && (seq_run || seq_drain);
+
+  assign stream_idle = !ctrl_run && returned && (mode == M_NORMAL) && !abort_pending && !flow_req;
+
+  // broken packet, a cycle after the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      broken <= 1'b0;
+    end else begin
+      broken <= ((mode == M_CLEAR) && broken_now) || (drain_end && packet_open);
+    end
+  end
+
+  assign closing_request = broken;
+
+  // packet and flush state
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      packet_open <= 1'b0;
+      flush_mode <= 1'b0;
+    end else begin
+      if (commit) begin
+        packet_open <= !head_last;
+      end else if ((mode == M_CLEAR) || drain_end) begin
+        packet_open <= 1'b0;
+      end
+      if ((mode == M_CLEAR) || !(seq_run || seq_drain)) begin
+        flush_mode <= 1'b0;
+      end else if ((commit && head_last) || cmd_flush || hold || (seq_drain && !drain_active)) begin
+        flush_mode <= 1'b1;
+      end else if (!outstanding_any && !commit) begin
+        flush_mode <= 1'b0;
+      end
+    end
+  end
+
+  // stop, abort and drain
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      stopped <= 1'b0;
+      abort_pending <= 1'b0;
+      abort_for_drain <= 1'b0;
+      drain_active <= 1'b0;
+      drain_finished <= 1'b0;
+      drain_timer <= 12'd0;
+      drain_expired <= 1'b0;
+    end else begin
+      if ((mode == M_NORMAL) && (seq_run || seq_drain) && stop_event) begin
+        stopped <= 1'b1;
+      end else if ((mode == M_RELOAD_WAIT) && flow_done) begin
+        stopped <= flow_error;
+      end else if (!(seq_run || seq_drain)) begin
+        stopped <= 1'b0;
+      end
+
+      if (mode == M_CLEAR) begin
+        abort_pending <= 1'b0;
+      end else if (cmd_abort && (seq_run || seq_drain)) begin
+        abort_pending <= 1'b1;
+        abort_for_drain <= seq_drain;
+      end else if (seq_drain && drain_active && !drain_finished && (mode == M_NORMAL) && !abort_pending
+                   && !returned && (stop_event || drain_expired)) begin
+        abort_pending <= 1'b1;
+        abort_for_drain <= 1'b1;
+      end
+
+      if (!seq_drain) begin
+        drain_active <= 1'b0;
+        drain_finished <= 1'b0;
+        drain_timer <= 12'd0;
+        drain_expired <= 1'b0;
+      end else begin
+        drain_active <= 1'b1;
+        if (drain_timer != DRAIN_LAST) begin
+          drain_timer <= drain_timer + 12'd1;
+        end else begin
+          drain_expired <= 1'b1;
+        end
+        if (drain_done) begin
+          drain_finished <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // commands waiting for a flushed array
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switch_pending <= 1'b0;
+      switch_ctx <= 3'd0;
+      active_ctx <= 3'd0;
+    end else begin
+      if (cmd_switch) begin
+        switch_pending <= 1'b1;
+        switch_ctx <= cmd_ctx;
+      end else if (switch_apply) begin
+        switch_pending <= 1'b0;
+        active_ctx <= switch_ctx;
+      end
+    end
+  end
+
+  // A switch also waits for every load, so a context loaded just before it is complete.
+  assign switch_apply = (mode == M_NORMAL) && switch_pending && !cmd_switch && !flushed_load_pending
+                        && !direct_load_pending && !packet_open && returned && !flow_req && !load_busy
+                        && !abort_pending;
+
+  assign dirty_clear = switch_apply
+                       || ((mode == M_LOAD) && flow_done && !flow_error && (flushed_load_ctx == active_ctx))
+                       || (request_is_direct && flow_done && !flow_error && (direct_load_ctx == active_ctx));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      flushed_load_pending <= 1'b0;
+      flushed_load_ctx <= 3'd0;
+      flushed_load_tiles <= 8'd0;
+      direct_load_pending <= 1'b0;
+      direct_load_ctx <= 3'd0;
+      direct_load_tiles <= 8'd0;
+    end else begin
+      if (cmd_load && load_of_active && (cmd_tiles != 8'd0)) begin
+        flushed_load_pending <= 1'b1;
+        flushed_load_ctx <= cmd_ctx;
+        flushed_load_tiles <= cmd_tiles;
+      end else if ((mode == M_LOAD) && flow_done) begin
+        flushed_load_pending <= 1'b0;
+      end
+      if (cmd_load && !load_of_active && (cmd_tiles != 8'd0) && (seq_run || seq_drain || seq_load_phase)) begin
+        direct_load_pending <= 1'b1;
+        direct_load_ctx <= cmd_ctx;
+        direct_load_tiles <= cmd_tiles;
+      end else if (request_is_direct && flow_done) begin
+        direct_load_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Requests to the load controller. The request fields follow the mode while no request is out,
+  // so only the request bit itself waits for the conditions below.
+  assign request_clear = (mode == M_CLEAR);
+  assign request_reload = (mode == M_RELOAD);
+  assign issue_flushed = (mode == M_NORMAL) && !abort_pending && hold && flushed_load_pending && returned
+                         && !flow_req;
+  assign issue_direct = (mode == M_NORMAL) && !abort_pending && !flushed_load_pending && direct_load_pending
+                        && !flow_req && !switch_apply;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      flow_req <= 1'b0;
+      flow_req_clear <= 1'b0;
+      flow_req_ctx <= 3'd0;
+      flow_req_tiles <= 8'd0;
+      request_is_direct <= 1'b0;
+    end else if (flow_req) begin
+      if (flow_done) begin
+        flow_req <= 1'b0;
+        request_is_direct <= 1'b0;
+      end
+    end else begin
+      flow_req <= issue_flushed || issue_direct || (request_clear && !abort_for_drain)
+                  || (request_reload && mem_valid);
+      request_is_direct <= issue_direct;
+      flow_req_clear <= request_clear;
+      if (request_clear || request_reload) begin
+        flow_req_ctx <= active_ctx;
+        flow_req_tiles <= 8'hFF;
+      end else if (flushed_load_pending) begin
+        flow_req_ctx <= flushed_load_ctx;
+        flow_req_tiles <= flushed_load_tiles;
+      end else begin
+        flow_req_ctx <= direct_load_ctx;
+        flow_req_tiles <= direct_load_tiles;
+      end
+    end
+  end
+
+  // sequence of modes
+  always_ff @(posedge clk) begin
+    if (!rst_n || cut) begin
+      mode <= M_NORMAL;
+      wait_count <= 3'd0;
+    end else begin
+      case (mode)
+        M_NORMAL: begin
+          if (abort_pending) begin
+            mode <= M_SETTLE;
+          end else if (issue_flushed) begin
+            mode <= M_LOAD;
+          end else if (switch_apply) begin
+            wait_count <= 3'd0;
+            mode <= M_SWITCH_WAIT;
+          end
+        end
+
+        M_SETTLE: begin
+          if ((adv_q == 4'd0) && !flow_req) begin
+            mode <= M_CLEAR;
+          end
+        end
+
+        M_CLEAR: begin
+          mode <= abort_for_drain ? M_NORMAL : M_CLEAR_WAIT;
+        end
+
+        M_CLEAR_WAIT: begin
+          if (flow_done) begin
+            mode <= M_RELOAD;
+          end
+        end
+
+        M_RELOAD: begin
+          if (mem_valid) begin
+            mode <= M_RELOAD_WAIT;
+          end
+        end
+
+        M_RELOAD_WAIT: begin
+          if (flow_done) begin
+            mode <= M_NORMAL;
+          end
+        end
+
+        M_LOAD: begin
+          if (flow_done) begin
+            mode <= M_NORMAL;
+          end
+        end
+
+        default: begin
+          wait_count <= wait_count + 3'd1;
+          if (wait_count == SWITCH_LAST) begin
+            mode <= M_NORMAL;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(commit && flush_step));
+      assert (!((mode == M_CLEAR) && (adv_q != 4'd0)));
+      assert (!(closing_pending && (commit || flush_step)));
+    end
+  end
+
+endmodule
