@@ -59,12 +59,10 @@
    "rtl/top/wight_tlast_fifo.sv",
    "model/wight_model_pkg.sv",
    "tb/wight_tb_pkg.sv",
+   "tb/wight_bench_if.sv",
+   "tb/wight_bench_pkg.sv",
    "tb/wight_ahb_checker.sv",
-   "tb/wight_ahb_master.sv",
    "tb/wight_axis_checker.sv",
-   "tb/wight_power_manager.sv",
-   "tb/wight_stream_sink.sv",
-   "tb/wight_stream_source.sv",
    "tb/fakeram_256x128.sv",
    "tb/wight_array_tb.sv"
   ],

@@ -1,7 +1,8 @@
 // AHB-Lite slave on hclk. ID and HSTATUS answer at once, and every other register is reached through
 // a four-phase request to the core domain, with the address and write data held until the request
-// falls. Odd sizes, unaligned addresses and any core access while the core is not ready end with a
-// two-cycle ERROR response.
+// falls. Odd sizes, unaligned addresses, addresses outside the register map and any core access while
+// the core is not ready end with a two-cycle ERROR response, decided here from the address phase, and
+// so does a transfer that arrives while the slave is still held by its reset synchronizer.
 module wight_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
@@ -27,6 +28,7 @@ module wight_ahb_slave (
   output logic [31:0] bridge_wdata,
   input  logic        bridge_ack,
   input  logic [31:0] bridge_rdata,
+  input  logic        bridge_error,
 
   input  logic        core_ready,
   input  logic        irq_level,
@@ -43,6 +45,9 @@ module wight_ahb_slave (
 
   logic [2:0] state;
   logic       ready_q;
+  logic       resp_q;
+  logic       refused_first;
+  logic       refused_second;
   logic       ack_sync;
   logic       ready_sync;
   logic       ready_sync_q;
@@ -50,6 +55,7 @@ module wight_ahb_slave (
   logic       core_lost;
   logic       select;
   logic       local_register;
+  logic       mapped;
   logic       bad_access;
 
   // synchronizers
@@ -73,20 +79,41 @@ module wight_ahb_slave (
     end
   end
 
-  // HREADYOUT is high while hresetn is low, as AHB-Lite asks, but low for the two cycles the
-  // synchronized reset lingers, so a transfer right after the reset waits instead of being lost.
-  assign ahb_hreadyout = ready_q && (hrst_n || !hresetn);
+  // For two edges after hresetn rises the slave is still held by its reset synchronizer. HREADYOUT
+  // is low meanwhile, which stretches an address phase that depends on it. One that ends anyway,
+  // on the HREADY of another slave, is seen by these two flip-flops without reset and refused with
+  // an ERROR response. They sample 0 while hresetn is low, since the bus is idle then.
+  always_ff @(posedge hclk) begin
+    refused_first <= select && !hrst_n;
+    refused_second <= refused_first;
+  end
+
+  assign ahb_hreadyout = ready_q && !refused_first && (hrst_n || !hresetn);
+  assign ahb_hresp = resp_q || refused_first || refused_second;
 
   // address phase
   assign select = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign local_register = (ahb_haddr == REG_ID) || (ahb_haddr == REG_HSTATUS);
-  assign bad_access = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || (!local_register && !ready_sync);
+  assign bad_access = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !mapped
+                      || (!local_register && !ready_sync);
+
+  // register map
+  always_comb begin
+    case (ahb_haddr)
+      REG_ID, REG_HSTATUS, REG_CTRL, REG_CMD, REG_THRESHOLD, REG_STATUS, REG_IRQ_STATUS,
+      REG_IRQ_ENABLE, REG_DROPPED, REG_BROKEN, REG_SUSPECT, REG_ECC_CORR, REG_ECC_UNCORR,
+      REG_HEALTH0, REG_HEALTH1, REG_PAIR_ALARM, REG_UNCHECKED, REG_BIST_STATUS, REG_STRIKES0,
+      REG_STRIKES1, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_STATUS, REG_MEM_DATA0, REG_MEM_DATA1,
+      REG_MEM_DATA2, REG_MEM_DATA3: mapped = 1'b1;
+      default: mapped = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state <= S_IDLE;
       ready_q <= 1'b1;
-      ahb_hresp <= 1'b0;
+      resp_q <= 1'b0;
       ahb_hrdata <= 32'd0;
       bridge_req <= 1'b0;
       bridge_addr <= 16'd0;
@@ -97,7 +124,7 @@ module wight_ahb_slave (
         // Address and local read data load on every selected address phase, which keeps the
         // decode off their enables.
         S_IDLE: begin
-          ahb_hresp <= 1'b0;
+          resp_q <= 1'b0;
           ready_q <= 1'b1;
           if (select) begin
             bridge_addr <= ahb_haddr;
@@ -105,7 +132,7 @@ module wight_ahb_slave (
             ahb_hrdata <= ahb_haddr[2] ? {31'd0, ready_sync} : ID_VALUE;
             if (bad_access) begin
               ready_q <= 1'b0;
-              ahb_hresp <= 1'b1;
+              resp_q <= 1'b1;
               state <= S_ERROR;
             end else if (!local_register) begin
               ready_q <= 1'b0;
@@ -123,7 +150,7 @@ module wight_ahb_slave (
 
         S_ACK_LOW: begin
           if (core_lost) begin
-            ahb_hresp <= 1'b1;
+            resp_q <= 1'b1;
             state <= S_ERROR;
           end else if (!ack_sync) begin
             bridge_req <= 1'b1;
@@ -131,17 +158,23 @@ module wight_ahb_slave (
           end
         end
 
+        // The core's error flag is held with its acknowledge, like the read data.
         S_REQUEST: begin
           if (ack_sync) begin
             bridge_req <= 1'b0;
-            if (!bridge_write) begin
-              ahb_hrdata <= bridge_rdata;
+            if (bridge_error) begin
+              resp_q <= 1'b1;
+              state <= S_ERROR;
+            end else begin
+              if (!bridge_write) begin
+                ahb_hrdata <= bridge_rdata;
+              end
+              ready_q <= 1'b1;
+              state <= S_IDLE;
             end
-            ready_q <= 1'b1;
-            state <= S_IDLE;
           end else if (core_lost) begin
             bridge_req <= 1'b0;
-            ahb_hresp <= 1'b1;
+            resp_q <= 1'b1;
             state <= S_ERROR;
           end
         end

@@ -70,7 +70,8 @@ module wight_array (
   logic       mask_next;
   logic       seq_run;
   logic       seq_drain;
-  logic       seq_load_phase;
+  logic       seq_load_pending;
+  logic       drain_left;
   logic       cut;
   logic       load_wait;
   logic       seq_load_req;
@@ -131,11 +132,11 @@ module wight_array (
   logic            truncate;
   logic            truncate_drops_last;
   logic            closing_request;
-  logic            packet_open;
+  logic            packet_unclosed;
   logic [7:0]      truncate_dropped;
   logic            flow_broken;
   logic            drain_done;
-  logic            dirty_clear;
+  logic [7:0]      dirty_clear;
   logic [2:0]      active_ctx;
   logic            stopped;
   logic            stream_idle;
@@ -153,14 +154,21 @@ module wight_array (
   logic [2:0] flow_req_ctx;
   logic [7:0] flow_req_tiles;
   logic       flow_done;
+  logic       direct_req;
+  logic [2:0] direct_ctx;
+  logic [7:0] direct_tiles;
+  logic       direct_done;
+  logic       loads_pending;
   logic       job_error;
   logic       load_busy;
-  logic       load_idle;
+  logic       load_busy_status;
   logic       job_start;
   logic [2:0] job_ctx_first;
   logic [2:0] job_ctx_last;
   logic [7:0] job_tiles;
   logic       job_words;
+  logic       job_stop;
+  logic       job_cancel;
   logic       job_command;
   logic [1:0] job_command_beat;
   logic [8:0] job_command_data;
@@ -214,6 +222,7 @@ module wight_array (
   logic [31:0] bridge_wdata;
   logic        bridge_ack;
   logic [31:0] bridge_rdata;
+  logic        bridge_error;
   logic        core_ready;
   logic        irq_level;
   logic        ctrl_run;
@@ -273,7 +282,8 @@ module wight_array (
     .mask_next(mask_next),
     .seq_run(seq_run),
     .seq_drain(seq_drain),
-    .seq_load_phase(seq_load_phase),
+    .load_pending(seq_load_pending),
+    .drain_left(drain_left),
     .cut(cut),
     .load_wait(load_wait)
   );
@@ -756,7 +766,9 @@ module wight_array (
     .word_out(return_lanes)
   );
 
-  wight_flow_ctrl u_flow_ctrl (
+  wight_flow_ctrl #(
+    .NUM_CONTEXTS(NUM_CONTEXTS)
+  ) u_flow_ctrl (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .seq_run(seq_run),
@@ -771,7 +783,6 @@ module wight_array (
     .cmd_load(cmd_load),
     .cmd_ctx(cmd_ctx),
     .cmd_tiles(cmd_tiles),
-    .seq_load_phase(seq_load_phase),
     .mismatch(mismatch_any),
     .set_lost(set_lost_any),
     .head_valid(head_valid),
@@ -787,6 +798,10 @@ module wight_array (
     .flow_req_tiles(flow_req_tiles),
     .flow_done(flow_done),
     .flow_error(job_error),
+    .direct_req(direct_req),
+    .direct_ctx(direct_ctx),
+    .direct_tiles(direct_tiles),
+    .direct_done(direct_done),
     .load_busy(load_busy),
     .commit(commit),
     .adv_tile(adv_tile),
@@ -796,14 +811,14 @@ module wight_array (
     .truncate(truncate),
     .truncate_drops_last(truncate_drops_last),
     .closing_request(closing_request),
-    .packet_open(packet_open),
+    .packet_unclosed(packet_unclosed),
     .discard_start(discard_start),
     .broken(flow_broken),
     .drain_done(drain_done),
-    .dirty_clear(dirty_clear),
     .active_ctx(active_ctx),
     .stopped(stopped),
-    .stream_idle(stream_idle)
+    .stream_idle(stream_idle),
+    .loads_pending(loads_pending)
   );
 
   wight_stream_out u_stream_out (
@@ -819,7 +834,7 @@ module wight_array (
     .truncate_drops_last(truncate_drops_last),
     .closing_request(closing_request),
     .cut(cut),
-    .packet_open(packet_open),
+    .packet_unclosed(packet_unclosed),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast(m_axis_tlast),
@@ -858,6 +873,7 @@ module wight_array (
     .rst_n(core_rst_n),
     .live(live_next),
     .mem_valid(mem_valid),
+    .active_dirty(active_dirty),
     .active_ctx(active_ctx),
     .seq_req(seq_load_req),
     .seq_done(seq_load_done),
@@ -866,25 +882,34 @@ module wight_array (
     .flow_req_ctx(flow_req_ctx),
     .flow_req_tiles(flow_req_tiles),
     .flow_done(flow_done),
+    .direct_req(direct_req),
+    .direct_ctx(direct_ctx),
+    .direct_tiles(direct_tiles),
+    .direct_done(direct_done),
     .strike_req(strike_req),
     .strike_tile(strike_tile),
     .strike_element(strike_element),
     .strike_done(strike_done),
+    .tracker_clear(cmd_health_clear && seq_run),
     .job_error(job_error),
     .job_start(job_start),
     .job_ctx_first(job_ctx_first),
     .job_ctx_last(job_ctx_last),
     .job_tiles(job_tiles),
     .job_words(job_words),
+    .job_stop(job_stop),
+    .job_cancel(job_cancel),
     .job_command(job_command),
     .job_command_beat(job_command_beat),
     .job_command_data(job_command_data),
     .channel_busy(channel_busy),
     .channel_error(channel_error),
+    .dirty_clear(dirty_clear),
     .busy(load_busy)
   );
 
-  assign load_idle = !load_busy && !seq_load_req && !flow_req && !strike_req && (channel_busy == 4'd0);
+  // LOAD_BUSY: every load but a background rewrite, pending or running
+  assign load_busy_status = load_busy || seq_load_pending || loads_pending || strike_req;
 
   // context memory channels
   for (genvar c = 0; c < 4; c++) begin : g_channel
@@ -902,6 +927,8 @@ module wight_array (
       .job_ctx_last(job_ctx_last),
       .job_rows(job_tiles[2*c +: 2]),
       .job_words(job_words),
+      .job_stop(job_stop),
+      .job_cancel(job_cancel),
       .job_command(job_command),
       .job_command_beat(job_command_beat),
       .job_command_data(job_command_data),
@@ -990,7 +1017,9 @@ module wight_array (
   );
 
   // registers and AHB-Lite
-  wight_core_regs u_core_regs (
+  wight_core_regs #(
+    .NUM_CONTEXTS(NUM_CONTEXTS)
+  ) u_core_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .bridge_req(bridge_req),
@@ -999,6 +1028,7 @@ module wight_array (
     .bridge_wdata(bridge_wdata),
     .bridge_ack(bridge_ack),
     .bridge_rdata(bridge_rdata),
+    .bridge_error(bridge_error),
     .core_ready(core_ready),
     .irq_level(irq_level),
     .ctrl_run(ctrl_run),
@@ -1018,7 +1048,6 @@ module wight_array (
     .active_dirty(active_dirty),
     .dirty_clear(dirty_clear),
     .stream_idle(stream_idle),
-    .load_idle(load_idle),
     .mem_start(mem_start),
     .mem_write(mem_write),
     .mem_raw(mem_raw),
@@ -1035,7 +1064,7 @@ module wight_array (
     .bist_done(bist_done),
     .bist_finished(bist_finished),
     .bist_fail(bist_fail),
-    .load_busy(load_busy),
+    .load_busy(load_busy_status),
     .discarding(discarding),
     .health(health),
     .strikes(strikes),
@@ -1052,9 +1081,8 @@ module wight_array (
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),
     .mismatch(mismatch_any),
-    .drain_done(drain_done),
+    .drain_left(drain_left),
     .load_wait(load_wait),
-    .seq_load_done(seq_load_done && !job_error),
     .demoted(demoted)
   );
 
@@ -1078,6 +1106,7 @@ module wight_array (
     .bridge_wdata(bridge_wdata),
     .bridge_ack(bridge_ack),
     .bridge_rdata(bridge_rdata),
+    .bridge_error(bridge_error),
     .core_ready(core_ready),
     .irq_level(irq_level),
     .irq(irq)

@@ -2,8 +2,11 @@
 // four-phase request whose address and write data the hclk side holds stable, and the core answers
 // it once, keeping the read data in its own register until the request falls. The acknowledge and
 // read data registers have no core reset, so an access that completed just before a core reset still
-// ends OKAY. Memory commands are acknowledged only when their SRAM access is done.
-module wight_core_regs (
+// ends OKAY. Memory commands are acknowledged only when their SRAM access is done, and while BIST
+// holds the SRAMs they are refused at once with an error flag beside the acknowledge.
+module wight_core_regs #(
+  parameter int NUM_CONTEXTS = 4
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -13,6 +16,7 @@ module wight_core_regs (
   input  logic [31:0]       bridge_wdata,
   output logic              bridge_ack,
   output logic [31:0]       bridge_rdata,
+  output logic              bridge_error,
   output logic              core_ready,
   output logic              irq_level,
 
@@ -32,9 +36,8 @@ module wight_core_regs (
   output logic              mem_valid,
   output logic              active_dirty,
 
-  input  logic              dirty_clear,
+  input  logic [7:0]        dirty_clear,
   input  logic              stream_idle,
-  input  logic              load_idle,
 
   output logic [3:0]        mem_start,
   output logic              mem_write,
@@ -72,16 +75,17 @@ module wight_core_regs (
   input  logic [3:0]        ecc_uncorrectable,
 
   input  logic              mismatch,
-  input  logic              drain_done,
+  input  logic              drain_left,
   input  logic              load_wait,
-  input  logic              seq_load_done,
   input  logic              demoted
 );
 
   import wight_pkg::*;
 
   localparam logic [31:0] READY_WORD = CORE_READY_DELAY;
+  localparam logic [31:0] CONTEXTS_WORD = NUM_CONTEXTS;
   localparam logic [4:0] READY_LAST = READY_WORD[4:0];
+  localparam logic [3:0] CONTEXT_LIMIT = CONTEXTS_WORD[3:0];
 
   localparam logic [1:0] M_IDLE = 2'd0;
   localparam logic [1:0] M_WAIT = 2'd1;
@@ -91,6 +95,7 @@ module wight_core_regs (
   logic           access;
   logic           write_access;
   logic           mem_command;
+  logic           mem_refused;
   logic [4:0]     ready_count;
 
   logic [1:0]     mem_state;
@@ -101,6 +106,11 @@ module wight_core_regs (
   logic [1:0]     mem_status;
   logic [7:0]     encoded;
   logic           mem_finished;
+  logic           mem_written;
+  logic [2:0]     written_ctx;
+  logic           written_context;
+  logic [7:0]     dirty;
+  logic           bist_allowed;
 
   logic           bist_refused;
   logic [NUM_IRQ-1:0] irq_status;
@@ -128,13 +138,18 @@ module wight_core_regs (
 
   assign access = request_sync && !bridge_ack && core_ready && (mem_state == M_IDLE);
   assign write_access = access && bridge_write;
-  assign mem_command = write_access && (bridge_addr == REG_MEM_CMD) && (bridge_wdata[1:0] != 2'd0);
+  assign mem_refused = access && (bridge_addr == REG_MEM_CMD) && bist_busy;
+  assign mem_command = write_access && (bridge_addr == REG_MEM_CMD) && (bridge_wdata[1:0] != 2'd0)
+                       && !bist_busy;
 
   always_ff @(posedge clk) begin
     if (!request_sync) begin
       bridge_ack <= 1'b0;
     end else if ((access && !mem_command) || mem_finished) begin
       bridge_ack <= 1'b1;
+    end
+    if (access) begin
+      bridge_error <= mem_refused;
     end
     if (access && !bridge_write) begin
       bridge_rdata <= read_value;
@@ -199,11 +214,11 @@ module wight_core_regs (
             cmd_load_retry <= bridge_wdata[7];
             cmd_ctx <= bridge_wdata[18:16];
             cmd_tiles <= bridge_wdata[31:24];
-            if (bridge_wdata[6]) begin
+            if (bridge_wdata[6] && !bist_busy) begin
               mem_valid <= 1'b1;
             end
             if (bridge_wdata[3]) begin
-              if (stream_idle && load_idle && !bist_busy) begin
+              if (bist_allowed) begin
                 bist_start <= 1'b1;
                 bist_refused <= 1'b0;
                 mem_valid <= 1'b0;
@@ -219,17 +234,35 @@ module wight_core_regs (
     end
   end
 
-  // active image dirty
+  // BIST starts with the array off or resetting, and in RUN only with the stream idle.
+  assign bist_allowed = !bist_busy && ((seq_state == SEQ_OFF) || (seq_state == SEQ_POWER_UP)
+                                       || (seq_state == SEQ_RESET)
+                                       || ((seq_state == SEQ_RUN) && stream_idle && !load_busy));
+
+  // Dirty flag of each context, set once an AHB write to one of its words has reached the SRAM. A
+  // set wins over a load's clear in the same cycle, because that load may have read the old word.
+  assign mem_written = (mem_state == M_WAIT) && mem_done[mem_channel] && mem_write;
+  assign written_ctx = mem_address[4:2];
+  assign written_context = (mem_address[7:6] == 2'd0) && (mem_address[1:0] != 2'd3)
+                           && ({1'b0, written_ctx} < CONTEXT_LIMIT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_dirty <= 1'b0;
-    end else if (mem_command && bridge_wdata[1] && (mem_addr_reg[7:6] == 2'd0)
-                 && (mem_addr_reg[4:2] == active_ctx)) begin
-      active_dirty <= 1'b1;
-    end else if (dirty_clear || seq_load_done) begin
-      active_dirty <= 1'b0;
+      dirty <= 8'd0;
+    end else if (bist_start) begin
+      dirty <= 8'hFF;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (mem_written && written_context && (written_ctx == c[2:0])) begin
+          dirty[c] <= 1'b1;
+        end else if (dirty_clear[c]) begin
+          dirty[c] <= 1'b0;
+        end
+      end
     end
   end
+
+  assign active_dirty = dirty[active_ctx];
 
   // memory commands
   wight_secded_enc u_enc (
@@ -310,7 +343,7 @@ module wight_core_regs (
     irq_set[IRQ_PAIR_ALARM] = |pair_alarm;
     irq_set[IRQ_ECC_UNCORR] = |ecc_uncorrectable;
     irq_set[IRQ_CUT] = cut;
-    irq_set[IRQ_DRAIN_DONE] = drain_done;
+    irq_set[IRQ_DRAIN_DONE] = drain_left;
     irq_set[IRQ_BIST_DONE] = bist_finished;
     irq_set[IRQ_LOAD_WAIT] = load_wait;
     irq_set[IRQ_DEMOTED] = demoted;
@@ -348,12 +381,19 @@ module wight_core_regs (
 
   assign counters_clear = write_access && (bridge_addr == REG_CMD) && bridge_wdata[8];
 
+  // A clear keeps the events of its own cycle, which arrive one cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n || counters_clear) begin
+    if (!rst_n) begin
       increment_q <= '0;
-      counter <= '0;
     end else begin
       increment_q <= increment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counters_clear) begin
+      counter <= '0;
+    end else begin
       for (int k = 0; k < 5; k++) begin
         if (!counter[k][32]) begin
           counter[k] <= counter[k] + {23'd0, increment_q[k]};

@@ -2,7 +2,8 @@
 // It reads context words for loads and background rewrites, corrects them and sends each to its tile
 // in four beats, scrubs one word every 64 idle cycles, and serves the AHB memory commands and the
 // BIST. The SRAM goes to the BIST first, then AHB, loads and scrubbing, and a scrub keeps the SRAM
-// from its read to its write-back so that no newer word is overwritten by the stale copy.
+// from its read to its write-back so that no newer word is overwritten by the stale copy. An
+// uncorrectable word ends a load here, or is skipped in a strike reload and a background rewrite.
 module wight_ctx_channel (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,6 +20,8 @@ module wight_ctx_channel (
   input  logic [2:0]       job_ctx_last,
   input  logic [1:0]       job_rows,
   input  logic             job_words,
+  input  logic             job_stop,
+  input  logic             job_cancel,
   input  logic             job_command,
   input  logic [1:0]       job_command_beat,
   input  logic [8:0]       job_command_data,
@@ -92,6 +95,7 @@ module wight_ctx_channel (
 
   logic         job_active;
   logic         job_in_words;
+  logic         job_stop_q;
   logic [2:0]   job_ctx;
   logic [2:0]   job_last;
   logic [1:0]   job_rows_q;
@@ -101,6 +105,7 @@ module wight_ctx_channel (
   logic [1:0]   job_beat_q;
   logic [8:0]   job_data_q;
   logic         job_advance;
+  logic         job_skip;
   logic         command_slot;
 
   logic         mem_pending;
@@ -167,9 +172,10 @@ module wight_ctx_channel (
   end
 
   assign bist_ready = hold_q && (state == S_IDLE);
-  assign job_busy = job_active;
+  assign job_busy = job_active || ((kind == K_LOAD) && (state != S_IDLE));
   assign quiet = (state == S_IDLE) && !mem_pending && !job_active && !hold_q;
-  assign job_advance = (state == S_SEND) && (beat == 2'd3) && (kind == K_LOAD);
+  assign job_skip = (state == S_CHECK) && (kind == K_LOAD) && word_uncorrectable && !job_stop_q;
+  assign job_advance = ((state == S_SEND) && (beat == 2'd3) && (kind == K_LOAD)) || job_skip;
   assign command_slot = (state == S_IDLE) && job_active && !job_in_words && !mem_pending && !hold_q;
 
   // job iterator: contexts, then rows, then the three parts of a context
@@ -177,6 +183,7 @@ module wight_ctx_channel (
     if (!rst_n || !live) begin
       job_active <= 1'b0;
       job_in_words <= 1'b0;
+      job_stop_q <= 1'b0;
       job_ctx <= 3'd0;
       job_last <= 3'd0;
       job_rows_q <= 2'd0;
@@ -191,6 +198,7 @@ module wight_ctx_channel (
       if (job_rows != 2'd0) begin
         job_active <= 1'b1;
         job_in_words <= job_words;
+        job_stop_q <= job_stop;
         job_ctx <= job_ctx_first;
         job_last <= job_ctx_last;
         job_rows_q <= job_rows;
@@ -200,9 +208,11 @@ module wight_ctx_channel (
         job_beat_q <= job_command_beat;
         job_data_q <= job_command_data;
       end
-    end else if ((state == S_CHECK) && (kind == K_LOAD) && word_uncorrectable) begin
+    end else if ((state == S_CHECK) && (kind == K_LOAD) && word_uncorrectable && job_stop_q) begin
       job_active <= 1'b0;
       job_error <= 1'b1;
+    end else if (job_cancel) begin
+      job_active <= 1'b0;
     end else if (job_advance) begin
       if (job_part != 2'd2) begin
         job_part <= job_part + 2'd1;

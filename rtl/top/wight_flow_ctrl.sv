@@ -4,7 +4,9 @@
 // beat has returned. Mismatches stop the steps at once, and an abort then settles the advance
 // pipeline, clears the lane stages and the tiles, trims the partial beats out of the lane FIFOs and
 // reloads the active contexts.
-module wight_flow_ctrl (
+module wight_flow_ctrl #(
+  parameter int NUM_CONTEXTS = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -21,7 +23,6 @@ module wight_flow_ctrl (
   input  logic            cmd_load,
   input  logic [2:0]      cmd_ctx,
   input  logic [7:0]      cmd_tiles,
-  input  logic            seq_load_phase,
 
   input  logic            mismatch,
   input  logic            set_lost,
@@ -41,6 +42,10 @@ module wight_flow_ctrl (
   output logic [7:0]      flow_req_tiles,
   input  logic            flow_done,
   input  logic            flow_error,
+  output logic            direct_req,
+  output logic [2:0]      direct_ctx,
+  output logic [7:0]      direct_tiles,
+  input  logic            direct_done,
   input  logic            load_busy,
 
   output logic            commit,
@@ -51,14 +56,14 @@ module wight_flow_ctrl (
   output logic            truncate,
   output logic            truncate_drops_last,
   output logic            closing_request,
-  output logic            packet_open,
+  output logic            packet_unclosed,
   output logic            discard_start,
   output logic            broken,
   output logic            drain_done,
-  output logic            dirty_clear,
   output logic [2:0]      active_ctx,
   output logic            stopped,
-  output logic            stream_idle
+  output logic            stream_idle,
+  output logic            loads_pending
 );
 
   localparam logic [4:0] CREDIT_LIMIT = 5'd11;
@@ -74,13 +79,18 @@ module wight_flow_ctrl (
 
   localparam logic [31:0] DRAIN_LIMIT = wight_pkg::DRAIN_LIMIT_CYCLES - 1;
   localparam logic [31:0] SWITCH_WAIT = wight_pkg::SWITCH_WAIT_CYCLES - 1;
+  localparam logic [31:0] CONTEXTS_WORD = NUM_CONTEXTS;
   localparam logic [11:0] DRAIN_LAST = DRAIN_LIMIT[11:0];
   localparam logic [2:0] SWITCH_LAST = SWITCH_WAIT[2:0];
+  localparam logic [3:0] CONTEXT_LIMIT = CONTEXTS_WORD[3:0];
 
   logic [2:0]       mode;
   logic [3:0]       adv_q;
   logic [3:0][7:0]  outstanding;
+  logic             packet_open;
   logic             flush_mode;
+  logic             flush_check;
+  logic             flush_close;
   logic             abort_pending;
   logic             abort_for_drain;
   logic             switch_pending;
@@ -89,9 +99,6 @@ module wight_flow_ctrl (
   logic [2:0]       flushed_load_ctx;
   logic [7:0]       flushed_load_tiles;
   logic             direct_load_pending;
-  logic [2:0]       direct_load_ctx;
-  logic [7:0]       direct_load_tiles;
-  logic             request_is_direct;
   logic             drain_active;
   logic             drain_finished;
   logic [11:0]      drain_timer;
@@ -102,17 +109,27 @@ module wight_flow_ctrl (
   logic             returned;
   logic             credit_ok;
   logic             stop_event;
+  logic             stop_watch;
   logic             hold;
   logic             step_ok;
   logic             flush_step;
   logic             broken_now;
   logic             drain_end;
-  logic             load_of_active;
+  logic             drain_abort;
+  logic             context_valid;
+  logic             flush_accept;
+  logic             flush_break;
+  logic             flush_close_issue;
+  logic             switch_accept;
+  logic             switch_run;
+  logic             switch_idle;
   logic             switch_apply;
+  logic             load_accept;
+  logic             load_of_active;
   logic             request_clear;
   logic             request_reload;
   logic             issue_flushed;
-  logic             issue_direct;
+  logic             abort_active;
 
   // Credits. A step needs a FIFO word in every lane for itself and for each of the four steps that
   // may still be in the advance pipeline, so it waits while any lane FIFO holds more than 11 words.
@@ -163,28 +180,42 @@ module wight_flow_ctrl (
     end
   end
 
+  // commands as the sequencer's state takes them
+  assign context_valid = ({1'b0, cmd_ctx} < CONTEXT_LIMIT);
+  assign flush_accept = cmd_flush && !cmd_abort && seq_run && !stopped && (mode == M_NORMAL)
+                        && !abort_pending;
+  assign switch_accept = cmd_switch && context_valid;
+  assign load_accept = cmd_load && context_valid && seq_run && (cmd_tiles != 8'd0) && !flushed_load_pending
+                       && !direct_load_pending;
+  assign load_of_active = (cmd_ctx == active_ctx);
+
+  // A flush is checked for an open packet one cycle after it is taken, once its own flush mode has
+  // stopped commits. The broken packet's closing beat waits until its committed beats have returned.
+  assign flush_break = flush_check && packet_open && (mode == M_NORMAL) && !abort_pending;
+  assign flush_close_issue = flush_close && returned && (mode != M_CLEAR) && !cut;
+
   // Discarding in-flight beats breaks the open packet, or the flushing one if any of its beats is lost.
-  assign broken_now = packet_open || outstanding_any;
+  assign broken_now = packet_open || outstanding_any || flush_close;
   assign drain_end = seq_drain && drain_active && !drain_finished && (mode == M_NORMAL)
                      && !abort_pending && returned;
+  assign drain_abort = seq_drain && drain_active && !drain_finished && (mode == M_NORMAL) && !abort_pending
+                       && !returned && (stop_event || stopped || drain_expired);
 
   assign lane_clear = (mode == M_CLEAR);
-  assign truncate = (mode == M_CLEAR);
+  assign truncate = (mode == M_CLEAR) && !cut;
   assign hold_output = (mode == M_SETTLE) || (mode == M_CLEAR);
-  assign truncate_drops_last = (mode == M_CLEAR) && !packet_open && outstanding_any;
-  assign discard_start = (((mode == M_CLEAR) || drain_end || cut) && packet_open);
+  assign truncate_drops_last = (mode == M_CLEAR) && !packet_open && outstanding_any && !flush_close;
+  assign discard_start = (((mode == M_CLEAR) || drain_end || cut) && packet_open) || flush_break;
   assign drain_done = drain_end || ((mode == M_CLEAR) && abort_for_drain);
+  assign packet_unclosed = packet_open || flush_close;
 
-  assign load_of_active = (cmd_ctx == active_ctx) && (seq_run || seq_drain);
-
-  assign stream_idle = !ctrl_run && returned && (mode == M_NORMAL) && !abort_pending && !flow_req;
-
-  // broken packet, a cycle after the clear
+  // A cut counts and closes broken packets by itself, so no closing request is raised in its cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       broken <= 1'b0;
     end else begin
-      broken <= ((mode == M_CLEAR) && broken_now) || (drain_end && packet_open);
+      broken <= !cut && (((mode == M_CLEAR) && broken_now) || (drain_end && packet_open)
+                         || flush_close_issue);
     end
   end
 
@@ -195,23 +226,38 @@ module wight_flow_ctrl (
     if (!rst_n || cut) begin
       packet_open <= 1'b0;
       flush_mode <= 1'b0;
+      flush_check <= 1'b0;
+      flush_close <= 1'b0;
     end else begin
       if (commit) begin
         packet_open <= !head_last;
-      end else if ((mode == M_CLEAR) || drain_end) begin
+      end else if ((mode == M_CLEAR) || drain_end || flush_break) begin
         packet_open <= 1'b0;
       end
+
+      // A broken packet's flush holds commits until its closing beat is counted in the output.
       if ((mode == M_CLEAR) || !(seq_run || seq_drain)) begin
         flush_mode <= 1'b0;
-      end else if ((commit && head_last) || cmd_flush || hold || (seq_drain && !drain_active)) begin
+      end else if ((commit && head_last) || flush_accept || hold || (seq_drain && !drain_active)) begin
         flush_mode <= 1'b1;
-      end else if (!outstanding_any && !commit) begin
+      end else if (!outstanding_any && !commit && !flush_check && !flush_close && !broken) begin
         flush_mode <= 1'b0;
+      end
+
+      flush_check <= flush_accept;
+
+      if ((mode == M_CLEAR) || flush_close_issue) begin
+        flush_close <= 1'b0;
+      end else if (flush_break) begin
+        flush_close <= 1'b1;
       end
     end
   end
 
-  // stop, abort and drain
+  // Stop, abort and drain. Stops are taken in the normal mode only: mismatches need steps, and a
+  // lost set is a level that is still there when a switch or load has settled.
+  assign stop_watch = (seq_run || seq_drain) && (mode == M_NORMAL);
+
   always_ff @(posedge clk) begin
     if (!rst_n || cut) begin
       stopped <= 1'b0;
@@ -222,10 +268,12 @@ module wight_flow_ctrl (
       drain_timer <= 12'd0;
       drain_expired <= 1'b0;
     end else begin
-      if ((mode == M_NORMAL) && (seq_run || seq_drain) && stop_event) begin
+      if (stop_watch && stop_event) begin
         stopped <= 1'b1;
       end else if ((mode == M_RELOAD_WAIT) && flow_done) begin
         stopped <= flow_error;
+      end else if ((mode == M_LOAD) && flow_done && flow_error) begin
+        stopped <= 1'b1;
       end else if (!(seq_run || seq_drain)) begin
         stopped <= 1'b0;
       end
@@ -235,8 +283,7 @@ module wight_flow_ctrl (
       end else if (cmd_abort && (seq_run || seq_drain)) begin
         abort_pending <= 1'b1;
         abort_for_drain <= seq_drain;
-      end else if (seq_drain && drain_active && !drain_finished && (mode == M_NORMAL) && !abort_pending
-                   && !returned && (stop_event || drain_expired)) begin
+      end else if (drain_abort) begin
         abort_pending <= 1'b1;
         abort_for_drain <= 1'b1;
       end
@@ -260,15 +307,23 @@ module wight_flow_ctrl (
     end
   end
 
-  // commands waiting for a flushed array
+  // Context switch. In RUN it waits for a flushed array and for every load, so a context loaded just
+  // before it is complete. With the array not running it takes effect at once, which also lets a
+  // pending switch land at a cut or at the end of DRAIN.
+  assign switch_run = seq_run && (mode == M_NORMAL) && switch_pending && !cmd_switch && !flushed_load_pending
+                      && !direct_load_pending && !packet_open && returned && !flow_req && !load_busy
+                      && !abort_pending && !stopped;
+  assign switch_idle = switch_pending && !cmd_switch && !seq_run && !seq_drain;
+  assign switch_apply = switch_run || switch_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_pending <= 1'b0;
       switch_ctx <= 3'd0;
       active_ctx <= 3'd0;
     end else begin
-      if (cmd_switch) begin
-        switch_pending <= 1'b1;
+      if (switch_accept) begin
+        switch_pending <= (cmd_ctx != active_ctx);
         switch_ctx <= cmd_ctx;
       end else if (switch_apply) begin
         switch_pending <= 1'b0;
@@ -277,49 +332,54 @@ module wight_flow_ctrl (
     end
   end
 
-  // A switch also waits for every load, so a context loaded just before it is complete.
-  assign switch_apply = (mode == M_NORMAL) && switch_pending && !cmd_switch && !flushed_load_pending
-                        && !direct_load_pending && !packet_open && returned && !flow_req && !load_busy
-                        && !abort_pending;
-
-  assign dirty_clear = switch_apply
-                       || ((mode == M_LOAD) && flow_done && !flow_error && (flushed_load_ctx == active_ctx))
-                       || (request_is_direct && flow_done && !flow_error && (direct_load_ctx == active_ctx));
-
+  // Loads of the active context wait for a flushed array. Other loads go to the load controller at
+  // the lowest priority, and not while an abort is on its way. Loads still waiting when the array
+  // goes off are dropped, since the LOAD state reloads every context.
   always_ff @(posedge clk) begin
-    if (!rst_n || cut) begin
+    if (!rst_n || cut || !live) begin
       flushed_load_pending <= 1'b0;
       flushed_load_ctx <= 3'd0;
       flushed_load_tiles <= 8'd0;
       direct_load_pending <= 1'b0;
-      direct_load_ctx <= 3'd0;
-      direct_load_tiles <= 8'd0;
+      direct_ctx <= 3'd0;
+      direct_tiles <= 8'd0;
     end else begin
-      if (cmd_load && load_of_active && (cmd_tiles != 8'd0)) begin
+      if (load_accept && load_of_active) begin
         flushed_load_pending <= 1'b1;
         flushed_load_ctx <= cmd_ctx;
         flushed_load_tiles <= cmd_tiles;
       end else if ((mode == M_LOAD) && flow_done) begin
         flushed_load_pending <= 1'b0;
       end
-      if (cmd_load && !load_of_active && (cmd_tiles != 8'd0) && (seq_run || seq_drain || seq_load_phase)) begin
+      if (load_accept && !load_of_active) begin
         direct_load_pending <= 1'b1;
-        direct_load_ctx <= cmd_ctx;
-        direct_load_tiles <= cmd_tiles;
-      end else if (request_is_direct && flow_done) begin
+        direct_ctx <= cmd_ctx;
+        direct_tiles <= cmd_tiles;
+      end else if (direct_done) begin
         direct_load_pending <= 1'b0;
       end
     end
   end
 
+  // Idle enough for BIST: nothing committed, open, stopped or waiting in the flow
+  assign stream_idle = !ctrl_run && !packet_open && returned && !stopped && !switch_pending && !flush_mode
+                       && !flush_close && !broken && (mode == M_NORMAL) && !abort_pending && !flow_req
+                       && !flushed_load_pending && !direct_load_pending;
+
+  assign direct_req = direct_load_pending && seq_run && mem_valid && (mode == M_NORMAL) && !abort_pending;
+
+  // loads pending or running, for LOAD_BUSY
+  assign abort_active = (mode == M_SETTLE) || (mode == M_CLEAR) || (mode == M_CLEAR_WAIT)
+                        || (mode == M_RELOAD) || (mode == M_RELOAD_WAIT);
+  assign loads_pending = flushed_load_pending || direct_load_pending
+                         || ((abort_pending || abort_active) && !abort_for_drain);
+
   // Requests to the load controller. The request fields follow the mode while no request is out,
   // so only the request bit itself waits for the conditions below.
   assign request_clear = (mode == M_CLEAR);
   assign request_reload = (mode == M_RELOAD);
-  assign issue_flushed = (mode == M_NORMAL) && !abort_pending && hold && flushed_load_pending && returned
-                         && !flow_req;
-  assign issue_direct = (mode == M_NORMAL) && !abort_pending && !flushed_load_pending && direct_load_pending
-                        && !flow_req && !switch_apply;
+  assign issue_flushed = seq_run && (mode == M_NORMAL) && !abort_pending && !stopped && hold
+                         && flushed_load_pending && returned && mem_valid && !flow_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cut) begin
@@ -327,26 +387,20 @@ module wight_flow_ctrl (
       flow_req_clear <= 1'b0;
       flow_req_ctx <= 3'd0;
       flow_req_tiles <= 8'd0;
-      request_is_direct <= 1'b0;
     end else if (flow_req) begin
       if (flow_done) begin
         flow_req <= 1'b0;
-        request_is_direct <= 1'b0;
       end
     end else begin
-      flow_req <= issue_flushed || issue_direct || (request_clear && !abort_for_drain)
-                  || (request_reload && mem_valid);
-      request_is_direct <= issue_direct;
+      flow_req <= issue_flushed || (request_clear && !abort_for_drain)
+                  || (request_reload && mem_valid && seq_run);
       flow_req_clear <= request_clear;
       if (request_clear || request_reload) begin
         flow_req_ctx <= active_ctx;
         flow_req_tiles <= 8'hFF;
-      end else if (flushed_load_pending) begin
+      end else begin
         flow_req_ctx <= flushed_load_ctx;
         flow_req_tiles <= flushed_load_tiles;
-      end else begin
-        flow_req_ctx <= direct_load_ctx;
-        flow_req_tiles <= direct_load_tiles;
       end
     end
   end
@@ -359,12 +413,12 @@ module wight_flow_ctrl (
     end else begin
       case (mode)
         M_NORMAL: begin
+          wait_count <= 3'd0;
           if (abort_pending) begin
             mode <= M_SETTLE;
           end else if (issue_flushed) begin
             mode <= M_LOAD;
           end else if (switch_apply) begin
-            wait_count <= 3'd0;
             mode <= M_SWITCH_WAIT;
           end
         end
@@ -385,21 +439,20 @@ module wight_flow_ctrl (
           end
         end
 
+        // An abort that runs into DRAIN skips its reload, since the array is about to go off.
         M_RELOAD: begin
-          if (mem_valid) begin
+          if (!seq_run) begin
+            mode <= M_NORMAL;
+          end else if (mem_valid) begin
             mode <= M_RELOAD_WAIT;
           end
         end
 
-        M_RELOAD_WAIT: begin
+        // The stream resumes four cycles after a reload, as after a switch.
+        M_RELOAD_WAIT, M_LOAD: begin
+          wait_count <= 3'd0;
           if (flow_done) begin
-            mode <= M_NORMAL;
-          end
-        end
-
-        M_LOAD: begin
-          if (flow_done) begin
-            mode <= M_NORMAL;
+            mode <= M_SWITCH_WAIT;
           end
         end
 
@@ -418,6 +471,7 @@ module wight_flow_ctrl (
       assert (!(commit && flush_step));
       assert (!((mode == M_CLEAR) && (adv_q != 4'd0)));
       assert (!(closing_pending && (commit || flush_step)));
+      assert (!(flush_close && commit));
     end
   end
 

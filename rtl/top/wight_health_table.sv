@@ -153,7 +153,7 @@ module wight_health_table (
     end
   end
 
-  assign demoted = act_q && act_struck && !cut;
+  assign demoted = act_q && act_struck && !cut && !clear;
   assign demote_mask = act_struck ? set_mask : 48'd0;
 
   always_ff @(posedge clk) begin

@@ -26,7 +26,8 @@ module wight_sequencer (
   output logic       mask_next,
   output logic       seq_run,
   output logic       seq_drain,
-  output logic       seq_load_phase,
+  output logic       load_pending,
+  output logic       drain_left,
   output logic       cut,
   output logic       load_wait
 );
@@ -219,7 +220,8 @@ module wight_sequencer (
 
   assign seq_run = (state == SEQ_RUN);
   assign seq_drain = (state == SEQ_DRAIN);
-  assign seq_load_phase = (state == SEQ_LOAD);
+  assign load_pending = (state == SEQ_LOAD) && !load_failed;
+  assign drain_left = (state == SEQ_DRAIN) && (state_next != SEQ_DRAIN);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

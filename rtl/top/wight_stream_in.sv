@@ -1,7 +1,8 @@
 // Stream input: port capture, four-beat input buffer, discarding of broken packets, commit data pipe.
 // A beat is captured straight from the port, waits in the buffer until the flow controller commits it,
 // and then rides a free-running pipe that keeps it in step with the advance pipeline. While a broken
-// packet is discarded, the buffer drains one beat per cycle up to and including its tlast beat.
+// packet is discarded, the buffer drains one beat per cycle up to and including its tlast beat, and
+// outside RUN the port takes the rest of that packet but nothing after its tlast.
 module wight_stream_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,6 +37,9 @@ module wight_stream_in (
   logic        pop;
   logic        discard_pop;
   logic        discard_next;
+  logic [3:0]  held;
+  logic        last_held;
+  logic        seeking_last;
   logic [3:0][64:0] entries;
   logic [63:0] head_data;
 
@@ -93,6 +97,17 @@ module wight_stream_in (
     end
   end
 
+  // The broken packet's beats are the oldest in the buffer, so its tlast is the first one held. The
+  // held entries come from the pointers alone, which keeps the commit decision off this path.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      held[i] = ({1'b0, 2'(i) - read_ptr} < count) && entries[i][64];
+    end
+  end
+
+  assign last_held = (held != 4'd0) || (capture_valid && capture_last);
+  assign seeking_last = (discarding || discard_start) && !last_held;
+
   // pointers
   assign count_next = count + {2'd0, capture_valid} - {2'd0, pop};
 
@@ -114,11 +129,15 @@ module wight_stream_in (
 
   // Ready assumes a beat arrives in every cycle it is offered and none leaves, so the buffer never
   // overflows while its only input is a register, and the commit decision stays off this path.
+  // Outside RUN a discard raises ready only every second cycle. The port's tlast is kept off the
+  // ready register's input for timing, so ready stays low in the cycle after a beat until that beat
+  // is seen not to be the broken packet's tlast.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (accept_enable || discard_next) && ({1'b0, count} + {3'd0, capture_valid} + {3'd0, ready_q} <= 4'd3);
+      ready_q <= (accept_enable || (seeking_last && !ready_q))
+                 && ({1'b0, count} + {3'd0, capture_valid} + {3'd0, ready_q} <= 4'd3);
     end
   end
 

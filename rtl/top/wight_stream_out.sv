@@ -19,7 +19,7 @@ module wight_stream_out (
   input  logic            truncate_drops_last,
   input  logic            closing_request,
   input  logic            cut,
-  input  logic            packet_open,
+  input  logic            packet_unclosed,
 
   output logic [63:0]     m_axis_tdata,
   output logic            m_axis_tvalid,
@@ -156,14 +156,14 @@ module wight_stream_out (
     if (!rst_n) begin
       closing_count <= 9'd0;
     end else if (cut) begin
-      closing_count <= closing_count + cut_broken;
+      closing_count <= closing_count + cut_broken + {8'd0, closing_request};
     end else begin
       closing_count <= closing_count + {8'd0, closing_request} - {8'd0, closing_push};
     end
   end
 
   // cut accounting, including a flag still on its way into the FIFO
-  assign cut_broken = {1'b0, last_count} + {8'd0, skid_valid && skid_last} + {8'd0, packet_open}
+  assign cut_broken = {1'b0, last_count} + {8'd0, skid_valid && skid_last} + {8'd0, packet_unclosed}
                       + {8'd0, tlast_push_q && tlast_value_q};
   assign cut_dropped = {1'b0, tlast_count} + {8'd0, skid_valid} + {8'd0, tlast_push_q};
   assign cut_suspect = window_count + {8'd0, transfer_q} + {8'd0, m_axis_tvalid};
