@@ -31,6 +31,9 @@ if {[llength $test_ports] > 0} {
 # Instantiated clock gates stay as written, also any that the RTL holds always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The isolation clamps are instantiated AND gates and stay as written.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == AND2x2_ASAP7_75t_R"]
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
