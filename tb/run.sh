@@ -16,7 +16,8 @@ if [ -z "${FLOW_HOME:-}" ]; then
   echo "FLOW_HOME is not set, so the clock gate cell model can't be found"
   exit 1
 fi
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=($FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 # packages first, then the design, then the bench's own modules
 sources=(
@@ -38,7 +39,7 @@ mkdir -p "$build"
 if ! verilator --binary --timing -j 4 --top-module wight_array_tb --timescale 1ns/1ps \
     --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$build/obj" -o wight_array_tb \
-    "${sources[@]}" "$cells" > "$build/build.log" 2>&1; then
+    "${sources[@]}" "${cells[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"

@@ -1,4 +1,5 @@
-// Isolation clamp on the always-on supply: passes 0 while enable is low
+// Isolation clamp on the always-on supply: one kit AND gate per bit, passing 0 while
+// enable is low
 module wight_clamp #(
   parameter int WIDTH = 1
 ) (
@@ -7,6 +8,14 @@ module wight_clamp #(
   output logic [WIDTH-1:0] out
 );
 
-  assign out = in & {WIDTH{enable}};
+  // An instantiated gate keeps synthesis from merging the clamp into the logic behind it,
+  // so every clamp stays a cell of its own that the floorplan can place beside its pin.
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_cell (
+      .A(in[bit_index]),
+      .B(enable),
+      .Y(out[bit_index])
+    );
+  end
 
 endmodule
