@@ -185,9 +185,18 @@ module wight_stream_out (
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
       m_axis_tdata <= skid_data;
-      m_axis_tlast <= skid_last;
     end else begin
       m_axis_tdata <= lane_head;
+    end
+  end
+
+  // tlast is a control output, so it is known from reset on; the data needs no reset.
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (skid_valid) begin
+      m_axis_tlast <= skid_last;
+    end else begin
       m_axis_tlast <= head_last;
     end
   end
