@@ -1,0 +1,13 @@
+# The simulator's command line for the project's own gate-level runs (Poppy)
+
+# A four-state run that compiles and runs at once. The kit's cell models are read as
+# libraries, so that only the cells in use are elaborated. Specify blocks are off and the
+# run has no delays. Poppy settles a clock edge through the whole tree, clock gates
+# included, before the data that the edge launches moves, so the flip-flops need none.
+# $(call simulate,tops,log,sources,libraries,parameters,plusargs)
+define simulate
+mkdir -p $(dir $(2))
+$(SIM_TOOL) sim $(foreach top,$(1),--top $(top)) $(foreach parameter,$(5),-G $(parameter)) \
+  --threads $(THREADS) --build-threads $(THREADS) -nospecify \
+  $(3) $(foreach library,$(4),-v $(library)) $(6) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
