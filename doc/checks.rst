@@ -1,0 +1,313 @@
+=================================
+Wight-CGRA checks beside sign-off
+=================================
+
+Sign-off judges the tile and the top each on its own, with the tile at the top
+reduced to its timing view. Our own checks look at the array as one design: the
+top's final netlist with the tile's final netlist under each of its eight
+instances, both levels' parasitics, and the targets of the specification that
+sign-off does not measure. Each check is a make target in ``scripts/checks.mk``.
+It writes its figures as ``key value`` lines to ``build/checks/NAME.txt``, so
+that ``signoff/pending`` can cite them by key, and it fails on a miss. A check
+whose input is missing, or that stops before its figures, prints ``CANNOT RUN``
+and fails too.
+
+Inputs
+======
+
+Every check reads what sign-off wrote for the level it judged: the final
+netlist and DEF in ``layout/`` and the extracted parasitics in ``parasitics/``
+(``SS.spef`` and ``FF.spef``). By default these are ``build/tile/signoff_full``
+and ``build/top/signoff_full``. ``TILE_SIGNOFF`` and ``TOP_SIGNOFF`` point the
+checks at another run, and each file has its own variable (``TILE_NETLIST``,
+``TOP_DEF``, ``TOP_SPEF_DIR`` and so on). The tile's abstract comes from the
+top's own setting (``TOP_TILE_LEF``). Every run uses four threads.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 24 28
+
+   * - target
+     - measures
+     - limit
+     - keys
+   * - ``check-flat-timing``
+     - worst setup and hold slack over all paths, and over the links between
+       tiles, in each mode at SS and FF
+     - 0 ps or more; every loaded net annotated
+     - ``flat_setup_slack_ps_MODE_CORNER``, ``flat_hold_slack_ps_MODE_CORNER``,
+       ``flat_link_*``, ``flat_setup_slack_ps``, ``flat_hold_slack_ps``,
+       ``flat_unannotated_nets_MODE_CORNER``
+   * - ``check-clock``
+     - ``clk_core`` at SS: window over every register of the tiles and the
+       strip, mean insertion delay from the port, widest gap between the clock
+       pins of neighbouring tiles
+     - 100 ps; 600 ps within 30 ps; 20 ps
+     - ``clock_skew_ps``, ``clock_insertion_ps``, ``neighbour_skew_ps``
+   * - ``check-utilization``
+     - tile cells over the tile's core; the top's cells and SRAMs over the
+       strip's core; the widest channel between tiles
+     - 56% and 52%, each within 2 points; 12 um
+     - ``tile_utilization_pct``, ``top_utilization_pct``, ``channel_width_um``
+   * - ``check-slvt``
+     - SLVT cells as a share of all cells, for the tile, the top and the array
+       with eight tiles
+     - 32% each
+     - ``slvt_pct``, ``slvt_pct_tile``, ``slvt_pct_top``
+   * - ``check-clamps``
+     - tile outputs that enter the strip without a clamp, top cells on links,
+       flip-flops of the health table
+     - 0, 0, 144
+     - ``unclamped_nets``, ``link_cells``, ``health_flops``, ``clamp_misses``
+   * - ``sim-array-off``
+     - four-state run of the top's netlist with the array off: outputs and
+       registers that go unknown with the tiles' outputs, and control outputs
+       unknown after reset
+     - 0 each
+     - ``array_off_unknown_outputs``, ``array_off_unknown_registers``,
+       ``array_off_unknown_control``
+   * - ``sim-scan``
+     - scan shift through the tile's four chains and the array's eight
+     - all 12 chains give back their pattern; every scan flip-flop on a chain
+     - ``scan_chains_ok``, ``scan_chain_lengths``, ``scan_flops_unchained``
+
+``make checks`` runs all seven, and ``make check-selftest`` runs each on a bad
+input (see below).
+
+Flat timing
+-----------
+
+Each mode of the top (``func``, ``array_off``, ``scan_shift``) is timed at SS
+and at FF in a session of its own, with the top's constraints for that mode and
+clocks propagated. The top's parasitics stop at the tiles' pins, and each tile
+instance reads the tile's own with ``read_spef -path``. The script keeps to
+OpenROAD's commands and runs in the layout tool that ``tools/tools.mk`` names.
+The setup figure covers every max-delay check, recovery included. A link is a
+path through a tile input that another tile drives. In ``array_off`` the tiles'
+clock is stopped, so no link is timed there.
+
+The kit's clock gate, held open by case analysis, would pass no rising edge
+because its falling arc carries a condition that disables the default arc.
+Like sign-off, the check reads copies of the kit's sequential libraries without
+that condition, made in ``build/checks/liberty``. Without them the tiles'
+registers go untimed in ``scan_shift``.
+
+Clock
+-----
+
+The clock check uses the ``func`` session at SS. Each register counts at the
+midpoint of its early and late arrival, as sign-off takes the mean arrival.
+Clock gates and the SRAMs are left out. Neighbours are tiles side by side in a
+row and the two tiles of a column. The specification gives 600 ps of insertion
+delay as a target with no tolerance. The check allows 30 ps either way, the
+spread that sign-off allows port registers on ASAP7.
+
+Utilization
+-----------
+
+Taps, fill and decap are left out, and scan, clock tree and repair cells count.
+The strip's core runs from the core's south edge up to the bottom row of tiles.
+The specification states the targets without a tolerance, and the check allows
+2 points either way, so that a routed tile is held to its outline from both
+sides. The top misses 52% because its SRAMs stand upright; the specification
+lists that miss with its cause.
+
+Clamps
+------
+
+Every tile output other than a link (N, E and W, and the top row's S) that has
+a load in the top must drive exactly one cell, a two-input AND whose other
+input is the clamp enable. The enable is the net that most clamps take, through
+buffers and an even number of inverters, and it must be made from
+``test_mode``, ``pm_arr_pgood`` and the clamp release flip-flop. Each clamp must
+sit within 5 um of its pin, the limit of the floorplan check. A link net may
+touch only tiles. The health table's flip-flops are found by name
+(``u_health_table.copy_[abc]``).
+
+Array off
+---------
+
+The top's netlist runs with the kit's cell models and with the tiles replaced
+by a model whose every output is unknown. ``pm_arr_pgood`` stays low, so the
+sequencer never leaves OFF. After both resets, the bench asks for the array,
+offers stream beats and reads and writes registers over AHB for about 400
+cycles, while every output bit and every register of the strip is sampled at
+each falling edge of ``clk_core``. A second run drives the tiles' outputs at 0.
+An output or register counts when it is unknown in the first run and never in
+the second, so registers without a reset, which are unknown in both, are not
+counted (2,632 in the run below). The control outputs (``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``,
+``pm_arr_on_ack``) must be known after reset in both runs.
+
+The bench is ``tb/array_off_tb.sv``. ``scripts/check_sim_models.py`` writes the
+tile model and the register probes from the netlists into
+``build/checks/array_off``. The kit models RVT cells alone. The LVT and SLVT
+cells behave alike, so the runs read wrappers of the RVT models under their
+names, which the same script writes to ``build/checks/cells``.
+
+Scan shift
+----------
+
+With ``scan_en`` and ``test_mode`` high and ``pm_arr_pgood`` high (in test mode
+the clamps follow it), ``tb/scan_shift_tb.sv`` shifts a random pattern into every
+chain for longer than the longest possible chain. For each chain,
+``tb/scan_chain_check.sv`` finds the shortest delay at which every later output
+bit equals the input bit that many cycles before, inverted or not, since ASAP7's
+scan flip-flops have QN alone. That delay is the chain's length, and an unknown
+or a mismatching bit after it means a broken chain. The lengths must add up to
+every scan flip-flop of the netlists, and top chain k must be eight times tile
+chain k.
+
+Results
+=======
+
+The top's whole sign-off has not run yet, so the checks ran on the tile's
+final run and on the routed top before its ECO (sign-off's route run):
+
+``make -k checks check-selftest TILE_SIGNOFF=build/tile/signoff_full TOP_SIGNOFF=build/top/signoff_route``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 34
+
+   * - key
+     - figure
+     - limit
+     - note
+   * - ``flat_setup_slack_ps``
+     - 13.3
+     - 0
+     - ``func`` and ``array_off`` at SS, between two counts of the output
+       FIFOs in ``u_stream_out``
+   * - ``flat_hold_slack_ps``
+     - -4.4
+     - 0
+     - miss at FF in every mode: a scan input, ``u_return_stages.stage_q[294]``
+       to ``u_tile_ctl.dem_mask[40]``, which sign-off of the top also reports
+   * - ``flat_link_setup_slack_ps_func_ss``
+     - 489.4
+     - 0
+     -
+   * - ``flat_link_hold_slack_ps_func_ff``
+     - 83.3
+     - 0
+     -
+   * - ``clock_skew_ps``
+     - 85.7
+     - 100
+     - 33,096 registers, 581.8 to 667.4 ps
+   * - ``clock_insertion_ps``
+     - 597.3
+     - 600 within 30
+     -
+   * - ``neighbour_skew_ps``
+     - 4.0
+     - 20
+     - ``u_tile_0_0`` and ``u_tile_0_1``
+   * - ``tile_utilization_pct``
+     - 55.9
+     - 56 within 2
+     -
+   * - ``top_utilization_pct``
+     - 30.5
+     - 52 within 2
+     - miss: upright SRAMs
+   * - ``channel_width_um``
+     - 10.0
+     - 12
+     -
+   * - ``slvt_pct``
+     - 9.6
+     - 32
+     - tile 9.5, top 10.6
+   * - ``unclamped_nets``
+     - 141
+     - 0
+     - miss: of 196 tile outputs that enter the strip, 115 pass a buffer
+       that repair put ahead of the clamp, 4 reach three-input ANDs into which
+       synthesis merged their clamps, and 22 are gated by a net other than the
+       clamp enable
+   * - ``clamp_misses``
+     - 151
+     - 0
+     - the unclamped outputs, and ten clamps of ``u_tile_2_0`` placed 5.1 to
+       8.5 um from their pins
+   * - ``link_cells``
+     - 0
+     - 0
+     -
+   * - ``health_flops``
+     - 144
+     - 144
+     -
+   * - ``array_off_unknown_outputs``
+     - 0
+     - 0
+     -
+   * - ``array_off_unknown_registers``
+     - 0
+     - 0
+     - 2,633 registers without a reset are unknown in both runs
+   * - ``array_off_unknown_control``
+     - 1
+     - 0
+     - miss: ``m_axis_tlast`` is unknown after reset
+   * - ``scan_chains_ok``
+     - 12
+     - 12
+     - lengths 874, 875, 875, 875 in the tile; 6,992, 7,000, 7,000, 7,000,
+       1,699, 1,699, 1,700, 97 at the top
+
+Bad inputs
+==========
+
+``make check-selftest`` runs ``scripts/check_selftest.sh``. Each case makes a
+bad input from the same builds with ``tests/cases/bad_inputs.py`` or
+``tests/cases/remove_clamp.tcl``, runs one check on the good build and then on
+the bad input, and passes only if the check fails there on the case's key. For
+a bad input the key must also differ from the good build's figure, because
+some keys already miss on the good build. In the run above every check failed
+on its bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - check
+     - bad input
+     - key
+     - good, bad
+   * - ``check-flat-timing``
+     - the top's SS parasitics with the link from ``u_tile_0_0`` ``nb_e_out[0]``
+       to ``u_tile_1_0`` 2000 times heavier (``func`` only)
+     - ``flat_link_setup_slack_ps_func_ss``
+     - 489.4, -11030.2
+   * - ``check-clock``
+     - a skew limit of 1 ps (``CLOCK_SKEW_LIMIT=1``)
+     - ``clock_skew_ps``
+     - 85.7, 85.7
+   * - ``check-utilization``
+     - the top's DEF with column 3 moved 10 um east
+     - ``channel_width_um``
+     - 10.0, 20.0
+   * - ``check-slvt``
+     - the tile's netlist with every RVT cell made SLVT
+     - ``slvt_pct``
+     - 9.6, 66.3
+   * - ``check-clamps``
+     - the top's DEF without the first clamp that the check found good
+     - ``unclamped_nets``
+     - 141, 142
+   * - ``sim-array-off``
+     - the top's netlist without the clamp on ``u_tile_0_0`` ``st_dup_mismatch``
+     - ``array_off_unknown_registers``
+     - 0, 3
+   * - ``sim-scan``
+     - the tile's netlist with the scan input of its 100th scan flip-flop tied
+       low
+     - ``scan_chains_ok``
+     - 12, 10
+
