@@ -612,28 +612,44 @@ package wight_bench_pkg;
       plan[tile] = fir_parts(mode, tile % 2 == 1, coefs, FIR_SHIFT, FIR_ROUND, element, coef);
     endfunction
 
-    // The bottom tiles chain every operation other than NOP, with the FIR's selects and a
-    // MULACC at the end, and the top tiles run the FIR with four taps swapped for AND, OR,
-    // MIN and MUL. All operations take two steps, so the lanes keep the FIR's latency.
-    function void plan_ops(sample_t top[$], sample_t accumulate_coef);
-      logic [3:0] bottom_ops[NUM_ELEMENTS];
-      logic [3:0] top_ops[NUM_ELEMENTS];
+    // A context that uses every operation but NOP, several shifts and all four ports. The
+    // operand A chain and the ports to and from the strip are those of the FIR, so the lanes
+    // keep its latency, and each element takes the previous result as operand B, except the
+    // E3 of each tile, which takes the neighbouring tile's E2 result over the E/W link. So the
+    // first three elements of a tile show in its neighbour's lane, and the bottom E0, which
+    // adds its own forward register. Inputs at the array's edge are tied to 0. No operand may
+    // feed back on its own lane (the N input into the bottom E0, say), since a loop keeps
+    // values across the flush and a packet would then not start from a zero state.
+    function void plan_ops(sample_t accumulate_coef, sample_t last_coef, sample_t sign_coef);
       element_record_t records[NUM_ELEMENTS];
-      logic [3:0] op;
-      bit top_tile;
-      bottom_ops = '{OPCODE_PASS, OPCODE_ADD, OPCODE_SUB, OPCODE_XOR, OPCODE_MAX, OPCODE_MULACC};
-      top_ops = '{OPCODE_MULADD, OPCODE_AND, OPCODE_OR, OPCODE_MIN, OPCODE_MUL, OPCODE_MULADD};
-      plan_fir(SETS_SIMPLEX, top, top);
+      tile_record_t trec;
       for (int t = 0; t < NUM_TILES; t++) begin
-        top_tile = (t % 2 == 1);
-        for (int e = 0; e < NUM_ELEMENTS; e++) begin
-          op = top_tile ? top_ops[e] : bottom_ops[e];
-          records[e] = elem_record(op, top_tile ? top[e] : accumulate_coef, FIR_SHIFT, FIR_ROUND,
-                                   (e == 0) ? SOURCE_SOUTH : forward_source(e - 1),
-                                   (e == 0) ? SOURCE_SOUTH : result_source(e - 1), e == 0, 1'b1);
+        if (t % 2 == 0) begin
+          records[0] = elem_record(OPCODE_ADD, 0, 0, 0, SOURCE_SOUTH, forward_source(0), 0, 1);
+          records[1] = elem_record(OPCODE_SUB, 0, 0, 0, forward_source(0), result_source(0), 0, 1);
+          records[2] = elem_record(OPCODE_XOR, 0, 0, 0, forward_source(1), result_source(1), 0, 1);
+          records[3] = elem_record(OPCODE_XOR, 0, 0, 0, forward_source(2), SOURCE_EAST, 0, 1);
+          records[4] = elem_record(OPCODE_MAX, 0, 0, 0, forward_source(3), result_source(3), 0, 1);
+          records[5] = elem_record(OPCODE_MULADD, sign_coef, 5'd0, 1, forward_source(4),
+                                   result_source(4), 0, 1);
+          trec = tile_record(SETS_SIMPLEX, result_source(5), 1, SOURCE_SOUTH, 0, SOURCE_NORTH, 1,
+                             result_source(2), 1);
+        end else begin
+          records[0] = elem_record(OPCODE_MULACC, accumulate_coef, 5'd22, 1, SOURCE_SOUTH,
+                                   SOURCE_SOUTH, 1, 1);
+          records[1] = elem_record(OPCODE_AND, 0, 0, 0, forward_source(0), result_source(0), 0, 1);
+          records[2] = elem_record(OPCODE_OR, 0, 0, 0, forward_source(1), result_source(1), 0, 1);
+          records[3] = elem_record(OPCODE_MIN, 0, 0, 0, forward_source(2), SOURCE_WEST, 0, 1);
+          records[4] = elem_record(OPCODE_MUL, 0, 5'd21, 1, forward_source(3), result_source(3), 0,
+                                   1);
+          records[5] = elem_record(OPCODE_MULADD, last_coef, FIR_SHIFT, 1, forward_source(4),
+                                   result_source(4), 0, 1);
+          trec = tile_record(SETS_SIMPLEX, SOURCE_SOUTH, 0, result_source(2), 1, result_source(5), 1,
+                             SOURCE_SOUTH, 0);
         end
         plan[t][0] = context_part(records[0], records[1], records[2]);
         plan[t][1] = context_part(records[3], records[4], records[5]);
+        plan[t][2] = tile_part(trec);
       end
     endfunction
 
@@ -974,14 +990,12 @@ package wight_bench_pkg;
     // Run: gaps and back-pressure (DR-01)
 
     task run_gaps();
-      sample_queue_t bottom;
-      sample_queue_t top;
       logic [63:0] beats[$];
 
-      top = random_coefs(6);
       power_on_reset();
       clear_memory();
-      plan_ops(top, sample_t'($urandom_range(128) - 64));
+      plan_ops(sample_t'($urandom_range(32767) - 16384), sample_t'($urandom_range(8191) - 4096),
+               ($urandom_range(1) == 0) ? -16'sd1 : 16'sd1);
       write_plan(0);
       start_array(CTRL_RUN | CTRL_SCRUB, 4'd0);
 
@@ -1053,7 +1067,7 @@ package wight_bench_pkg;
 
     task run_switch();
       sample_queue_t coefs[6];
-      int configs[4];
+      int configs[5];
 
       coefs[0] = random_coefs(6);
       coefs[1] = random_coefs(6);
@@ -1088,11 +1102,20 @@ package wight_bench_pkg;
       wait_packets(sb.packets.size() + 4, 8000, "stream before the third switch");
       switch_context(1, "switch to simplex");
       configs[3] = current_config;
-      wait_packets(sb.packets.size() + 6, 8000, "stream after the third switch");
+
+      // SRAM edits of an idle context stay out of the tiles until a load, whatever the rewrites do
+      plan_fir(SETS_SIMPLEX, coefs[0], coefs[1]);
+      write_plan(0);
+      wait_cycles(800);
+      switch_context(0, "switch to the edited context");
+      configs[4] = current_config;
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_ACTIVE_DIRTY, 32'h1 << STATUS_ACTIVE_DIRTY,
+                 "DR-22: ACTIVE_DIRTY of an edited context");
+      wait_packets(sb.packets.size() + 6, 8000, "stream after the last switch");
       stop_feed();
 
       wait_quiet(40000, 200, "context switches");
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         note($sformatf("%0d packets under configuration %0d", sb.packets_resolved_to(configs[i]),
                        configs[i]));
         if (sb.packets_resolved_to(configs[i]) == 0)
@@ -1130,12 +1153,13 @@ package wight_bench_pkg;
       int first_count;
       int second_count;
       int third_count;
+      int count;
       logic [31:0] status;
-      int odd_tile;
       int alarm_bit;
+      bit released;
+      tile_parts_t clean[NUM_TILES];
 
-      odd_tile = 2;
-      alarm_bit = 3 * odd_tile + 1;
+      alarm_bit = 3 * 2 + 1;
       bottom = random_coefs(3);
       top = random_coefs(3);
       power_on_reset();
@@ -1144,14 +1168,16 @@ package wight_bench_pkg;
       write_plan(0);
       write_plan(1);
 
-      // context 1: E2 of tile 2 disagrees with E3
-      plan_odd(odd_tile, SETS_DUPLEX, bottom, 2, sample_t'(bottom[1] + 16'sd3001));
-      for (int part = 0; part < 3; part++) write_part(odd_tile, 1, part, plan[odd_tile][part]);
+      // context 1: E2 of each bottom tile disagrees with E3
+      for (int t = 0; t < NUM_TILES; t += 2) begin
+        plan_odd(t, SETS_DUPLEX, bottom, 2, sample_t'(bottom[1] + 16'sd3001));
+        for (int part = 0; part < 3; part++) write_part(t, 1, part, plan[t][part]);
+      end
       start_array(CTRL_RUN, 4'd0);
 
-      // the expected data is the healthy pair's, which never leaves a mismatching array
-      for (int part = 0; part < 3; part++)
-        tile_mirror[odd_tile][1][part] = tile_mirror[odd_tile][0][part];
+      // the expected data is the healthy pairs', which never leave a mismatching array
+      for (int t = 0; t < NUM_TILES; t += 2)
+        for (int part = 0; part < 3; part++) tile_mirror[t][1][part] = tile_mirror[t][0][part];
 
       set_stream(0, 30);
       send_random_packets(10, 20, 50);
@@ -1175,9 +1201,19 @@ package wight_bench_pkg;
         fail($sformatf("DR-04: pair count moved from %0d to %0d while stopped", first_count,
                        second_count));
 
+      // the bottom tiles see the same beats, so their pairs count alike
+      for (int t = 0; t < NUM_TILES; t += 4) begin
+        probe_pair_count(3 * t + 1, count);
+        if (count != first_count)
+          fail($sformatf("pair count %0d in tile %0d, %0d in tile 2", count, t, first_count));
+      end
+      probe_pair_count(3 * 6 + 1, count);
+      if (count != first_count)
+        fail($sformatf("pair count %0d in tile 6, %0d in tile 2", count, first_count));
+
       // DR-11: abort with the output held
-      for (int part = 0; part < 3; part++)
-        write_part(odd_tile, 1, part, tile_mirror[odd_tile][0][part]);
+      for (int t = 0; t < NUM_TILES; t += 2)
+        for (int part = 0; part < 3; part++) write_part(t, 1, part, tile_mirror[t][0][part]);
       command(CMD_ABORT);
       wait_cycles(100);
       stream.held_low = 0;
@@ -1207,9 +1243,50 @@ package wight_bench_pkg;
       expect_irq(IRQ_PAIR_ALARM, 500, "pair alarm");
       expect_irq(IRQ_PAIR_ALARM, 500, "pair alarm sets again while it stays");
       reg_write(ADDR_THRESHOLD, 32'h0);
+
+      // the same in the top tiles, loaded into the running context
+      plan_fir(SETS_DUPLEX, bottom, top);
+      for (int t = 1; t < NUM_TILES; t += 2) begin
+        for (int part = 0; part < 3; part++) clean[t][part] = plan[t][part];
+        plan_odd(t, SETS_DUPLEX, top, 2, sample_t'(top[1] + 16'sd3001));
+        for (int part = 0; part < 3; part++) write_part(t, 1, part, plan[t][part]);
+      end
+      irq_mark();
+      sb.open_window();
+      send_random_packets(6, 20, 40);
+      load_context(1, 8'hFF, "load of the mismatching top tiles");
+      for (int t = 1; t < NUM_TILES; t += 2)
+        for (int part = 0; part < 3; part++) tile_mirror[t][1][part] = clean[t][part];
+      expect_irq(IRQ_MISMATCH, 3000, "duplex mismatch in the top tiles");
+      wait_status(32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, 200, "STOPPED after mismatch");
+      reg_write(ADDR_THRESHOLD, 32'h1);
+      wait_cycles(8);
+      expect_reg(ADDR_PAIR_ALARM, 32'h0041_0410, 32'h0041_0410, "pair alarms of the top tiles");
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      for (int t = 1; t < NUM_TILES; t += 2)
+        for (int part = 0; part < 3; part++) write_part(t, 1, part, clean[t][part]);
+      command(CMD_ABORT);
+      wait_status((32'h1 << STATUS_STOPPED) | (32'h1 << STATUS_DISCARDING), 32'h0, 4000,
+                  "stream resumes after the second ABORT");
+      load_mirror(1, 8'hFF);
+      wait_quiet(20000, 300, "discard after the second mismatch");
+      sb.close_window();
+      retarget();
+      send_random_packets(3, 10, 40);
+      wait_quiet(20000, 200, "after the second abort");
       clear_irqs(IRQ_ALL);
       check_accounting("mismatch and abort");
-      irq_allowed = (32'h1 << IRQ_MISMATCH) | (32'h1 << IRQ_PAIR_ALARM) | (32'h1 << IRQ_BROKEN);
+
+      // a power cycle resets the tiles, and with them the pair counts
+      power.power_down(released);
+      if (!released) fail("on_ack never fell");
+      power_up_array("power-up after the mismatch");
+      reg_write(ADDR_THRESHOLD, 32'h1);
+      wait_cycles(8);
+      expect_reg(ADDR_PAIR_ALARM, 32'h0049_2492, 32'h0, "pair counts after a power cycle");
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      irq_allowed = (32'h1 << IRQ_MISMATCH) | (32'h1 << IRQ_PAIR_ALARM) | (32'h1 << IRQ_BROKEN) |
+                    (32'h1 << IRQ_DRAIN_DONE);
     endtask
 
     // Run: outvote to demotion and set lost (DR-04, DR-06, DR-13, DR-21)
@@ -1955,6 +2032,9 @@ package wight_bench_pkg;
                  "DR-22: ACTIVE_DIRTY after writing the active context");
       command(CMD_SET_MEM_VALID);
       wait_quiet(20000, 200, "DR-22: stream after MEM_VALID");
+      load_context(0, 8'h01, "reload of the active context in one tile");
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_ACTIVE_DIRTY, 32'h1 << STATUS_ACTIVE_DIRTY,
+                 "DR-22: ACTIVE_DIRTY kept by a load of one tile");
       load_context(0, 8'hFF, "reload of the active context");
       wait_status(32'h1 << STATUS_ACTIVE_DIRTY, 32'h0, 2000,
                   "DR-22: ACTIVE_DIRTY cleared by LOAD");
