@@ -15,9 +15,10 @@ or a missed target, and minor when it was a narrower case or a budget
 correction.
 
 The last column names what covers each case: a run of the top-level testbench
-(``+test=NAME``), or a flow or sign-off run. It does not say that the case
-passes. Results and figures come from the runs recorded in runs/ and in the
-README.
+(``+test=NAME``), a record in runs/ (named by its title), or one of the
+project's checks, whose results checks.rst records. It does not say that the
+case passes. Results and figures come from the runs recorded in runs/ and in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ README.
      - Voters, comparators and the tracker count only in checked slots (adv
        high, a valid word). Duplex mismatches count per pair and raise an alarm
        for software, with no automatic demotion.
-     - demotion
+     - demotion (outvotes), mismatch (pair counts and alarms)
    * - DR-05
      - The scrubber reads a word, an AHB write of a new word wins the next
        cycle, and the scrubber then writes back its copy of the old word. The
@@ -113,10 +114,12 @@ README.
        carries the SRAMs' 20 mW on a few VDD bumps.
      - serious
      - The 2.4% at peak is split 0.4% to the tile and 2.0% to the top. M8 and M9
-       carry VDD_ARR and VSS over the tiles and VDD and VSS over the strip, the
-       channels take VDD along straps, and bumps are modelled as pads. A
-       grid-only IR run precedes each outline.
-     - grid-only IR runs (runs/), then sign-off IR at both levels
+       carry VDD_ARR and VSS over the tiles and VDD and VSS over the strip,
+       each channel gets VDD from an M9 track at its centre, and bumps are
+       modelled as pads. A grid-only IR run preceded each outline.
+     - records "Tile grid-only IR estimate and strap pitch" and "Top grid:
+       grid-only static IR before the outline", and the tile's sign-off IR in
+       "Tile ECO and first whole sign-off". Sign-off IR of the top has not run.
    * - DR-10
      - The SRAM's signal pins are small M4 squares on a long edge, and M4 is
        horizontal. Turned a quarter, they can only be reached by a via from M5
@@ -124,11 +127,12 @@ README.
        the SRAM needs a strip of about 90 um, and the top's utilization falls to
        about 25% against 52%.
      - serious
-     - One turned SRAM (signal pins and supply stripes) is routed before the
-       strip is fixed. If that fails, the SRAMs stand upright and the 52% target
-       is listed as missed, with the SRAM's shape as its cause.
-     - turned-SRAM trial route (runs/), macro orientation in the CI floorplan
-       check
+     - A trial route of one turned SRAM left one short on each of its 267
+       signal pins, so the SRAMs stand upright (MY, pins facing east) in a
+       92 um strip. The top's 52% utilization target is listed as missed
+       because of the SRAM's shape (27.2% placed, 30.5% routed).
+     - record "Turned context SRAM: trial route", macro orientation in the CI
+       floorplan check
    * - DR-11
      - A cut or an abort under back-pressure dropped ``m_axis_tvalid`` without a
        transfer, which AXI4-Stream forbids, and threw away checked beats.
@@ -151,7 +155,7 @@ README.
      - A request commits only after a 256-cycle hold-off (241 ns), longer than
        the ``pm_arr_pgood`` delay plus the synchronizer, and a cut drops it. The
        SoC must drop ``pm_arr_pgood`` within 235 ns.
-     - power
+     - demotion (a cut inside the hold-off)
    * - DR-14
      - BIST runs while the array is off. Power returns, LOAD reads the March C-
        patterns (all-zero words are valid codewords), and the tiles enter RUN
@@ -165,7 +169,8 @@ README.
        so synthesis merges them and the table loses its upset protection.
      - minor
      - Synthesis keeps all 144 flip-flops.
-     - health-table flip-flop count in the CI floorplan check
+     - ``check-clamps`` (health-table flip-flop count), and the CI floorplan
+       check
    * - DR-16
      - Neighbouring tiles that split at the centre of the tree share little
        clock. 5% OCV on about 450 ps of unshared clock adds about 22 ps of hold
@@ -173,27 +178,29 @@ README.
      - minor
      - The link hold budget includes the OCV term, 52 ps in all, of which each
        tile covers 26 ps.
-     - flat timing across the hierarchy
+     - ``check-flat-timing`` (links between tiles)
    * - DR-17
      - The outline was sized before the scan flip-flops (0.073 um² more each)
        and the growth from the clock tree and repair, which take a tile from 56%
        to over 60%.
      - minor
-     - The first outline is sized from the scan-swapped area with a growth
-       allowance, and corrected after the first routed run.
-     - utilization script
+     - The outline is sized from the scan-swapped area with 10% for growth. The
+       tile is 85.86 um and routes at 55.9%.
+     - record "Tile outline at eight contexts"
    * - DR-18
      - The stream budgets of 535 and 490 ps leave out OCV and clock spread,
        which leave about 457 and 407 ps in practice.
      - minor
      - The specification derives the budgets with derates and spread (457 and
        407 ps for the derated data path). Registering at the port stands.
-     - sign-off timing of the port paths
+     - sign-off timing of the top's ports. Not covered yet, since the top's
+       whole sign-off has not run.
    * - DR-19
      - The tile's size table summed to 26,000 cells, not 28,000.
      - minor
-     - Element 3,300 cells and control 2,200 cells.
-     - cell count at the first synthesis
+     - Element 3,300 cells and control 2,200 cells. The first synthesis then
+       gave 22,758 cells at eight contexts, and nothing was added.
+     - record "First synthesis and the number of contexts"
    * - DR-20
      - VDD_ARR is cut during RESET or LOAD. The release flip-flop is 0 until RUN,
        so its clear shows nothing, and the array later runs with tiles that
@@ -202,7 +209,7 @@ README.
      - A second flip-flop on VDD, ``arr_alive``, is set on leaving POWER_UP and
        cleared asynchronously by a low ``pm_arr_pgood``. Synchronized, it is the
        cut indication in all later states. It is kept out of scan.
-     - power (cut during LOAD)
+     - power, bist (each with a cut during LOAD)
    * - DR-21
      - One upset context bit makes a healthy triplex element lose every vote.
        Its count reaches the threshold within as many cycles, far sooner than
@@ -241,3 +248,13 @@ README.
        beats sent in the 256 cycles before the cut was seen are counted as
        suspect.
      - power
+
+Cases not covered
+=================
+
+The fail bits of BIST_STATUS are never exercised. March C- finds faults in the
+SRAM array, and none can be planted through the ports, because every word that
+AHB writes is one that the array then holds. The bist run therefore sees BIST
+finish with all fail bits clear, and a failing SRAM is not covered by any run.
+
+DR-18 waits for the top's whole sign-off, as noted in its row.

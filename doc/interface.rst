@@ -81,7 +81,7 @@ wight_array ports
      - out
      - 64
      - ``clk_core``
-     - 0
+     - none
      - output beat, lane C in bits 16C+15 to 16C
    * - ``m_axis_tvalid``
      - out
@@ -160,7 +160,8 @@ wight_array ports
      - 1
      - ``hclk``
      - 1
-     - transfer done (low for wait states)
+     - transfer done (low for wait states, and for two ``hclk`` edges after
+       ``hresetn`` rises)
    * - ``ahb_hrdata``
      - out
      - 32
@@ -225,9 +226,9 @@ wight_array ports
 
 The reset column gives an output's value while the logic that drives it is in
 reset (``rst_core_n`` for ``clk_core`` ports, ``hresetn`` for ``hclk`` ports).
-The external delays are 380 ps on stream inputs, 425 ps on stream outputs and
-1.25 ns each way on AHB-Lite and ``irq``. In ``scan_shift`` each port has 40% of
-the 10 ns shift period.
+``m_axis_tdata`` has no reset and means nothing while ``m_axis_tvalid`` is low,
+while every control output is known from reset on. The external delays, drivers
+and loads of all ports are derived in spec.rst (Timing budgets).
 
 The supply pins are VDD (always on, the top and the channel cells), VDD_ARR (the
 tiles, cut by the board) and VSS, shared by both. Both rails are 0.7 V and are
@@ -241,8 +242,10 @@ beat is transferred on a rising ``clk_core`` edge at which TVALID and TREADY are
 both high.
 
 - ``s_axis_tready`` comes from a register, gated by the core reset. It is high
-  while the sequencer is in RUN and the input buffer has room, and while the
-  input discards the rest of a broken packet.
+  while the sequencer is in RUN and the input buffer has room. While the input
+  discards the rest of a broken packet it is high in every cycle in RUN, and in
+  every second cycle outside RUN, so that no beat after the packet's tlast is
+  taken (spec.rst, broken packets).
 - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` come from the output
   register. Once ``m_axis_tvalid`` is high, the beat holds until it is taken,
   also across an abort or a cut. Only a core reset drops ``m_axis_tvalid``
@@ -273,7 +276,7 @@ each NONSEQ or SEQ transfer is a single access.
        cycles, estimate). A MEM_CMD write completes after the SRAM access.
    * - write to a read-only register, or to unused bits
      - ignored, OKAY
-   * - read of CMD or MEM_CMD, or of unused bits
+   * - read of CMD, of MEM_CMD while BIST is idle, or of unused bits
      - reads 0
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
      - ERROR
@@ -284,14 +287,19 @@ each NONSEQ or SEQ transfer is a single access.
    * - a ``clk_core`` register when the core reset arrives before the core has
        acknowledged the access
      - ERROR
-   * - MEM_CMD while BIST runs
-     - ERROR, and no access is made
+   * - a read or write of MEM_CMD while BIST runs
+     - ERROR, and no SRAM access is made
    * - a transfer whose address phase ends on the first or second ``hclk`` edge
        after ``hresetn`` rises
      - ERROR
 
 ERROR is the two-cycle AHB-Lite response: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high. Errors are decided in the ``hclk`` domain
+``ahb_hresp`` high, then both high. For the two ``hclk`` edges after
+``hresetn`` rises, the slave's reset synchronizer still holds it and
+``ahb_hreadyout`` is low, which stretches any address phase that waits on it.
+An address phase that ends anyway, on the HREADY of another slave, is recorded
+by two flip-flops without reset and refused with ERROR. A transfer whose
+address phase ends on the third edge or later is served normally. Errors are decided in the ``hclk`` domain
 from the address, size, HSTATUS.core_ready and the reset synchronizer, except
 the MEM_CMD error during BIST, which the core returns with its acknowledgement.
 
@@ -306,11 +314,13 @@ Power-manager interface
      - what follows
    * - ``pm_arr_on_req`` and ``pm_arr_pgood`` high
      - the sequencer powers the array up and raises ``pm_arr_on_ack`` one cycle
-       after it enters RUN, about 185 to 235 cycles later at ``NUM_CONTEXTS`` 4 (longer
+       after it enters RUN, about 285 to 385 cycles later (estimate, longer
        while MEM_VALID is clear)
    * - ``pm_arr_on_req`` falls
      - orderly power-down: DRAIN, CLAMP, OFF. ``pm_arr_on_ack`` falls one cycle
-       after OFF is entered, at most about 4,104 cycles later.
+       after OFF is entered, at most about 4,104 cycles later. Pending
+       CMD.LOADs are dropped. Up to 17 beats (18 with the skid register) may
+       still wait for the sink, and they leave normally.
    * - ``pm_arr_pgood`` falls, at any time
      - clamps set at once, a cut is handled, and ``pm_arr_on_ack`` falls in OFF
 
@@ -1157,7 +1167,7 @@ bit order, in one cycle. A SWITCH or LOAD that names a context at or above
      - clears
      - clears
    * - BIST_START
-     - starts
+     - starts, also with CTRL.RUN set
      - refused
      - starts if the stream is idle (below), else refused
      - refused
@@ -1166,7 +1176,7 @@ bit order, in one cycle. A SWITCH or LOAD that names a context at or above
      - at once
      - at once
      - at the next packet boundary, after the flush and any load in progress.
-       While STOPPED, after the abort.
+       While STOPPED, once an abort has cleared it.
      - when DRAIN ends
      - at once
    * - LOAD
@@ -1200,14 +1210,20 @@ Further rules:
 - In RUN, BIST_START is accepted only when CTRL.RUN is 0, no packet is open, no
   committed beat is in the array, STOPPED is clear, no switch, flush or abort is
   pending, and LOAD_BUSY is 0.
+- BIST_START while BIST is already running is refused.
 - SET_MEM_VALID is ignored while BIST runs.
-- A SWITCH replaces a switch that is still pending. A switch to the context that
-  is already active does nothing.
+- A SWITCH replaces a switch that is still pending. A SWITCH to the context that
+  is already active cancels a pending switch and otherwise does nothing. A
+  switch clears no dirty flag.
 - A LOAD written while another CMD.LOAD is pending or running is ignored. A load
   waits while MEM_VALID is clear, and LOAD_BUSY stays set meanwhile.
-- A LOAD of an inactive context runs while the stream goes on. A LOAD of the
-  active context runs like a switch: at the next packet boundary, after the
-  flush, and then the stream resumes four cycles after the load.
+- A LOAD of an inactive context runs while the stream goes on. It is served
+  after every other load and is not started while an abort is pending. A LOAD
+  of the active context runs like a switch: at the next packet boundary, after
+  the flush, and then the stream resumes four cycles after the load. An
+  uncorrectable word in such a flushed load sets STOPPED.
+- CMD.LOADs still pending when the array goes off, in a cut or an orderly
+  power-down, are dropped.
 
 MEM_ADDR, MEM_CMD, MEM_STATUS and MEM_DATA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,9 +1253,11 @@ of MEM_DATA that follows sees the result.
    * - neither
      - nothing
 
-AHB reads write nothing back and do not count in ECC_CORR or ECC_UNCORR. A write
-to part 0, 1 or 2 of a context below ``NUM_CONTEXTS`` sets the dirty flag of that
-context (spec.rst, memory-valid and dirty flags). Raw writes are how the
+AHB reads write nothing back and do not count in ECC_CORR or ECC_UNCORR. A
+write, with ECC or raw, to part 0, 1 or 2 of a context sets the dirty flag of
+that context when it reaches the SRAM (spec.rst, memory-valid and dirty flags).
+While BIST runs, every access to MEM_CMD, reads included, answers ERROR and
+makes no SRAM access. Raw writes are how the
 testbench plants single- and double-bit errors.
 
 Interrupts
@@ -1292,7 +1310,7 @@ Interrupts
    * - 9
      - BROKEN
      - event
-     - a packet is broken
+     - a packet is broken (for FLUSH, when its closing beat is requested)
 
 A cause is recorded in IRQ_STATUS whether or not it is enabled. Writing 1 clears
 a bit, and a level cause sets it again in the next cycle while its condition
@@ -1371,10 +1389,12 @@ Loads, switches, flushes and aborts
      - the flush stops with the stream, and the abort that follows ends it.
    * - switch, load or flush and a cut
      - a pending switch takes effect at the cut. Loads, flushes and flushed
-       loads in progress are cancelled, and the LOAD state reloads all contexts
-       after power returns.
+       loads in progress are cancelled, pending CMD.LOADs are dropped, and the
+       LOAD state reloads all contexts after power returns.
    * - DRAIN and a mismatch
      - DRAIN ends at once with the discard, without a reload.
+   * - an abort in progress and DRAIN
+     - the abort skips its reload.
    * - CTRL.RUN cleared during a packet
      - commits stop between beats and the packet stays open. Flushes in progress
        go on.
@@ -1415,6 +1435,8 @@ Registers and counters
      - the bit stays set
    * - COUNTERS_CLEAR and an increment
      - the counter ends at the increment
+   * - a set and a clear of one dirty flag
+     - the flag stays set
    * - THRESHOLD, CTRL or IRQ_ENABLE written while events occur
      - the order is free. The new value acts from the cycle after the write
        reaches the core (for THRESHOLD, two more cycles to reach the tiles).
@@ -1436,8 +1458,9 @@ While ``rst_core_n`` is low:
 - ``s_axis_tready`` is low from the moment the reset arrives, so no beat is taken
   on the edge at which it arrives.
 - ``m_axis_tvalid`` falls at the first ``clk_core`` edge. A transfer on that edge
-  is a normal transfer of the presented beat. Beats in the input buffer, the
-  array, the lane FIFOs and the output register are lost and not counted.
+  is a normal transfer of the presented beat. ``m_axis_tlast`` is 0 from that
+  edge on. Beats in the input buffer, the array, the lane FIFOs and the output
+  register are lost and not counted.
 - The sequencer goes to OFF: ``clamp_release`` and ``arr_alive`` clear at the
   first ``clk_core`` edge, the tiles' clock is gated, their inputs are parked and
   ``rst_n`` is low. VDD_ARR is not touched. ``pm_arr_on_ack`` is 0.
@@ -1459,6 +1482,7 @@ AHB reset alone
 
 While ``hresetn`` is low, the AHB slave and the ``hclk`` side of the bridge are
 in reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and ``irq`` is 0.
+For two ``hclk`` edges after the release ``ahb_hreadyout`` is low.
 The core and the stream run on. An access whose request had reached the core is
 carried out there at most once, and after the release the bridge starts no new
 request until the core side has finished it. ``irq`` follows the core's level
@@ -1487,9 +1511,9 @@ First access after a reset
        until HSTATUS.core_ready reads 1 (16 ``clk_core`` cycles plus the
        synchronizer). ID and HSTATUS are served.
    * - ``hresetn``
-     - a transfer whose address phase ends on the first or second ``hclk`` edge
-       after the rise gets ERROR. From the third edge transfers are served
-       normally.
+     - ``ahb_hreadyout`` is low for the first two ``hclk`` edges after the rise,
+       and a transfer whose address phase ends on one of them gets ERROR. From
+       the third edge transfers are served normally.
    * - ``rst_n`` (tile)
      - a cfg beat or ``ctl_*`` value in the first cycle with ``rst_n`` high is
        taken normally.

@@ -63,7 +63,7 @@ Levels and names
    * - supplies
      - VDD (top), VDD_ARR (tiles), VSS (shared)
    * - sizing parameter
-     - ``NUM_CONTEXTS``, contexts per element, 2 to 8, planned 4
+     - ``NUM_CONTEXTS``, contexts per element, 8 (2 to 8 accepted)
 
 
 Tile
@@ -219,7 +219,7 @@ holds one bit for each committed beat in order. The lane stages move with adv
 like the tiles. The lane FIFOs do not.
 
 The lane stages also act as pipeline registers along the strip. Lane 3 crosses
-about 310 um from the input buffer to column 3, and the return lane of column 0
+about 335 um from the input buffer to column 3, and the return lane of column 0
 about as far to the output assembler.
 
 As an example, the simplex workload (two 6-tap filters per column, see
@@ -228,7 +228,7 @@ lane stages, 32 registers in the two tiles of the column (each filter takes 12
 steps from its first operand register to its last result, and the port registers
 add the rest), eight return stages and the write into the lane FIFO.
 
-A configuration must keep three rules, which the hardware does not check:
+A configuration must keep four rules, which the hardware does not check:
 
 - All four lanes have the same latency, because credits are counted for the
   four lanes together.
@@ -239,6 +239,10 @@ A configuration must keep three rules, which the hardware does not check:
   full, and a configuration that breaks the rule stalls without losing anything.
 - Each lane returns one word for each beat, also a lane that computes nothing
   (for example through PASS elements with the same latency as the other lanes).
+- No operand is fed back into its own lane's path, for example by taking the
+  word that returns at the bottom tile's N input as an operand of that tile. A
+  loop keeps its values across a flush, so the next packet would not start from
+  zero.
 
 The advance enable
 ------------------
@@ -342,6 +346,11 @@ CMD.SWITCH names the new context, and the switch runs as follows.
 No beat mixes two contexts, and no comparator sees results of the old context.
 With the workload's configuration and idle loaders, the next packet's first
 commit comes about 50 cycles after the tlast commit of the last one.
+
+These steps are the switch in RUN. Outside RUN and DRAIN the array does not
+run, so a switch takes effect at once, and a switch still pending at a cut or at
+the end of DRAIN takes effect then. interface.rst gives the command's effect in
+each state and while STOPPED.
 
 
 Checking and recovery
@@ -480,7 +489,8 @@ seen.
      - 237.6
 
 The power manager must therefore drop ``pm_arr_pgood`` within 235 ns of VDD_ARR
-leaving its tolerance, which we pass to the SoC as an integration requirement.
+leaving its tolerance, which integration.rst passes on as a requirement on the SoC's power
+manager.
 The clamps also force all requests to 0 the moment ``pm_arr_pgood`` falls, and
 the cut drops all pending requests. We count the synchronizer anyway, to avoid
 resting on the clamp alone. The same 256-cycle window sets which output beats
@@ -497,10 +507,17 @@ for each source packet, and not a silent splice of two.
 - The output appends a closing beat (data 0, tlast 1) after the packet's last
   delivered beat, and ahead of any beat of a later packet.
 - If the packet's tlast beat has not been committed, the input discards the
-  packet's remaining beats up to and including its tlast. ``s_axis_tready`` stays
-  high while discarding, also with the array off, and STATUS shows DISCARDING.
-- BROKEN counts the packet and the BROKEN cause is raised. DROPPED counts each
-  discarded beat, committed or not. Closing beats are not counted.
+  packet's remaining beats up to and including its tlast, and STATUS shows
+  DISCARDING. In RUN the input takes one beat per cycle while discarding.
+  Outside RUN, for example with the array off, ``s_axis_tready`` is high only
+  in every second cycle. The ready register may have no logic on its path to the
+  port, so it cannot see the port's tlast in the same cycle, and it waits a
+  cycle to learn that a taken beat was not the tlast. No beat after the tlast
+  is taken.
+- BROKEN counts the packet and the BROKEN cause is raised. For a packet broken
+  by FLUSH, both happen when its closing beat is requested, which is after its
+  committed beats have returned. DROPPED counts each discarded beat, committed
+  or not. Closing beats are not counted.
 
 Since the array holds at most one packet, an abort, a FLUSH or a DRAIN breaks at
 most one. A cut can break two, one whose beats were emptied from the lane FIFOs
@@ -530,19 +547,24 @@ A loader reads a word, corrects a single-bit error, and sends the word to its
 tile as four 32-bit beats in consecutive cycles on the cfg port, beat 0 first.
 Its jobs, in order of priority when several wait, are:
 
-1. the DATAPATH_CLEAR and the reload of the active context for an abort
-2. the LOAD state's load of all contexts, or a CMD.LOAD of the active context
-   (both with the array flushed)
+1. the LOAD state's load of all contexts
+2. the DATAPATH_CLEAR and reload of the active context for an abort, or a
+   CMD.LOAD of the active context (both with the array flushed)
 3. a strike reload with its TRACKER_CLEAR, and the TRACKER_CLEAR of HEALTH_CLEAR
-4. a CMD.LOAD of an inactive context, which runs while the stream goes on
-5. a background rewrite
+4. a CMD.LOAD of an inactive context, which runs while the stream goes on and is
+   not granted while an abort is pending
+5. a background rewrite, which a loader starts only when it has no other job
 
-A job that has started runs to its end unless a cut cancels it. A word takes
-about four to six cycles, and the LOAD state loads the 24 words of a column at
-``NUM_CONTEXTS`` 4 in about 100 to 150 cycles (estimate).
+The first four are given to all four loaders together, one job at a time. A job
+that has started runs to its end unless a cut cancels it, and CMD.LOADs still
+pending when the array goes off, in a cut or an orderly power-down, are dropped.
+A word takes about four to six cycles, and the LOAD state loads the 48 words of
+a column (two tiles, eight contexts, three parts) in about 200 to 300 cycles
+(estimate).
 
 An uncorrectable word is not sent. It is counted in ECC_UNCORR and raises the
-ECC_UNCORR cause, and then:
+ECC_UNCORR cause. In the LOAD state's load, a CMD.LOAD and an abort reload, all
+four loaders then stop at once:
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +576,10 @@ ECC_UNCORR cause, and then:
      - the load stops, and the sequencer waits in LOAD for LOAD_RETRY, which
        restarts the load from its first word
    * - CMD.LOAD, abort reload
-     - the job ends there. If it was writing the active context, the stream
-       stays stopped (STOPPED) until an ABORT whose reload succeeds. A context
-       whose CMD.LOAD ended this way must be loaded again before it is used.
+     - the job ends there. A CMD.LOAD of the active context (a flushed load)
+       sets STOPPED, and after an abort reload the stream stays stopped, until
+       an ABORT whose reload succeeds. A context whose CMD.LOAD ended this way
+       must be loaded again before it is used.
    * - strike reload, background rewrite
      - the word is skipped and the job goes on, since the tile still holds a
        copy of it
@@ -576,7 +599,8 @@ Scrubber
 --------
 
 With CTRL.SCRUB set, each scrubber reads the next word of its SRAM (0 to 255,
-wrapping) after 64 cycles in which the SRAM had no other access. A single error
+wrapping) once the SRAM has had 64 cycles without another access since the last
+scrub. The 64 cycles are counted in total, not in a row. A single error
 is corrected, written back and counted in ECC_CORR. An uncorrectable word is
 counted in ECC_UNCORR, raises the ECC_UNCORR cause and is left as it is. A pass
 over the 256 words takes at least 16,384 cycles (15.5 us). The scrubbers run in
@@ -592,11 +616,14 @@ all-zero and all-one words are both valid codewords. BIST_STATUS reports done
 and one fail bit per SRAM, and the BIST_DONE cause is raised at the end. All
 words are 0 afterwards.
 
-BIST starts only while the stream is stopped and no load is pending (the exact
-conditions are in interface.rst), and otherwise sets BIST_REFUSED. It starts
-once the scrubbers and loaders have finished the word in progress, and holds all
-four SRAMs until it is done. At its start it clears MEM_VALID and marks all
-contexts dirty.
+In OFF, POWER_UP and RESET, BIST_START starts BIST whatever CTRL.RUN says. In
+RUN it needs an idle stream and no load (the exact conditions are in
+interface.rst). It is refused in LOAD, DRAIN and CLAMP and while BIST is
+already running, and a refusal sets BIST_REFUSED. BIST starts once the
+scrubbers and loaders have finished the word in progress, and holds all four
+SRAMs until it is done. At its start it clears MEM_VALID and marks all contexts
+dirty. Every access to MEM_CMD meanwhile, reads included, answers ERROR
+without touching an SRAM.
 
 Memory-valid and dirty flags
 ----------------------------
@@ -610,12 +637,13 @@ SET_MEM_VALID after writing the contexts. While it is 0:
 
 This keeps the all-zero words that BIST leaves out of a running array.
 
-A dirty flag for each context says that its SRAM words may differ from the copy
-in the tiles. An AHB write (with or without ECC) to part 0, 1 or 2 of a context,
-in any column and row, sets the flag of that context, and BIST sets all of them.
-A load that covers a context in all eight tiles clears its flag when it starts.
-These loads are the LOAD state, an abort reload (active context), and a CMD.LOAD
-with all tiles in its mask. STATUS shows the flag of the active context as
+Eight dirty flags, one for each context, say that a context's SRAM words may
+differ from the copy in the tiles. An AHB write (with or without ECC) to part 0,
+1 or 2 of a context, in any column and row, sets the flag of that context when
+it reaches the SRAM, and BIST sets all eight. A load that covers a context in
+all eight tiles clears its flag when it starts. These loads are the LOAD state,
+an abort reload (active context), and a CMD.LOAD with all tiles in its mask. A
+set and a clear in the same cycle leave the flag set. STATUS shows the flag of the active context as
 ACTIVE_DIRTY. While it is set, background rewrites and strike reloads wait,
 because they would copy new words one at a time into a running array. Software
 puts its edits into effect with a CMD.LOAD of the context, which runs flushed if
@@ -628,12 +656,14 @@ Power domains and sequencing
 Isolation
 ---------
 
-Each tile output that enters the top passes a clamp, an AND gate on VDD in its
-own module (``wight_clamp``), placed beside the tile pin. A clamped net has no
-other load in the top, and the top inserts no buffer on it. Clamps pass 0, which
-is why all tile outputs are active high. There are 244 clamped nets: 18 status
-bits and 4 scan outputs for each tile, and the 17-bit S port output of each
-bottom tile. Links between tiles are not clamped, because both ends lose power
+Each tile output that enters the top passes a clamp on VDD, placed beside the
+tile pin. A clamp is one kit AND gate (``AND2x2_ASAP7_75t_R``) per bit,
+instantiated in ``wight_clamp`` so that synthesis keeps it as a cell of its own
+and does not merge it into the logic behind. A clamped net has no other load in
+the top, and the top inserts no buffer on it. Clamps pass 0, which is why all
+tile outputs are active high. There are 196 clamped nets: 12 status bits and 4
+scan outputs for each tile, and the 17-bit S port output of each bottom tile.
+The top leaves ``st_outvote`` open. Links between tiles are not clamped, because both ends lose power
 together and no top cell sits on them. The top ties the unused tile inputs low
 (N inputs of the top row, W inputs of column 0, E inputs of column 3) and leaves
 the unused outputs open.
@@ -753,17 +783,20 @@ are parked. The power manager therefore does not cut a draining array in an
 orderly power-down.
 
 A power-up takes two or three cycles to see the request, 64 in POWER_UP, 16 in
-RESET and about 100 to 150 in LOAD at ``NUM_CONTEXTS`` 4, so
-``pm_arr_on_ack`` rises about 185 to 235 cycles (0.17 to 0.22 us) after
-``pm_arr_on_req`` (estimate). LOAD also waits for MEM_VALID.
+RESET and about 200 to 300 in LOAD, so ``pm_arr_on_ack`` rises about 285 to 385
+cycles (0.27 to 0.36 us) after ``pm_arr_on_req`` (estimate). LOAD also waits
+for MEM_VALID.
 
 An orderly power-down runs DRAIN, which stops commits and flushes. An open
 packet is broken. DRAIN ends when all committed beats have returned or after
 DRAIN_LIMIT = 4,096 cycles, even under back-pressure, and discards and counts
 what is left. A mismatch or lost set in DRAIN, or DRAIN entered with the stream
 already stopped, ends it at once with the same discard, and without a reload.
-The DRAIN_DONE cause is raised when DRAIN ends. The lane FIFOs, on VDD, drain
-normally. The worst case from ``pm_arr_on_req`` falling to ``pm_arr_on_ack``
+An abort that runs into DRAIN skips its reload. The DRAIN_DONE cause is raised
+whenever the sequencer leaves DRAIN. The lane FIFOs, on VDD, drain normally.
+When ``pm_arr_on_ack`` falls, a sink that holds ``m_axis_tready`` low can still
+have up to 17 beats to take (16 in the lane FIFOs and one in the output
+register, or 18 with the skid register behind it), and they leave as usual. The worst case from ``pm_arr_on_req`` falling to ``pm_arr_on_ack``
 falling is about 3 + 4,096 + 4 + 1 cycles (3.9 us). The workload without
 back-pressure needs about 55 cycles.
 
@@ -780,7 +813,8 @@ the cut two or three cycles later. It then:
 4. adds to SUSPECT the beats that left on ``m_axis`` in the 256 cycles up to and
    including the cycle in which the cut is seen, plus the presented beat
 5. cancels loads, an abort, a flush or a flushed load in progress, drops pending
-   demotion requests, clears STOPPED, and lets a pending switch take effect
+   CMD.LOADs and demotion requests, clears STOPPED, and lets a pending switch
+   take effect
 6. raises the CUT cause and goes to OFF
 
 The output is emptied because beats computed while VDD_ARR sagged, up to 235 ns
@@ -814,7 +848,8 @@ repeaters and delay cells are placed, then south down the channel between
 columns 1 and 2 to the centre of the tile array, about 266 um in all. At the
 centre the tree splits in two. The strip's branch runs on down the same channel
 and spreads along the strip. The tiles' branch passes the one clock gate of the
-tiles, held open in test mode, and continues as an H-tree in the channels:
+tiles, held open in test mode, and continues as an H-tree in the channels
+(planned on 80 um tiles):
 
 - 90 um west and east along the channel between the rows
 - 40 um south along the channels between columns 0 and 1 and between columns 2
@@ -826,6 +861,14 @@ an estimated 300 to 350 ps of insertion delay, including the trees inside the
 tiles. The rest of the 600 ps comes from delay cells in the trunk, ahead of the first
 split, where all registers share them and they add no skew or OCV between tiles.
 
+The tree built on this plan (the record "Top: clk_core tree by hand" in
+runs/) has ten buffers on 283 um of trunk, with the tiles' clock gate moved
+beside the root at the centre. On the router's extraction the tile clock pins
+lie at 405.1 to 409.6 ps, the mean insertion is 596.0 ps for the strip's
+registers and 594.0 ps for the tiles', all registers sit in a 63.6 ps window,
+and neighbouring tile pins are within 3.3 ps. A tile adds 167 to 205 ps of its
+own behind its pin.
+
 Tiles of the same half share the tree down to its second level. The worst
 neighbours are tiles (1,R) and (2,R), which split at the centre and share only
 the trunk. Their unshared clock is about 450 ps for both branches together,
@@ -833,7 +876,8 @@ tiles' trees included (estimate), and this sets the OCV term of the link budget
 below.
 
 ``hclk`` enters on the south edge beside the AHB pins and clocks only the AHB
-slave, the hclk side of the bridge and the ``irq`` register.
+slave, the hclk side of the bridge and the ``irq`` register. Its registers
+arrive at 69 to 74 ps.
 
 Resets
 ------
@@ -874,13 +918,13 @@ Modes
 Floorplan
 =========
 
-The tiles are 80 um squares in four columns by two rows, with 10 um channels
-(at most 12 um). The strip runs along the south edge. From west to east it holds
-the input buffer and flow controller, then the AHB slave, sequencer, health
-table and BIST, then the output assembler with its lane FIFOs. The four SRAMs lie
-along the strip's south side, one under each column, turned a quarter so that
-their pins face north towards the loaders. The lane stages run along the strip's
-north side, under the tiles' S ports.
+The tiles are 85.86 um squares in four columns by two rows, with 10 um channels
+(at most 12 um) and a 5 um margin on the west, east and north sides. The strip
+runs along the south edge. From west to east it holds the input buffer and flow
+controller, then the AHB slave, sequencer, health table and BIST, then the
+output assembler with its lane FIFOs. The four SRAMs stand upright in the strip,
+one under each column, with their pins facing east to the column's loader. The
+lane stages run along the strip's north side, under the tiles' S ports.
 
 ::
 
@@ -898,86 +942,101 @@ north side, under the tiles' S ports.
      | |           | |           |    |           | |           |
      | +-----S-----+ +-----S-----+    +-----S-----+ +-----S-----+
      |  input lane stages ==>               <== return lane stages
-     | input buffer,  | AHB slave, sequencer,    | output assembler,
-     | flow control   | health table, BIST       | lane FIFOs
-     | [u_ctx_mem_0 ] [u_ctx_mem_1 ]  [u_ctx_mem_2 ] [u_ctx_mem_3 ]
+     |    +--+          +--+              +--+          +--+
+     |    |M0|          |M1|              |M2|          |M3|
+     |    |  |  input,  |  |  AHB, seq.,  |  |  output, |  |
+     |    +--+  flow    +--+  health,BIST +--+  FIFOs   +--+
      +------------------------------------------------------------+
       s_axis (west)   AHB, power, resets, scan (south)   m_axis (east)
+
+Mn marks the upright SRAM ``u_ctx_mem_n``.
 
 Outline
 -------
 
-The outline below is a first estimate. It is sized from the scan-swapped area of
-the first synthesis with an allowance for the clock tree and repair, and
-corrected from the first routed run.
+A tile's core holds its scan-swapped cell area at the 56% target, with 10% more
+for the clock tree and repair. The first estimate took 28,000 cells at an
+average 0.128 um² and gave an 80 um tile. The outline now comes from the
+synthesized tile at eight contexts (the record "Tile outline at eight contexts"
+in runs/):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - estimate
-   * - average cell, after the scan swap, tree and repair
-     - 0.128 um² (a scan flip-flop SDFHx1 is 0.365 um², 0.073 um² more than
-       DFFHQNx1)
-   * - tile cells
-     - 28,000 x 0.128 = 3,584 um²
-   * - tile side at 56%
-     - sqrt(3,584 / 0.56) = 80 um
-   * - strip contents
-     - 17,000 x 0.128 = 2,176 um² of cells, plus four SRAMs of
-       84 x 16.72 = 1,404 um² each, 7,794 um² in all
-   * - strip height at 52% over 350 um
-     - 7,794 / 0.52 / 350 = 43 um
-   * - die width
-     - 3 + 4 x 80 + 3 x 10 + 3 = 356 um
-   * - die height
-     - 43 (strip) + 10 + 80 + 10 + 80 + 3 (north margin) = 226 um
+     - figure
+   * - synthesized tile
+     - 22,758 cells, 3,309.4 um², 3,499 flip-flops
+   * - after the scan swap (SDFHx1 is 0.0729 um² larger than DFFHQNx1)
+     - 3,309.4 + 3,499 x 0.0729 = 3,564.4 um²
+   * - core at 56%, with 10% growth
+     - 3,564.4 x 1.10 / 0.56 = 7,001 um², 83.7 um a side
+   * - tile
+     - 83.7 + 2 x 1.08 um of margin, rounded up to the 0.54 um grid of rows and
+       sites: 85.86 um
+   * - routed tile
+     - 3,912.7 um² of cells in the 83.70 um core, 55.9% (the cells grew 9.8%)
+
+The strip is as tall as an upright SRAM needs. The macro is 84 um tall and
+stands 1.2 um above the die edge, and about 25 rows of cells (6.8 um) lie above
+it, under the tiles, which gives 92 um. The die is then:
+
+- width: 5 + 4 x 85.86 + 3 x 10 + 5 = 383.44 um
+- height: 92 + 85.86 + 10 + 85.86 + 5 = 278.72 um
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - region (estimate)
+   * - region
      - x (um)
      - y (um)
-   * - strip core
-     - 3 to 353
-     - 0 to 43
-   * - channel under the bottom row
-     - 3 to 353
-     - 43 to 53
+   * - strip
+     - 0 to 383.44
+     - 0 to 92
    * - bottom row, columns 0 to 3
-     - 3-83, 93-173, 183-263, 273-353
-     - 53 to 133
+     - 5-90.86, 100.86-186.72, 196.72-282.58, 292.58-378.44
+     - 92 to 177.86
    * - channel between the rows
-     - 3 to 353
-     - 133 to 143
+     - 5 to 378.44
+     - 177.86 to 187.86
    * - top row, columns 0 to 3
      - as the bottom row
-     - 143 to 223
+     - 187.86 to 273.72
    * - north margin (clock trunk)
-     - 0 to 356
-     - 223 to 226
+     - 0 to 383.44
+     - 273.72 to 278.72
+
+The bottom row sits directly on the strip, and soft blockages keep the strip's
+logic out of the channels and margins, which hold only the clock tree, the
+clamps beside the tiles' pins and the buffers that those need.
 
 Utilization is measured by the project's script on the routed design, with
 scan, clock tree and repair cells counted and fill, decap and tap cells left
 out. A tile's figure is its cell area over its core. The top's is its standard
 cells and SRAMs over the strip's core, since the channels hold only the clock
-tree, clamps and links. The targets are 56% for the tiles and 52% for the top.
+tree and clamps. The targets are 56% for the tiles and 52% for the top.
+
+The top misses its target because of the SRAM's shape. With the SRAMs turned, a
+43 um strip would have held the estimated 7,794 um² of cells and SRAMs at 52%
+(7,794 / 0.52 / 350 um). Upright, the four SRAMs (5,617 um²) and 3,793 um² of
+placed cells fill 27.2% of a strip core of about 34,700 um² (the record "Top:
+first placement at the slow corner" in runs/), and the routed top reads 30.5%
+(checks.rst). This is a listed miss.
 
 SRAM orientation
 ----------------
 
 The SRAM is 16.72 by 84 um with all signal pins on M4 along one long edge. Its
-LEF allows a quarter turn, which lays the long side along the strip and faces
-the pins north. M4 is horizontal, though, so the turned pins can only be reached
-by a via from M5, and that via's M4 enclosure may overlap the macro's M4
-obstruction. The first floorplan therefore routes one turned SRAM, signal pins
-and supply stripes, before the strip is fixed, and the result is recorded in
-runs/. If that fails, the SRAMs stand upright, the strip grows to about 90 um,
-and the top's utilization falls to about 25% (7,794 um² over 350 x 90 um). The
-52% target is then listed as missed, with the SRAM's shape as its cause.
+LEF allows a quarter turn, which would lay the long side along the strip. M4 is
+horizontal, though, so the turned pins can only be reached by a via from M5, and
+that via's M4 enclosure reaches into the macro's M4 obstruction. A trial route
+of one turned SRAM left one short on every one of its 267 signal pins, while the
+upright macro routed without a violation (the record "Turned context SRAM:
+trial route" in runs/). The SRAMs therefore stand upright, mirrored (MY) so that
+their pins face east, and SRAM C's east edge lies 4 um west of column C's centre
+line.
 
 Pins
 ----
@@ -990,10 +1049,11 @@ without a buffer. Pins on the south and north edges are on M5, and those on the
 east and west edges on M4. The top row's interface nets run over the bottom row
 on M7 and drop into the channel between the rows.
 
-The top's pins follow the data flow: ``clk_core`` at the northwest corner, the
-67 ``s_axis_*`` pins on the strip's west edge, the 67 ``m_axis_*`` pins on its
-east edge, and AHB, ``hclk``, power control, resets and scan on the south edge
-between them.
+The top's pins follow the data flow. ``clk_core`` enters at the northwest
+corner, the 67 ``s_axis_*`` pins sit on the strip's west edge and the 67
+``m_axis_*`` pins on its east edge. On the south edge, the western half holds
+the AHB pins, ``hclk``, ``hresetn`` and ``irq``, and the eastern half holds
+``rst_core_n``, the power-manager pins, the scan ports and ``test_mode``.
 
 
 Power grid and IR budget
@@ -1002,9 +1062,9 @@ Power grid and IR budget
 Tiles route signals up to M5 and carry their grid on M5 and M6, with their
 supply pins on M6. The top routes up to M7. M8 and M9 carry both rails, VDD_ARR
 with VSS over the tiles and VDD with VSS over the strip, each under its own
-bumps. The channels' cells (clock tree and clamps) take VDD from the strip's
-grid through straps along the channels. Bumps at 50 um pitch cover the outline,
-and each bump is modelled as a pad-sized set of feed points on its straps.
+bumps. Bumps at 50 um pitch cover the outline as a checkerboard of supply and
+ground. Each 16 um bump is modelled as feed points 4 um apart on the M9 straps
+under it.
 
 The limit is a static drop of 3% per rail at 1.25 times peak power. Peak load is
 all 48 elements in simplex on random data at full stream rate with scrubbing
@@ -1029,20 +1089,46 @@ add on VDD_ARR, and we share the 2.4% out between them:
      - 2.4%
      - 16.8 mV
 
-The tile gets the small share because its grid spans only 80 um between feed
-points, while the top carries the current from bumps shared by two rails. VDD,
-which only the top carries, is held to the top's 2.0% as well.
+The tile gets the small share because its M6 pins are fed from above over its
+whole area, while the top carries the current from bumps shared by two rails.
+VDD, which only the top carries, is held to the top's 2.0% as well.
 
-For scale, the 50 um grid gives about 28 bump sites, three rows over the tiles
-and one over the strip, and a VDD_ARR bump feeds about 5,000 um² of tile. At an
-estimated 1.6 W/mm² over the tiles, a tile draws about 10 mW at peak and the
-eight tiles about 82 mW (117 mA). The four SRAMs add 20 mW on the few VDD bumps
-of the strip. These are estimates, to be replaced by the workload's power.
+For scale, our first estimate was 1.6 W/mm² over the tiles, about 10 mW for a
+tile at peak and 82 mW (117 mA) for the eight, with the four SRAMs adding 20 mW
+on the strip's VDD bumps. Sign-off's power of the routed tile over the
+workload's steady window is 10.64 mW at TT (the record "Tile ECO and first whole
+sign-off" in runs/).
+
+Tile grid
+---------
 
 The six multipliers of a tile draw the highest current under M5 straps that the
-switch also routes on, so the tile's strap pitch is set from its IR map. A
-grid-only IR run with estimated currents is made before either outline is
-fixed, and recorded in runs/.
+switch also routes on, so the strap pitch was set from a grid-only IR estimate
+on the placed tile (the record "Tile grid-only IR estimate and strap pitch" in
+runs/). Most of the drop lies on the M1 and M2 rails between M5 straps and grows
+with the square of the M5 pitch. The stock 5.4 um pitch read 0.66% on the first
+RTL against the 0.4% share, so the M5 and M6 straps are 2.7 um apart (0.37% on
+the same placement). On the routed tile, sign-off reads 0.134% on VDD and
+0.122% on VSS at 10.64 mW, or 0.167% at 1.25 times that power.
+
+Top grid
+--------
+
+The M9 pitch is chosen near 10 um so that it divides the tile pitch (9.59 um for
+the 95.86 um pitch), and a VDD track sits at the centre of each vertical
+channel. That track carries VDD over the full height, and M8 patches between
+the VDD_ARR and VSS straps drop it to the channel's M7 straps, which come every
+5.4 um so that each channel holds one of each net. The channels' cells (clock
+tree and clamps) thereby hang on the strip's bumps. Without the M9 tracks they
+were fed only along M5 to M7 straps 170 um long, and the first grid-only run
+dropped 3.19% on VDD (the record "Top grid: grid-only static IR before the
+outline" in runs/).
+
+The outline holds 8 x 6 bumps: two rows over the strip (8 VDD and 8 VSS) and
+four over the tiles (16 VDD_ARR and 16 VSS). With the tile's own abstract and
+estimated peak currents, the grid-only run reads 1.48% on VDD and 0.78% on
+VDD_ARR and VSS, each inside the top's 2.0%. Sign-off's IR check has not yet
+run on the top.
 
 
 Timing budgets
@@ -1050,8 +1136,10 @@ Timing budgets
 
 All timing is at SS with 5% OCV, with hold also checked at FF. Setup uncertainty
 is 3% of the period (28.3 ps for ``clk_core``, 75 ps for ``hclk``) and hold
-uncertainty 10 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs
-drive 10 fF. SLVT cells are at most 32% of all cells.
+uncertainty 10 ps. Every input of both levels is driven by
+``BUFx4_ASAP7_75t_R``. The top's outputs drive 10 fF. SLVT cells are at most
+32% of all cells. External delays count from the mean clock arrival at the
+block's registers, at both levels.
 
 Stream ports
 ------------
@@ -1098,6 +1186,8 @@ and to the data path.
 Both sides are registered at the port. The port paths are a register, a buffer
 or two and the wire to the pin, well inside 388 ps, and ``m_axis_tready`` has
 room for the few gates of the output register's load enable.
+``pm_arr_on_ack``, which the power manager synchronizes, takes the stream
+outputs' 425 ps.
 
 Neighbour links
 ---------------
@@ -1141,13 +1231,21 @@ side. Hold needs 10 + 20 + 22 = 52 ps. The tile constraints give each side
 half of it, and the top adds no buffer on the 340 link bits. Flat timing across
 the hierarchy checks the sum with real clock arrivals.
 
+In the tile's constraints these shares become external delays on every link
+and scan pin: 943 - 28.3 - 400 = 515 ps at most, and 26 - 10 = 16 ps at least
+(written as -16 ps, since the check adds the 10 ps uncertainty back). Link and
+scan outputs drive 4 fF.
+
 Top-to-tile paths
 -----------------
 
 The cfg, control and status ports run between a tile and the strip, whose
 registers may sit anywhere in the 100 ps window. The tile's side gets at most
 300 ps in each direction and the top gets the rest, which covers the M7 route of
-the top row over the bottom row. Hold on these paths is fixed on the top's side,
+the top row over the bottom row. The tile's constraints therefore put
+943 - 28.3 - 300 = 615 ps of external delay (0 ps for hold) on its ``cfg_*``,
+``ctl_*``, ``rst_n``, ``scan_en`` and ``test_mode`` inputs and its ``st_*``
+outputs, which drive 20 fF. Hold on these paths is fixed on the top's side,
 after the clamp on tile outputs, since the net between a tile pin and its clamp
 takes no buffer.
 
@@ -1172,7 +1270,10 @@ Recovery and removal on the asynchronous clear of ``clamp_release`` and
 the end of a glitch meets the one cycle that sets ``clamp_release``, ``arr_alive``
 still shows the cut.
 
-In ``scan_shift`` each port has 40% of the 10 ns shift period.
+In ``scan_shift`` each port has 40% of the 10 ns shift period. In ``func`` and
+``array_off`` the scan ports keep 40% of their clock's period (``clk_core`` for
+chains 0 to 6, ``hclk`` for chain 7), since the specification gives them no
+mission-mode budget.
 
 
 Test
@@ -1194,33 +1295,46 @@ of the chains. In ``scan_shift`` both clocks run at 100 MHz with ``scan_en`` and
 Sizes
 =====
 
+The first estimates compare with the first synthesis (the record "First
+synthesis and the number of contexts" in runs/) as below. The tile's units are
+from the synthesis at four contexts, and the totals at eight.
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 46 27 27
 
    * - unit
      - estimate (cells)
-   * - element (x6)
-     - 3,300
+     - synthesized (cells)
+   * - element
+     - 3,300 each
+     - 1,723 to 1,759 each
    * - switch, voters, comparators
      - 6,000
-   * - ports, tracker, configuration slave, control
+     - 9,280
+   * - ports, tracker, configuration slave
      - 2,200
+     - 912
+   * - context store
+     - in the elements
+     - 2,187 at four contexts
    * - tile
      - 28,000
-   * - stream input, output and flow control
-     - 3,500
-   * - four loaders with SEC-DED, and scrubbers
-     - 7,000
-   * - AHB slave, BIST, sequencer, health table, clamps, SRAM hold buffers
-     - 6,500
+     - 22,758
    * - top
      - 17,000
+     - 18,574
    * - whole block (8 tiles and the top)
      - 241,000
+     - 200,638
 
-``NUM_CONTEXTS`` moves a tile by roughly 700 cells per context. It is set after
-the first synthesis, within 2 to 8, to bring the tile nearest 28,000 cells.
+The element came out at about half its estimate, and the switch at half as much
+again, since each of its 16 outputs carries its own voter and comparator. The
+tile synthesizes to 20,238, 21,124, 22,638 and 22,758 cells at 2, 4, 6 and 8
+contexts. No allowed count reaches 28,000, so ``NUM_CONTEXTS`` is 8, the
+nearest, and no logic was added to make up the difference. With the scan swap,
+clock tree, hold buffers and repair, the routed tile has 26,372 cells without
+fill and taps (the record "Tile ECO and first whole sign-off" in runs/).
 
 
 Verification
@@ -1290,10 +1404,11 @@ The testbench runs (``+test=NAME``) are:
      - context switches between simplex, duplex and triplex in mid-stream, with
        no mismatch or outvote
    * - mismatch
-     - duplex mismatch, stop, abort and broken packets, under back-pressure
+     - duplex mismatch, stop, abort and broken packets under back-pressure, and
+       pair alarms
    * - demotion
-     - outvotes under back-pressure, two strikes, demotion, set lost and pair
-       alarms
+     - outvotes under back-pressure, a cut inside the hold-off, two strikes,
+       demotion and set lost
    * - ecc
      - corrected and uncorrectable words in loads and scrubbing, and AHB writes
        racing the scrubber
@@ -1304,8 +1419,9 @@ The testbench runs (``+test=NAME``) are:
      - each reset alone in mid-traffic, and an access in the first cycle after
        each reset ends
    * - bist
-     - March C- with planted faults, BIST with the array off followed by a
-       power-up, BIST in RUN
+     - March C- on fault-free SRAMs, BIST with the array off followed by a
+       power-up, a cut during LOAD, BIST refused while streaming, BIST in RUN,
+       an uncorrectable word in the LOAD state with LOAD_RETRY
 
 Stream protocol assertions run in all of them. Beside the testbench, the
 project's scripts run a scan shift simulation through all chains, a short
@@ -1314,6 +1430,11 @@ timing across the hierarchy, the utilization measurement, and the CI floorplan
 check (utilization, keep-outs, pin sides, macro orientation, scan chains,
 routing layers and the health table's 144 flip-flops). Their results, like all
 other figures, are recorded in runs/ and the README.
+
+The fail bits of BIST_STATUS are never exercised. March C- finds faults in the
+SRAM array, and no such fault can be planted through the ports, since every
+word that AHB writes is one that the array then holds. The testbench therefore
+sees BIST finish with all fail bits clear, and a failing SRAM is not covered.
 
 
 Open points
@@ -1328,4 +1449,9 @@ Open points
 - Discarding waits for a tlast beat. A source that never sends one keeps the
   input discarding until a core reset.
 - The 235 ns limit on the delay of ``pm_arr_pgood`` is a requirement on the
-  SoC's power manager.
+  SoC's power manager, stated in integration.rst.
+- The BIST fail bits are not covered (see Verification).
+- Some mutants of the tile survive every run of the testbench, because their
+  effect cannot be told apart at the ports (for example in the cfg slave's
+  decode of the context slice and in the voters' replica selection).
+  signoff/pending lists them with their count.

@@ -1,0 +1,322 @@
+===============================
+Wight-CGRA integration notes
+===============================
+
+Wight-CGRA reaches the SoC as one hard block, ``wight_array``, 383.44 by
+278.72 um in ASAP7. It holds eight instances of the hardened tile
+``wight_tile`` on the switchable rail VDD_ARR, and a strip along its south edge
+on the always-on VDD with the stream ports, the AHB-Lite slave, the power
+sequencer and four context SRAMs. The payload processor carries two arrays, so
+the block is placed twice. These notes give what the SoC team needs to place,
+power, clock, time and test it. The behaviour at the ports is specified in
+interface.rst, and the sizes and budgets are derived in spec.rst.
+
+
+Hand-off
+========
+
+``make handoff`` collects the views of both levels into ``build/handoff``, one
+folder for each level. It takes the layouts after the ECO step and the netlists
+and parasitics from the whole sign-off run of each level, so it needs both runs
+to have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - view
+     - ``wight_tile``
+     - ``wight_array``
+   * - GDS
+     - the routed tile
+     - the routed top, with the tile's GDS and the kit's cells merged in
+   * - LEF
+     - abstract of the tile
+     - none
+   * - Liberty
+     - slow (SS), typical (TT) and fast (FF) timing views
+     - none
+   * - netlist
+     - final netlist, scan stitched
+     - final netlist, scan stitched, with the tiles and SRAMs as instances
+   * - SPEF
+     - one for each corner that sign-off extracts
+     - one for each corner that sign-off extracts
+   * - SDC
+     - ``func``, ``scan_shift``, the port budgets (``ports.sdc``) and the
+       clock of the timing views (``views.sdc``)
+     - ``func``, ``array_off``, ``scan_shift`` and the port budgets
+       (``ports.sdc``)
+   * - UPF
+     - one domain on the tile's supply pins
+     - PD_TOP on VDD and PD_ARRAY (the eight tiles) on VDD_ARR, with the
+       clamps as the isolation strategy
+
+The SoC times the block from its netlist and SPEF with the tile's Liberty views,
+since no abstract or timing view of ``wight_array`` itself is handed off.
+
+A few points about these files need care:
+
+- The context SRAM (``fakeram_256x128``) is an abstract in the kit, without
+  layout and with a typical timing view only. Its cell in the top's GDS is
+  empty and must be filled with the SoC's own SRAM. The constraints derate the
+  SRAM's arcs by 10% each way, and figures that rest on its typical view are
+  estimates.
+- The tile's supply pins are named VDD and VSS. In the top, every tile's VDD is
+  connected to VDD_ARR.
+- Each mode's SDC sources ``ports.sdc`` by its path in the repository, and
+  ``ports.sdc`` takes the mean clock arrival at the block's registers from a
+  procedure of the sign-off installation (``at_mean_arrival``). The files must
+  be read from a checkout, or those lines replaced by the SoC's equivalent.
+- The ``array_off`` constraints hold the sequencer's clamp release and alive
+  flip-flops by case analysis on their output pins, which carry the names that
+  synthesis gave them.
+
+
+Supplies and bumps
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - supply
+     - voltage
+     - use
+   * - VDD
+     - 0.7 V
+     - always on: the strip, the SRAMs, the clock tree and clamps in the
+       channels
+   * - VDD_ARR
+     - 0.7 V
+     - the eight tiles, cut by the board's latch-up limiter with or without
+       warning
+   * - VSS
+     - 0 V
+     - ground of both
+
+VDD must be up whenever the block is used. The power states have no case with
+VDD_ARR on and VDD off.
+
+Bumps sit at 50 um pitch over the whole outline, 8 columns by 6 rows, centred
+on the die (the first at 16.72, 14.36 um). They form a checkerboard of supply
+and ground. The two rows over the strip carry VDD and VSS (8 of each), and the
+four rows over the tiles carry VDD_ARR and VSS (16 of each). Each bump lands on
+the block's M9 straps. These positions are ours, and an SoC bump map that
+differs needs a new IR analysis.
+
+The limit is a static drop of 3% per rail at 1.25 times peak power, which is
+2.4% at peak. Peak is all 48 elements in simplex on random data at full stream
+rate, with scrubbing on and 5 mW for each SRAM. Since the drops of the two
+levels add on VDD_ARR, the budget is split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - share at peak
+     - at 0.7 V
+   * - tile grid (M5 and M6)
+     - 0.4%
+     - 2.8 mV
+   * - top grid (bumps, M9, M8, down to the tile's M6 pins)
+     - 2.0%
+     - 14.0 mV
+
+VDD is held to the top's 2.0%. The analyses take the bumps as ideal sources, so
+any drop ahead of the bumps is outside these figures. The tile's sign-off reads
+0.134% at 10.64 mW (TT, the workload's steady window) in the record "Tile ECO
+and first whole sign-off" in runs/. The top's grid has only had a grid-only run
+with estimated currents, recorded in "Top grid: grid-only static IR before the
+outline".
+
+
+Clocks
+======
+
+``clk_core`` runs at 1.06 GHz (943 ps) and enters at the northwest corner, on
+M4 at the west edge 2.5 um below the north edge. The SoC's clock generator lies
+beyond that corner. The block's tree is built to a mean insertion delay of
+600 ps at SS from the pin to its registers, so that the SoC can balance its own
+stream registers to the same figure. The tree as built reads 596.0 ps for the
+strip's registers and 594.0 ps for the tiles', inside a 63.6 ps window (the
+record "Top: clk_core tree by hand" in runs/).
+
+``hclk`` is the 400 MHz AHB-Lite clock, asynchronous to ``clk_core``. It enters
+on the western half of the south edge and clocks only the AHB slave, its side of
+the bridge and the ``irq`` register, which it reaches in about 70 ps.
+
+Both clocks run at 100 MHz during scan shift.
+
+
+Power manager
+=============
+
+The SoC's power manager talks to the block through three pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - pin
+     - dir
+     - rule
+   * - ``pm_arr_pgood``
+     - in
+     - asynchronous, high while VDD_ARR is within its tolerance. It must fall
+       within 235 ns of VDD_ARR leaving its tolerance. A low pulse clears the
+       clamp release at once and is handled as a full cut.
+   * - ``pm_arr_on_req``
+     - in
+     - asynchronous level, high to ask for the array. A change must last at
+       least three ``clk_core`` cycles to be seen.
+   * - ``pm_arr_on_ack``
+     - out
+     - a ``clk_core`` register, to be synchronized by the power manager. High
+       while the array runs.
+
+The 235 ns come from the 256-cycle hold-off on demotion requests, less the
+synchronizer and the register behind the clamp (spec.rst, Hold-off). A slower
+power-good could let errors from a sagging rail demote healthy elements for
+good.
+
+A power-up starts when ``pm_arr_on_req`` and ``pm_arr_pgood`` are both high.
+The sequencer waits 64 cycles with power good, resets and loads the tiles, and
+raises ``pm_arr_on_ack`` as it enters RUN, about 285 to 385 cycles after the
+request (estimate). It waits in LOAD, with ``pm_arr_on_ack`` low, until software
+has declared the SRAM contents valid.
+
+An orderly power-down (a cut with warning) starts when ``pm_arr_on_req`` falls.
+The power manager must hold it low until ``pm_arr_on_ack`` falls and may cut
+VDD_ARR only after that. The array drains, clamps its outputs, stops the tiles'
+clock and parks their inputs before the acknowledgement falls, at most about
+4,104 cycles (3.9 us) after the request fell. The stream sink must keep taking
+beats, since up to 17 can still be queued on VDD at that point (18 with the
+skid register).
+
+A cut without warning is a fall of ``pm_arr_pgood`` at any time. The clamps
+close at once, and the sequencer discards the work in flight, counts it in its
+registers and raises the CUT interrupt. The suspect beats of the last 256
+cycles are counted for software. ``pm_arr_on_ack`` falls when the sequencer
+reaches OFF.
+
+
+Resets
+======
+
+``rst_core_n`` (the ``clk_core`` domain) and ``hresetn`` (the ``hclk`` domain)
+are asserted asynchronously and released through reset synchronizers inside
+the block. The registers behind them use synchronous resets, so each clock must
+run while its reset is low. Either reset can be asserted alone in mid-traffic,
+and the other domain runs on. After ``rst_core_n`` rises, the core registers
+answer AHB only once HSTATUS.core_ready reads 1. After ``hresetn`` rises,
+``ahb_hreadyout`` is low for two ``hclk`` edges, and a transfer whose address
+phase ends in that window gets ERROR. interface.rst gives the full behaviour.
+The tiles' reset comes from the sequencer and is not a pin. Both resets are
+held inactive during scan test.
+
+
+Port budgets
+============
+
+External delays count from the mean clock arrival at the block's registers. All
+inputs are modelled as driven by ``BUFx4_ASAP7_75t_R`` and all outputs as
+driving 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk_core``
+     - 380 ps
+     - 425 ps
+   * - ``pm_arr_on_ack``
+     - ``clk_core``
+     -
+     - 425 ps
+   * - ``ahb_*``, ``irq``
+     - ``hclk``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_in``, ``scan_out`` (chains 0 to 6, and 7)
+     - ``clk_core``, ``hclk``
+     - 40% of the period
+     - 40% of the period
+   * - all ports in ``scan_shift``
+     - both at 10 ns
+     - 4 ns
+     - 4 ns
+
+Minimum delays are 0 on all of them. ``rst_core_n``, ``pm_arr_pgood`` and
+``pm_arr_on_req`` are bounded by one ``clk_core`` period and ``hresetn`` by one
+``hclk`` period, without a hold check. The stream carries one 64-bit beat in
+each direction per cycle, and ``s_axis_tready`` comes straight from a register.
+
+
+Scan
+====
+
+The block has eight chains, with ports ``scan_in[7:0]`` and ``scan_out[7:0]``,
+the shift enable ``scan_en`` and the static ``test_mode``. Shift runs at 100 MHz
+on both clocks with ``scan_en`` and ``test_mode`` high. In test mode the clamps
+follow ``pm_arr_pgood`` alone, so VDD_ARR must be on and ``pm_arr_pgood`` high
+for chains 0 to 3 to pass the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 40 30
+
+   * - chain
+     - clock
+     - contents
+     - length
+   * - 0 to 3
+     - ``clk_core``
+     - tile chain k through all eight tiles, each passing its clamp
+     - 6,992, 7,000, 7,000, 7,000
+   * - 4 to 6
+     - ``clk_core``
+     - the strip's flip-flops, west to east
+     - 1,699, 1,699, 1,700
+   * - 7
+     - ``hclk``
+     - the ``hclk`` flip-flops
+     - 97
+
+The lengths are those of the shift simulation in checks.rst, on the routed top
+before its ECO. The scan flip-flops drive only QN, so the data is inverted at
+each stage. The reset synchronizers and the two isolation flip-flops
+(``clamp_release`` and ``arr_alive``), which are cleared asynchronously, are the
+only flip-flops left out of the chains. Only shifting has been simulated, and no
+capture patterns or fault coverage are part of the hand-off.
+
+
+Two arrays
+==========
+
+The processor carries two arrays, and each is a complete ``wight_array`` with
+its own pins. Nothing is shared between them: each needs its own ``clk_core``
+at its own northwest corner balanced to 600 ps, its own resets, power-manager
+handshake, AHB-Lite select, interrupt, scan ports and bumps. Both read the same
+ID, so software tells them apart by address. Whether the two VDD_ARR rails are
+cut together or apart is the SoC's choice, and each array handles its own cut.
+The SoC's supply must carry twice one array's peak load. Only the unmirrored
+block has been built and timed, and a mirrored placement would move the clock
+corner.
+
+
+What is not signed off
+======================
+
+The block counts as signed off only when one ``make signoff`` run passes at
+both levels. The README's table gives the current state of each target, and
+signoff/pending lists every miss with its figure. One miss is known and stays:
+the top's 52% utilization target, which the upright SRAMs rule out (spec.rst,
+Floorplan). The fail bits of BIST are not covered by any simulation (spec.rst,
+Verification).
