@@ -54,13 +54,14 @@ TILE_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_SIDE=$(TILE_SIDE)
 TILE_FLOW := flow/common/setup.tcl flow/tile/constraints.tcl
 TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile early-tile check-tile check-tile-routed ir-tile views-tile equiv-tile clean-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile early-tile check-tile check-tile-routed ir-tile views-tile equiv-tile picture-tile signoff-tile clean-tile
 
 synth-tile: $(TILE)/synth/wight_tile.v
 floorplan-tile: $(TILE)/2_floorplan.def
 place-tile: $(TILE)/3_place.def
 cts-tile: $(TILE)/4_cts.def
 route-tile: $(TILE)/5_route.def
+eco-tile: $(TILE)/6_final.def
 gds-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth.stamp: $(TILE_RTL) $(TILE_SDCS) tools/synth.tcl FORCE
@@ -95,11 +96,25 @@ $(TILE)/route.stamp: $(TILE)/4_cts.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/route
 $(TILE)/5_route.def: $(TILE)/route.stamp
 	$(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
 
+# sign-off's parasitics of the routed tile, which the ECO reads
+TILE_ROUTE_SPEF := $(TILE)/signoff_route/parasitics
+$(TILE_ROUTE_SPEF)/SS.spef: $(TILE)/5_route.def
+	@mkdir -p $(TILE)/logs
+	signoff run signoff/wight_tile.toml --only parasitics -D stage=5_route --out $(TILE)/signoff_route -j $(THREADS) \
+	  > $(TILE)/logs/signoff_route.log 2>&1 || { tail -20 $(TILE)/logs/signoff_route.log; exit 1; }
+
+$(TILE)/eco.stamp: $(TILE)/5_route.def $(TILE_ROUTE_SPEF)/SS.spef $(TILE_SDCS) $(TILE_FLOW) flow/tile/eco.tcl \
+    $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TILE_SETTINGS))
+
+$(TILE)/6_final.def: $(TILE)/eco.stamp
+	$(call layout,flow/tile/eco.tcl,$(TILE)/logs/6_eco.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC) SPEF_DIR=$(TILE_ROUTE_SPEF))
+
 # timing views and abstract, one session per corner
 TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE)/wight_tile_$(corner).lib)
 views-tile: $(TILE_VIEWS) $(TILE)/wight_tile.lef
 
-$(TILE)/wight_tile_%.lib: $(TILE)/5_route.def constraints/wight_tile/views.sdc flow/tile/abstract.tcl
+$(TILE)/wight_tile_%.lib: $(TILE)/6_final.def constraints/wight_tile/views.sdc flow/tile/abstract.tcl
 	$(call layout,flow/tile/abstract.tcl,$(TILE)/logs/views_$*.log,OUT_DIR=$(TILE) CORNER=$*)
 
 # The slow corner's session also writes the abstract LEF and the netlist.
@@ -110,7 +125,8 @@ $(TILE)/wight_tile.lef $(TILE)/wight_tile.v: $(TILE)/wight_tile_slow.lib
 $(TILE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(TILE)/6_final.gds: $(TILE)/5_route.def $(TILE)/klayout.lyt
+# The technology file's layer map is the platform's, and the kit's cells stay instances.
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt
 	klayout -zz -rd design_name=wight_tile -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd layer_map= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/6_final_gds.log 2>&1 || { tail -20 $(TILE)/logs/6_final_gds.log; exit 1; }
@@ -122,7 +138,7 @@ early-tile: $(TILE)/3_place.def
 check-tile: $(TILE)/3_place.def
 	$(call layout,scripts/check_tile.tcl,$(TILE)/logs/check_placed.log,DEF=$< STAGE=placed)
 
-check-tile-routed: $(TILE)/5_route.def
+check-tile-routed: $(TILE)/6_final.def
 	$(call layout,scripts/check_tile.tcl,$(TILE)/logs/check_routed.log,DEF=$< STAGE=routed)
 
 $(TILE)/3_place_equiv.v: $(TILE)/3_place.def flow/tile/equiv_netlist.tcl
@@ -135,6 +151,18 @@ equiv-tile: $(TILE)/3_place_equiv.v
 ir-tile: $(TILE)/3_place.def
 	$(call layout,flow/tile/ir_estimate.tcl,$(TILE)/logs/ir_estimate.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
 
+# layout picture, drawn by OpenROAD's own viewer
+picture-tile: doc/pictures/wight_tile.png
+
+doc/pictures/wight_tile.png: $(TILE)/6_final.def flow/tile/picture.tcl
+	mkdir -p $(dir $@) $(TILE)/logs
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1 || { tail -20 $(TILE)/logs/picture.log; exit 1; }
+
+# whole sign-off of the tile
+signoff-tile: $(TILE)/6_final.gds
+	signoff run signoff/wight_tile.toml -j $(THREADS) --out $(TILE)/signoff_full
+
 clean-tile:
 	rm -rf $(TILE)
 
@@ -143,3 +171,70 @@ clean-tile:
 
 # The project's own checks across levels
 -include scripts/checks.mk
+
+# Gates on a placed level: no constraint that matches nothing, every supply pin on its net,
+# every macro legal
+gate-tile: $(TILE)/3_place.def
+	tools/log_gate.sh $(TILE)/logs/2_floorplan.log $(TILE)/logs/3_place.log
+	$(call layout,flow/common/check_supplies.tcl,$(TILE)/logs/check_supplies.log,DB=$(TILE)/3_place.odb)
+	@grep "supply pins off their net" $(TILE)/logs/check_supplies.log
+
+gate-top: $(TOP)/3_place.def
+	tools/log_gate.sh $(TOP)/logs/2_floorplan.log $(TOP)/logs/3_place.log
+	$(call layout,flow/common/check_supplies.tcl,$(TOP)/logs/check_supplies.log,DB=$(TOP)/3_place.odb)
+	@grep "supply pins off their net" $(TOP)/logs/check_supplies.log
+
+# The gates seen to fail on bad inputs
+gate-selftest: $(TILE)/3_place.def
+	! tools/log_gate.sh tests/cases/gate/unmatched_constraint.log
+	$(call layout,tests/cases/gate/break_supply.tcl,$(TILE)/logs/break_supply.log,DB=$(TILE)/3_place.odb BAD_DB=$(TILE)/3_place_bad.odb)
+	DB=$(TILE)/3_place_bad.odb $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(TILE)/logs/check_supplies_bad.log flow/common/check_supplies.tcl > /dev/null 2>&1; test $$? -ne 0
+	grep "unconnected supply pin" $(TILE)/logs/check_supplies_bad.log
+
+# The checks that run on every landing (the README's test command). The function checks
+# of both levels and the tile's flow run side by side under make -j 3.
+CI := $(BUILD)/ci
+SIGNOFF_CORES ?= 5
+
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-flow
+
+ci: ci-model ci-function-tile ci-function-array ci-flow
+	@echo "ci: every check passed"
+
+ci-model:
+	bash tests/model/run.sh
+
+ci-function-tile:
+	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
+
+ci-function-array:
+	signoff run signoff/wight_array.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/signoff_array
+
+# the tile through placement with its gates, checks and proof, then the top's synthesis
+ci-flow: gate-tile gate-selftest check-tile equiv-tile early-tile synth-top
+	signoff run signoff/wight_array.toml --early $(TOP)/synth/wight_array.v -j $(THREADS) --out $(CI)/early_array
+
+# Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks
+.PHONY: signoff handoff
+
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
+
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlists, parasitics, SDC and UPF
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TILE)/6_final.gds $(TOP)/6_final.gds views-tile
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/wight_tile $(HANDOFF)/wight_array
+	cp $(TILE)/6_final.gds $(HANDOFF)/wight_tile/wight_tile.gds
+	cp $(TILE)/wight_tile.lef $(TILE)/wight_tile_slow.lib $(TILE)/wight_tile_typical.lib $(TILE)/wight_tile_fast.lib $(HANDOFF)/wight_tile/
+	cp $(TILE_SIGNOFF)/layout/final.v $(HANDOFF)/wight_tile/wight_tile.v
+	cp $(TILE_SIGNOFF)/parasitics/*.spef $(HANDOFF)/wight_tile/
+	cp constraints/wight_tile/*.sdc upf/wight_tile.upf $(HANDOFF)/wight_tile/
+	cp $(TOP)/6_final.gds $(HANDOFF)/wight_array/wight_array.gds
+	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF)/wight_array/wight_array.v
+	cp $(TOP_SIGNOFF)/parasitics/*.spef $(HANDOFF)/wight_array/
+	cp constraints/wight_array/*.sdc upf/wight_array.upf $(HANDOFF)/wight_array/
+	@ls -R $(HANDOFF)

@@ -71,7 +71,17 @@
   "seconds": 40,
   "instance": "dut.u_tile_0_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=duplex",
+   "+test=triplex",
+   "+test=gaps",
+   "+test=switch",
+   "+test=mismatch",
+   "+test=demotion",
+   "+test=ecc",
+   "+test=power",
+   "+test=resets",
+   "+test=bist"
   ]
  },
  "spec": "doc/spec.rst",

@@ -79,3 +79,12 @@ detailed router's count of violations.
      -
      -
      - 3,793 um², 27.2%
+   * - `2026-12-21-tile-eco-signoff <2026-12-21-tile-eco-signoff.rst>`_
+       (ECO and whole sign-off)
+     - ECO, signed-off timing
+     - +31.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,913 um², 55.9%

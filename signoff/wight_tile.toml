@@ -1,9 +1,14 @@
 include = "signoff/wight_tile.limits.toml"
 design = "designs/wight_tile.json"
 
+# The ECO's output is signed off. The ECO itself reads sign-off's parasitics of the routed
+# tile, from a run with -D stage=5_route.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/tile/synth/wight_tile.v"
-def = "build/tile/5_route.def"
+def = "build/tile/$stage.def"
 gds = "build/tile/6_final.gds"
 
 [[mode]]
@@ -47,3 +52,18 @@ input_ns = [0.0, 0.615]
 name = ["st_*"]
 output_ns = [0.0, 0.615]
 load_ff = 20.0
+
+# Power and drop are taken over the workload's steady window, where all 48 elements run in
+# simplex on random data at full stream rate. That is the peak load against which the
+# tile's share of 0.4% of drop is set.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# The tile keeps test_mode in its port list for the top's scan wiring. Its clock gates take
+# scan_en, and it has no clock mux or asynchronous reset for test mode to bypass.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port is kept for the top's scan wiring; no tile logic depends on test mode"

@@ -5,7 +5,7 @@
 set corner $::env(CORNER)
 set ::env(CORNERS) $corner
 source flow/common/setup.tcl
-read_db $::env(OUT_DIR)/5_route.odb
+read_db $::env(OUT_DIR)/6_final.odb
 source $::env(RC_TCL)
 
 # extracted parasitics
