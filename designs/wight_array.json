@@ -86,7 +86,8 @@
    "+test=ecc",
    "+test=power",
    "+test=resets",
-   "+test=bist"
+   "+test=bist",
+   "+test=contexts"
   ]
  },
  "spec": "doc/spec.rst",

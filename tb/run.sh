@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 period_ns=0.943
-all_runs=(workload duplex triplex gaps switch mismatch demotion ecc power resets bist)
+all_runs=(workload duplex triplex gaps switch mismatch demotion ecc power resets bist contexts)
 runs=("${all_runs[@]}")
 if [ $# -gt 0 ]; then
   runs=("$@")

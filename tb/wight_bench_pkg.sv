@@ -2065,6 +2065,179 @@ package wight_bench_pkg;
                     (32'h1 << IRQ_ECC_UNCORR) | (32'h1 << IRQ_DRAIN_DONE);
     endtask
 
+    // Run: every context slot in use, then the dirty flag and background rewrites
+
+    function void set_element(int tile, int element, element_record_t record);
+      plan[tile][element / 3][36 * (element % 3) +: 36] = record;
+    endfunction
+
+    // Each slot gets its own mapping, so a cfg write that lands in the wrong slot, part or beat
+    // changes some lane's results
+    function void plan_slot(int ctx);
+      sample_queue_t coefs;
+      case (ctx)
+        0: plan_fir(SETS_SIMPLEX, random_coefs(6), random_coefs(6));
+        1: begin
+          // operand B of the first tap is the previous sample, taken through the pair's voter
+          plan_fir(SETS_DUPLEX, random_coefs(3), random_coefs(3));
+          for (int t = 0; t < NUM_TILES; t++) begin
+            coefs = random_coefs(1);
+            for (int e = 0; e < 2; e++)
+              set_element(t, e, elem_record(OPCODE_MULADD, coefs[0], FIR_SHIFT, FIR_ROUND,
+                                            SOURCE_SOUTH, forward_source(0), 1'b0, 1'b1));
+          end
+        end
+        2: begin
+          // E1 and E5 idle in their triplex sets, so each vote has one invalid member. The
+          // second tap takes operand A from the first tap's results, where E1 is the odd one.
+          plan_fir(SETS_TRIPLEX, random_coefs(2), random_coefs(2));
+          for (int t = 0; t < NUM_TILES; t++) begin
+            coefs = random_coefs(1);
+            set_element(t, 1, elem_record(OPCODE_NOP, 0, 0, 0, SOURCE_SOUTH, SOURCE_SOUTH, 1'b1,
+                                          1'b1));
+            for (int e = 3; e < 5; e++)
+              set_element(t, e, elem_record(OPCODE_MULADD, coefs[0], FIR_SHIFT, FIR_ROUND,
+                                            result_source(0), forward_source(0), 1'b0, 1'b1));
+            set_element(t, 5, elem_record(OPCODE_NOP, 0, 0, 0, SOURCE_SOUTH, SOURCE_SOUTH, 1'b1,
+                                          1'b1));
+          end
+        end
+        3: begin
+          // Full-scale bottom lanes and a MULACC at shift 22 in the top E1, whose sum passes
+          // bit 37 after about 128 steps. E2 to E5 pass it on unchanged.
+          for (int i = 0; i < 6; i++) coefs.push_back(16'sd16383);
+          plan_fir(SETS_SIMPLEX, coefs, random_coefs(6));
+          for (int t = 1; t < NUM_TILES; t += 2) begin
+            set_element(t, 1, elem_record(OPCODE_MULACC, 16'sd32767, 5'd22, 1'b1,
+                                          forward_source(0), result_source(0), 1'b0, 1'b1));
+            for (int e = 2; e < NUM_ELEMENTS; e++)
+              set_element(t, e, elem_record(OPCODE_MULADD, 16'sd0, FIR_SHIFT, FIR_ROUND,
+                                            forward_source(e - 1), result_source(e - 1), 1'b0,
+                                            1'b1));
+          end
+        end
+        4: plan_ops(sample_t'($urandom_range(32767) - 16384),
+                    sample_t'($urandom_range(8191) - 4096),
+                    ($urandom_range(1) == 0) ? -16'sd1 : 16'sd1);
+        5: begin
+          // E1 of tile 5 idles, so that only it is outvoted once a threshold is set. Its B
+          // select still votes on the first tap's results, E1's own among them.
+          plan_fir(SETS_TRIPLEX, random_coefs(2), random_coefs(2));
+          set_element(5, 1, elem_record(OPCODE_NOP, 0, 0, 0, SOURCE_SOUTH, result_source(0), 1'b0,
+                                        1'b1));
+        end
+        6: plan_fir(SETS_DUPLEX, random_coefs(3), random_coefs(3));
+        default: begin
+          // the mixed operations again, each element given another one
+          plan_ops(sample_t'($urandom_range(32767) - 16384),
+                   sample_t'($urandom_range(8191) - 4096),
+                   ($urandom_range(1) == 0) ? -16'sd1 : 16'sd1);
+          for (int t = 0; t < NUM_TILES; t++) begin
+            plan[t][0][36 + 3 : 36] = OPCODE_ADD;
+            plan[t][0][72 + 3 : 72] = OPCODE_MAX;
+            plan[t][1][3:0] = OPCODE_ADD;
+            plan[t][1][36 + 3 : 36] = OPCODE_XOR;
+          end
+        end
+      endcase
+    endfunction
+
+    task expect_dirty(bit dirty, string label);
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_ACTIVE_DIRTY, 32'(dirty) << STATUS_ACTIVE_DIRTY,
+                 label);
+    endtask
+
+    task run_contexts();
+      logic [63:0] beats[$];
+      logic [31:0] base;
+      logic [31:0] count;
+      longint start;
+      int address;
+
+      power_on_reset();
+      clear_memory();
+      for (int ctx = 0; ctx < MAX_CONTEXTS; ctx++) begin
+        plan_slot(ctx);
+        write_plan(ctx);
+      end
+      start_array(CTRL_RUN | CTRL_REWRITE, 4'd0);
+      set_stream(0, 100);
+
+      // each slot in turn
+      for (int ctx = 0; ctx < MAX_CONTEXTS; ctx++) begin
+        if (ctx != 0) switch_context(ctx, $sformatf("switch to context %0d", ctx));
+        if (ctx == 3) begin
+          for (int sign = 0; sign < 2; sign++) begin
+            beats.delete();
+            for (int i = 0; i < 240; i++) beats.push_back({4{sign ? 16'h8000 : 16'h7FFF}});
+            send_packet(beats);
+          end
+        end
+        send_random_packets(2, 10, 40);
+        wait_quiet(8000, 100, $sformatf("stream on context %0d", ctx));
+
+        // a load that leaves out a tile keeps the dirty flag
+        write_part(2 * (ctx % 4), ctx, 0, sram_mirror[2 * (ctx % 4)][ctx][0]);
+        expect_dirty(1, $sformatf("ACTIVE_DIRTY after a write to context %0d", ctx));
+        load_context(ctx, ~(8'h1 << ctx), $sformatf("load of context %0d without tile %0d", ctx,
+                                                    ctx));
+        expect_dirty(1, $sformatf("ACTIVE_DIRTY after a load of context %0d without tile %0d",
+                                  ctx, ctx));
+        load_context(ctx, 8'hFF, $sformatf("load of context %0d into every tile", ctx));
+        expect_dirty(0, $sformatf("ACTIVE_DIRTY after a load of context %0d into every tile",
+                                  ctx));
+      end
+
+      // A single error planted in a word of the active context makes every read of it count
+      // in ECC_CORR, which shows the loads and rewrites that reach it
+      counters_clear();
+      address = int'(sram_context_address(0, active_ctx, 0));
+      mem_write(0, address, secded_encode(sram_mirror[0][active_ctx][0]) ^ (128'h1 << 40), 1'b1);
+      expect_dirty(1, "ACTIVE_DIRTY after a raw write");
+      load_context(active_ctx, 8'hFF, "load of the word with an error");
+      expect_dirty(0, "ACTIVE_DIRTY after the load of the word with an error");
+
+      // rewrites of a clean active context follow a load of another one
+      load_context(0, 8'hFF, "load of an idle context");
+      reg_read(ADDR_ECC_CORR, base);
+      count = base;
+      start = bus.cycle;
+      while (count == base && bus.cycle - start < 1500) begin
+        wait_cycles(50);
+        reg_read(ADDR_ECC_CORR, count);
+      end
+      if (count == base)
+        fail($sformatf("ECC_CORR stayed at %0d for %0d cycles, so no rewrite read the word",
+                       base, bus.cycle - start));
+      switch_context(0, "switch after the rewrites");
+      send_random_packets(3, 10, 40);
+      wait_quiet(8000, 100, "stream after the rewrites");
+      expect_reg(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "DROPPED across the context slots");
+      expect_reg(ADDR_ECC_UNCORR, 32'hFFFF_FFFF, 32'h0, "ECC_UNCORR across the context slots");
+
+      // two strikes demote E1 of tile 5
+      command(CMD_HEALTH_CLEAR);
+      switch_context(5, "switch to the context with an idle E1 in tile 5");
+      reg_write(ADDR_THRESHOLD, 32'h1);
+      for (int strike = 0; strike < 2; strike++) begin
+        send_random_packets(1, 10, 20);
+        wait_quiet(8000, 100, $sformatf("outvotes before strike %0d", strike + 1));
+        wait_cycles(HOLD_OFF + 200);
+      end
+      expect_reg(ADDR_STRIKES0, 32'hFFFF_FFFF, 32'h1 << 31, "strike of E1 in tile 5");
+      expect_reg(ADDR_HEALTH0, 32'hFFFF_FFFF, 32'h1 << 31, "demotion of E1 in tile 5");
+      expect_reg(ADDR_UNCHECKED, 32'h0000_FFFF, 32'h0, "two healthy members still checked");
+      demotion = 48'h1 << 31;
+
+      // the pair of E0 and E1 in a duplex context is left with one healthy member
+      switch_context(6, "switch to duplex with a demoted element");
+      expect_reg(ADDR_UNCHECKED, 32'h0000_FFFF, 32'h0000_0020, "tile 5 unchecked");
+      send_random_packets(2, 10, 40);
+      wait_quiet(8000, 100, "duplex with one pair unchecked");
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      irq_allowed = 32'h1 << IRQ_DEMOTED;
+    endtask
+
     // Dispatch and end of run
 
     task run();
@@ -2083,6 +2256,7 @@ package wight_bench_pkg;
         "power": run_power();
         "resets": run_resets();
         "bist": run_bist_power();
+        "contexts": run_contexts();
         default: fail($sformatf("no run named %0s", test_name));
       endcase
     endtask
