@@ -206,13 +206,13 @@ ci-model:
 	bash tests/model/run.sh
 
 ci-function-tile:
-	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
+	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
 
 ci-function-array:
-	signoff run signoff/wight_array.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/signoff_array
+	signoff run signoff/wight_array.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_array
 
 # the tile through placement with its gates, checks and proof, then the top's synthesis
-ci-flow: gate-tile gate-selftest check-tile equiv-tile early-tile synth-top
+ci-flow: gate-tile gate-selftest check-tile equiv-tile early-tile views-tile synth-top
 	signoff run signoff/wight_array.toml --early $(TOP)/synth/wight_array.v -j $(THREADS) --out $(CI)/early_array
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks
