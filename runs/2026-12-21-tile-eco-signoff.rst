@@ -96,14 +96,19 @@ The whole run, ``signoff run signoff/wight_tile.toml -j 4 --out build/tile/signo
 
 At that time the tile's design file ran only the workload, so the ALU operations other
 than multiply-add, the duplex and triplex voting and the tracker's counts were never
-reached. The design file now runs all eleven runs of the testbench. The record's figures
-were written with ``--record``.
+reached. The design file now runs all eleven runs of the testbench, and
+``--only bench,coverage,mutants,gatesim,size,placement,routing,record`` then passed every
+run on the RTL and both netlists, and coverage with 97.1% of lines and 94.8% of branches.
+Mutants still fail (13 of 30 and 5 of 20 caught), and stand in ``signoff/pending`` with
+the places of the survivors. The record's figures were written with ``--record``, and the
+same run found all 12 of them within 2%.
 
 Power and drop first counted the whole workload run, reset and context loading included
-(5.56 mW). The specification sets the tile's 0.4% of drop against peak load, which is the
-workload's steady window with all 48 elements in simplex on random data at full stream
-rate, so ``[power]`` now takes the window that the testbench prints
-(``steady_start_ns`` to ``steady_end_ns``, 2,801 to 5,146 ns).
+(5.56 mW, drop 0.073%). The specification sets the tile's 0.4% of drop against peak load,
+which is the workload's steady window with all 48 elements in simplex on random data at
+full stream rate, so ``[power]`` now takes the window that the testbench prints
+(``steady_start_ns`` to ``steady_end_ns``, 2,801 to 5,146 ns). A second draw of DRC
+windows (``--only drc --seed 2``) also passed.
 
 .. list-table::
    :header-rows: 1

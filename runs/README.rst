@@ -88,3 +88,21 @@ detailed router's count of violations.
      - 0
      - 0
      - 3,913 um², 55.9%
+   * - `2026-12-21-top-clock-tree <2026-12-21-top-clock-tree.rst>`_
+       (clk_core by hand, window 63.6 ps)
+     - clock tree
+     - +15.5
+     - 0
+     - +7.2
+     -
+     -
+     -
+   * - `2026-12-21-top-route-signoff <2026-12-21-top-route-signoff.rst>`_
+       (ECO and whole sign-off)
+     - ECO, signed-off timing
+     - +27.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 4,607 um², 29.5%

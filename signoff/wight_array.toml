@@ -2,13 +2,16 @@ include = "signoff/wight_array.limits.toml"
 design = "designs/wight_array.json"
 
 # Where the tile's views come from: its own build, or the stand-ins that
-# flow/top/tile_abstract.tcl writes (-D tile_views=build/top)
+# flow/top/tile_abstract.tcl writes (-D tile_views=build/top). The ECO's output is signed
+# off; the ECO itself reads sign-off's parasitics of the routed top, from a run with
+# -D stage=5_route.
 [vars]
 tile_views = "build/tile"
+stage = "6_final"
 
 [files]
 synth = "build/top/synth/wight_array.v"
-def = "build/top/6_final.def"
+def = "build/top/$stage.def"
 gds = "build/top/6_final.gds"
 
 [[mode]]
@@ -53,6 +56,12 @@ lib = { slow = "$tile_views/wight_tile_slow.lib", typical = "$tile_views/wight_t
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every NONSEQ or SEQ transfer is a single access, so the slave ignores the burst type and protection, and htrans[1] alone tells a transfer from IDLE and BUSY"
+
 # Resets: asserted asynchronously, released through reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -71,6 +80,15 @@ scheme = "other"
 from = ["rst_core_n", "hresetn"]
 modes = ["scan_shift"]
 reason = "the tester holds both resets inactive for the whole scan test"
+
+# A low pm_arr_pgood clears the clamp release at once and so closes every clamp, and the
+# registers and tile pins behind the clamps see the tiles' outputs fall to 0 at any moment.
+# This entry comes ahead of the synchronizer's, which would otherwise take these crossings.
+[[crossing]]
+scheme = "other"
+from = ["pm_arr_pgood"]
+to = ["u_tile_status.*", "u_return_stages.stage_q*", "u_tile_*.scan_in*"]
+reason = "behind the clamps lie only a tile that has just lost power: the cut that u_sequencer.u_sync reports two cycles later discards the return lane stages, a demotion seen within the hold-off is dropped, and the next tile's scan input is unpowered too"
 
 # Power manager inputs
 [[crossing]]
@@ -102,8 +120,8 @@ reason = "acknowledge, core-ready and interrupt level, synchronized in u_ahb_sla
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_regs.bridge_rdata*"]
-reason = "held by the core from the acknowledge's rise until the request falls"
+from = ["u_core_regs.bridge_rdata*", "u_core_regs.bridge_error*"]
+reason = "read data and the refusal flag, held by the core from the acknowledge's rise until the request falls"
 
 # Scan flip-flops are swapped in after the floorplan and stitched after a first
 # placement; the tile chains pass through the tiles and their clamps in the RTL.

@@ -17,7 +17,8 @@ foreach {name type} {VDD POWER VSS GROUND VDD_ARR POWER} {
     $net setSigType $type
   }
 }
-add_global_connection -net VDD_ARR -inst_pattern {u_tile_.*} -pin_pattern {^VDD$} -power
+# The tiles alone, not the strip's cells of u_tile_status, u_tile_ctl and u_tile_clamps
+add_global_connection -net VDD_ARR -inst_pattern {^u_tile_[0-9]+_[0-9]+$} -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

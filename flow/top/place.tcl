@@ -2,12 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_db $out_dir/2_pdn.odb
-source $platform_dir/setRC.tcl
-read_sdc $::env(SDC)
-if {[info exists ::env(DONT_USE)]} {
-  set_dont_use $::env(DONT_USE)
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file dirname [info script]]/constraints.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
@@ -63,9 +58,22 @@ foreach name $unclamped {
 }
 
 # Port buffers and electrical repair
+# Later repairs would take out the buffer of an input that has slack to spare, such as
+# hresetn, so every port buffer is kept as it is.
 estimate_parasitics -placement
 buffer_ports
 repair_design
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk_core hclk}} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+    }
+  }
+}
 
 # Setup repair at the slow corner
 estimate_parasitics -placement

@@ -5,15 +5,36 @@ set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/top"}
 file mkdir $out_dir
 set_thread_count 4
 
-# Slow corner
-if {[llength [get_libs -quiet *]] == 0} {
-  foreach flavour {RVT LVT SLVT} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*] {
-      read_liberty $lib
-    }
+# Corners: slow alone through placement, slow and fast from the clock tree on. The kit's
+# lists are the Makefile's, and the SRAM's one view serves every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+proc read_views {corner {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty {*}$options $lib
   }
-  read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-  if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
-    read_liberty $::env(TILE_LIB)
+  read_liberty {*}$options $::platform_dir/lib/NLDM/fakeram_256x128.lib
+  if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
+    read_liberty {*}$options $::env(TILE_VIEWS)/wight_tile_$corner.lib
+  }
+}
+if {[llength [get_libs -quiet *]] == 0} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_views $corner $corner
+    }
+  } else {
+    read_views $corners
+  }
+}
+
+# Step hooks that belong to the tools stay with them.
+proc run_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
   }
 }

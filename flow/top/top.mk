@@ -6,7 +6,8 @@ TOP_SDC := constraints/wight_array/func.sdc
 TOP_SDCS := $(wildcard constraints/wight_array/*.sdc)
 TOP_SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 
-# The tile's abstract and slow timing view come from the tile's build. Stand-ins
+# The tile's abstract and timing views come from the tile's build, or from a copy of them
+# that holds still while the tile is rebuilt (TOP_TILE_VIEWS=$(TOP)/tile_views). Stand-ins
 # written from its port list (make tile-abstract-top) serve with TOP_TILE_VIEWS=$(TOP).
 TOP_TILE_VIEWS ?= $(TILE)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/wight_tile.lef
@@ -14,19 +15,25 @@ TOP_TILE_LIB := $(TOP_TILE_VIEWS)/wight_tile_slow.lib
 TOP_TILE_SIZE ?= 80
 
 TOP_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
-TOP_ENV := OUT_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
-TOP_FLOW := flow/top/setup.tcl flow/top/snap.tcl
+TOP_ENV := OUT_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_FLOW := flow/top/setup.tcl flow/top/snap.tcl flow/top/constraints.tcl
 
-.PHONY: tile-abstract-top synth-top floorplan-top pdn-top place-top early-top check-top sram-trial-top grid-ir-top clean-top
+.PHONY: tile-abstract-top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top early-top check-top \
+  check-top-routed picture-top signoff-top sram-trial-top grid-ir-top clean-top
 
 tile-abstract-top: $(TOP)/wight_tile.lef
 synth-top: $(TOP)/synth/wight_array.v
 floorplan-top: $(TOP)/2_floorplan.def
 pdn-top: $(TOP)/2_pdn.def
 place-top: $(TOP)/3_place.def
+cts-top: $(TOP)/4_cts.def
+route-top: $(TOP)/5_route.def
+eco-top: $(TOP)/6_final.def
+gds-top: $(TOP)/6_final.gds
 
 # Runs of the top are pinned to four threads.
-$(TOP)/% sram-trial-top grid-ir-top early-top check-top: THREADS = 4
+$(TOP)/% sram-trial-top grid-ir-top early-top check-top check-top-routed picture-top signoff-top \
+  doc/pictures/wight_array.png: THREADS = 4
 
 $(TOP)/wight_tile.lef $(TOP)/wight_tile_slow.lib: flow/top/tile_abstract.tcl
 	$(call layout,flow/top/tile_abstract.tcl,$(TOP)/logs/tile_abstract.log,TILE_LEF=$(TOP)/wight_tile.lef TILE_SIZE=$(TOP_TILE_SIZE))
@@ -35,7 +42,7 @@ $(TOP)/wight_tile.lef $(TOP)/wight_tile_slow.lib: flow/top/tile_abstract.tcl
 $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDCS) $(TOP_TILE_LIB) tools/synth.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
-$(TOP)/synth/wight_array.v: SLOW_LIBS += $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+$(TOP)/synth/wight_array.v: private SLOW_LIBS += $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 $(TOP)/synth/wight_array.v: $(TOP)/synth.stamp
 	$(call synthesize,wight_array,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL))
 
@@ -57,13 +64,69 @@ $(TOP)/place.stamp: $(TOP)/2_pdn.def $(TOP_SDCS) $(TOP_FLOW) flow/top/place.tcl 
 $(TOP)/3_place.def: $(TOP)/place.stamp
 	$(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log,$(TOP_ENV) SDC=$(TOP_SDC))
 
+# Clock structure, leaf trees and repair at both corners
+$(TOP)/cts.stamp: $(TOP)/3_place.def $(TOP_SDCS) $(TOP_FLOW) flow/top/cts.tcl flow/top/clock_report.tcl $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+
+$(TOP)/4_cts.def: $(TOP)/cts.stamp
+	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log,$(TOP_ENV) SDC=$(TOP_SDC))
+
+# Global route, repair, fill and detailed route
+$(TOP)/route.stamp: $(TOP)/4_cts.def $(TOP_SDCS) $(TOP_FLOW) flow/top/route.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+
+$(TOP)/5_route.def: $(TOP)/route.stamp
+	$(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log,$(TOP_ENV) SDC=$(TOP_SDC))
+
+# sign-off's parasitics of the routed top, which the ECO reads
+TOP_ROUTE_SPEF := $(TOP)/signoff_route/parasitics
+$(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def signoff/wight_array.toml
+	@mkdir -p $(TOP)/logs
+	signoff run signoff/wight_array.toml --only parasitics -D stage=5_route -D tile_views=$(TOP_TILE_VIEWS) \
+	  --out $(TOP)/signoff_route -j $(THREADS) > $(TOP)/logs/signoff_route.log 2>&1 || { tail -20 $(TOP)/logs/signoff_route.log; exit 1; }
+
+# ECO on the routed database
+$(TOP)/eco.stamp: $(TOP)/5_route.def $(TOP_ROUTE_SPEF)/SS.spef $(TOP_SDCS) $(TOP_FLOW) flow/top/eco.tcl flow/top/clock_report.tcl \
+    $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+
+$(TOP)/6_final.def: $(TOP)/eco.stamp
+	$(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log,$(TOP_ENV) SDC=$(TOP_SDC) SPEF_DIR=$(TOP_ROUTE_SPEF))
+
+# GDS: the kit's cells, the tile's own GDS, and the SRAM, which the kit ships as an
+# abstract only
+TOP_TILE_GDS := $(TILE)/6_final.gds
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_TILE_GDS) flow/top/merge_gds.py
+	klayout -zz -rd design=wight_array -rd in_def=$< -rd cell_gds="$(CELL_GDS)" -rd block_gds=$(TOP_TILE_GDS) \
+	  -rd empty_ok='fakeram_.*' -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	  -r flow/top/merge_gds.py > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+
+# layout picture, drawn by OpenROAD's own viewer
+picture-top: doc/pictures/wight_array.png
+
+doc/pictures/wight_array.png: $(TOP)/6_final.def flow/top/picture.tcl
+	mkdir -p $(dir $@) $(TOP)/logs
+	DEF=$< PICTURE=$@ MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# whole sign-off of the top, once the tile's own run has passed on the same GDS
+signoff-top: $(TOP)/6_final.gds
+	signoff run signoff/wight_array.toml -D tile_views=$(TOP_TILE_VIEWS) -j $(THREADS) --out $(TOP)/signoff_full
+
 # Constraints and taps of the placed top
 early-top: $(TOP)/3_place.def
 	signoff run signoff/wight_array.toml --early $< -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP)/signoff_early -j $(THREADS)
 
-# Floorplan, pin, clamp and scan check of the placed top
+# Floorplan, pin, clamp and scan check of the placed and of the final top
 check-top: $(TOP)/3_place.def
 	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_placed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
+
+check-top-routed: $(TOP)/6_final.def
+	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_routed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
 
 # Decisions before the outline: the turned-SRAM route and the grid-only IR
 sram-trial-top:
