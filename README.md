@@ -37,12 +37,21 @@ and `make checks` on their final netlists and parasitics. The RTL is frozen
 | top utilization over the strip | 52% | 29.5%, missed: the SRAMs stand upright (`runs/`, turned-SRAM trial) | `make check-utilization` |
 | channels | <= 12 um | 10.0 um | `make check-utilization` |
 | SLVT share of all cells | <= 32% | 8.9% (tile 9.5%, top 5.8%) | `make check-slvt` |
-| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.07%; top VDD 1.19%, VSS 1.31%, VDD_ARR not judged | sign-off ir of each level |
+| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.13% (10.6 mW); top VDD 1.19%, VSS 1.31% (41.3 mW), VDD_ARR not judged at the top | sign-off ir of each level |
 | every tile-to-top net clamped | all 196 | 88 of 196, missed: 108 reach their clamp through a repair buffer | `make check-clamps` |
 | array off, tile outputs unknown | no top output or always-on register unknown | no output or register unknown from the tiles; m_axis_tlast unknown after reset (open) | `make sim-array-off` |
 | scan chains | every chain shifts | 12 of 12 chains (tile 4, top 8) | `make sim-scan` |
 | tile cells | about 28,000 | 22,758 synthesized, 26,372 placed | first-synthesis record in `runs/` |
 | top cells | about 17,000 | 18,574 synthesized | first-synthesis record in `runs/` |
+
+## Outlines and areas
+
+| level | outline | cells placed | cell area |
+|---|---|---|---|
+| `wight_tile` | 85.86 x 85.86 um | 26,372 | 3,913 um2 (55.9% of the core) |
+| `wight_array` | 383.44 x 278.72 um, strip 92 um tall | 34,684 in the strip and channels, eight tiles, four SRAMs | 4,607 um2 of cells, 64,593 um2 of tiles and SRAMs |
+
+The whole array holds 245,660 cells (`make check-slvt`).
 
 ## Building and testing
 
