@@ -99,8 +99,7 @@ than multiply-add, the duplex and triplex voting and the tracker's counts were n
 reached. The design file now runs all eleven runs of the testbench, and
 ``--only bench,coverage,mutants,gatesim,size,placement,routing,record`` then passed every
 run on the RTL and both netlists, and coverage with 97.1% of lines and 94.8% of branches.
-Mutants still fail (13 of 30 and 5 of 20 caught), and stand in ``signoff/pending`` with
-the places of the survivors. The record's figures were written with ``--record``, and the
+Mutants still failed (13 of 30 and 5 of 20 caught). The record's figures were written with ``--record``, and the
 same run found all 12 of them within 2%.
 
 Power and drop first counted the whole workload run, reset and context loading included
@@ -109,6 +108,16 @@ which is the workload's steady window with all 48 elements in simplex on random 
 full stream rate, so ``[power]`` now takes the window that the testbench prints
 (``steady_start_ns`` to ``steady_end_ns``, 2,801 to 5,146 ns). A second draw of DRC
 windows (``--only drc --seed 2``) also passed.
+
+A last whole run on the same layout, ``signoff run signoff/wight_tile.toml -j 8 --record
+--out build/tile/signoff_full``, after the testbench had gained its twelfth run (all eight
+context slots), ended in SIGNOFF OPEN. Every check passed but the mutants' overall draw,
+which stands in ``signoff/pending``::
+
+    OPEN  mutants   fail all: 63.333 % (at least 85), 19 of 30 caught
+                    pass control: 80 % (at least 70), 16 of 20 caught
+
+Its figures are these:
 
 .. list-table::
    :header-rows: 1
@@ -146,16 +155,21 @@ windows (``--only drc --seed 2``) also passed.
    * - size, structure, crossings, design, lock
      - passed
    * - bench, gatesim
-     - passed, on the workload alone in the whole run
-   * - coverage, mutants
-     - failed, see above
+     - passed: all twelve runs on the RTL, and on both netlists from four starts each
+   * - coverage
+     - passed: 97.5% of lines and 95.9% of branches
+   * - mutants
+     - open: 19 of 30 caught (85% needed), 16 of 20 in control logic
+   * - record
+     - written by ``--record`` in this run; the run before found all 12 figures within 2%
 
 At 1.25 times the steady-window power the drop would be 0.167%, well within 0.4%.
 
 Not checked
 -----------
 
-- DRC ran on 36 of the tile's 81 windows of 10 um.
+- DRC ran on two draws of 36 of the tile's 81 windows of 10 um (the default and
+  ``--seed 2``), so some windows are unchecked.
 - Power is at the typical corner, without glitches, and IR is static with the tile's M6
   pins as ideal sources.
 - The ECO found nothing to repair for setup or electrical limits, so those branches of
