@@ -67,3 +67,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 48.0
+
+# outline with the strip at 52% utilization: 4,607 um2 of top cells and four
+# 1,404 um2 SRAMs at RTL freeze, 5% allowed for cell growth, under a 383.44 um
+# wide tile array of two 85.86 um rows with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 92500.0

@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at 56% utilization: 3,913 um2 of cells at RTL freeze, 3% allowed for growth
+[[goal]]
+figure = "die_area_um2"
+max = 7600.0
