@@ -59,7 +59,8 @@ hand nets kept, balance on global routes      574.2  520.1   107.4         7.2  
 new RTL, incremental global routes            596.4  594.5   101.4         4.1       +55.8
 repair free to resize the tree                613.0  594.1    99.2         3.3      -104.3
 tree dont_touch, ECO repairs only its misses  594.1  602.8    88.2        17.3       +53.6
-new tile views (final)                        596.0  594.0    63.6         3.3       +18.6
+new tile views                                596.0  594.0    63.6         3.3       +18.6
+tile outputs held from placement (final)      595.1  594.6    68.3         2.7       +50.5
 ============================================  =====  =====  ======  ==========  ==========
 
 Strip and tiles are the mean insertion of their registers at SS, midway between early
@@ -74,14 +75,14 @@ Final figures
 
 From ``make eco-top`` (``build/top/reports/6_final_clock.rpt``)::
 
-    strip registers         5105  first  564.2  mean  596.0  last  627.8
-    tile registers                first  572.2  mean  594.0  last  615.0
-    window over all registers   63.6
-    neighbouring tile pins within 3.3
-    hclk registers            99  first   69.2  mean   72.0  last   73.7
+    strip registers         5105  first  559.1  mean  595.1  last  627.4
+    tile registers                first  573.9  mean  594.6  last  615.4
+    window over all registers   68.3
+    neighbouring tile pins within 2.7
+    hclk registers            99  first   69.4  mean   71.4  last   72.1
 
-The tile pins lie between 405.1 and 409.6 ps. The balance needed 11 moves of clock gates
-and 158 delay buffers. The SRAMs' clock pins arrive at 611.0 to 627.8 ps.
+The tile pins lie between 406.8 and 410.0 ps. The balance needed 17 moves of clock gates
+and 125 delay buffers. The SRAMs' clock pins arrive at 616.6 to 627.4 ps.
 
 Not checked
 -----------

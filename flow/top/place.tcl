@@ -6,6 +6,28 @@ source [file dirname [info script]]/constraints.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
+# Tile outputs
+# A tile output that enters the strip has its clamp as its only load, and no step may put
+# a buffer on that net, timing-driven placement included. Each such net is held as it is
+# from the start. The clamp itself stays free, so that a port behind it still gets its
+# buffer.
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "wight_tile"} {
+    continue
+  }
+  foreach term [$tile getITerms] {
+    set net [$term getNet]
+    if {[[$term getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $tile ? [continue] : [$load getInst]}}]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] getType] eq "CORE"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # First placement, for the chain order
 set density 0.60
 global_placement -density $density
@@ -16,7 +38,7 @@ global_placement -timing_driven -density $density
 
 # Clamps beside their tile pins
 # Every tile output that enters the strip has one clamp as its only load. The
-# clamp goes 1 um outside the pin's edge and the net gets no buffer.
+# clamp goes 1 um outside the pin's edge.
 set clamps 0
 set unclamped {}
 foreach tile [$block getInsts] {
@@ -48,7 +70,6 @@ foreach tile [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {[$pin_box yMin] == [$tile_box yMin] ? [$tile_box yMin] - $units : [$pin_box yMax] + $units}]
     [lindex $loads 0] setLocation $x $y
-    set_dont_touch [get_nets [$net getName]]
     incr clamps
   }
 }
