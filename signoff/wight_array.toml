@@ -44,11 +44,12 @@ name = ["pm_arr_on_ack"]
 modes = ["func", "array_off"]
 output_ns = [0.0, 0.425]
 
-# the hardened tile, eight copies on VDD_ARR
+# the hardened tile, eight copies on VDD_ARR, with its own whole run
 [[macro]]
 name = "wight_tile"
 lef = "$tile_views/wight_tile.lef"
 gds = "build/tile/6_final.gds"
+report = "build/tile/signoff_full/report.json"
 lib = { slow = "$tile_views/wight_tile_slow.lib", typical = "$tile_views/wight_tile_typical.lib", fast = "$tile_views/wight_tile_fast.lib" }
 
 # the context SRAM, typical view only
