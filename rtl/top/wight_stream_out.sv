@@ -191,13 +191,15 @@ module wight_stream_out (
   end
 
   // tlast is a control output, so it is known from reset on; the data needs no reset.
+  // The head flag is taken only with a popped beat. An idle output register is clocked every
+  // cycle, and the head of an empty tlast FIFO is a slot that may never have been written.
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else if (skid_valid) begin
       m_axis_tlast <= skid_last;
     end else begin
-      m_axis_tlast <= head_last;
+      m_axis_tlast <= head_last && pop;
     end
   end
 
