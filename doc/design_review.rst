@@ -218,9 +218,12 @@ the README.
      - serious
      - Two strikes. At the first threshold crossing the tile's active context is
        reloaded and the element's count cleared, and only a second crossing
-       demotes it. MULACC accumulators are not restored from the voted state,
-       which is left as an open point.
-     - demotion
+       demotes it. In triplex the clear also repairs the element: for three
+       steps its accumulator takes the next value of a partner that is neither
+       demoted, nor named in the same clear, nor being repaired, and its
+       outvotes do not count. A healthy MULACC element then stays in service,
+       and a lasting fault is still demoted at the second strike.
+     - demotion, repair
    * - DR-22
      - After BIST in RUN, the background rewrite loads erased (all-zero, valid)
        words into the active contexts. Software edits of the active context's

@@ -499,7 +499,8 @@ Take cycle k as the cycle in which a value is at the tile's pins.
        0 from cycle k+2, whatever adv is
    * - TRACKER_CLEAR in cycle k
      - the named counts are 0 from cycle k+2 (1 if the same count is
-       incremented in that cycle)
+       incremented in that cycle). In triplex, a named element with a donor
+       is repaired in its first three steps from cycle k+1 on (see below).
    * - ``ctl_ctx_sel`` in cycle k
      - picks the active records from cycle k+1, or k+2 where the tile registers
        them. The top keeps it stable for four cycles before the next step.
@@ -514,6 +515,37 @@ A checked slot in cycle k (the tile's adv high in k) shows on ``st_outvote`` and
 ``st_dup_mismatch`` in cycle k+1. ``st_demote_req`` and ``st_pair_alarm`` follow
 the counts one cycle later. ``st_set_lost`` and ``st_unchecked`` follow a change
 of context, record or mask within two cycles.
+
+Accumulator repair
+------------------
+
+The accumulator repair is specified in the specification's Demotion section.
+Take cycle k as the cycle of the TRACKER_CLEAR beat at the pins, and E as an
+element named in ``cfg_data[5:0]``. The repair starts in cycle k+1 when the
+active context is in triplex mode and one of E's two partners in its set
+({E0,E1,E2} or {E3,E4,E5}) is a donor, which means that it
+
+- is not demoted in the mask registered in the tile (``ctl_dem_mask`` of cycle
+  k or earlier),
+- is not named in the same beat, and
+- is not in a repair of its own.
+
+The repair covers the first three steps (cycles with the tile's adv high, or
+the DATAPATH_CLEAR cycle) from cycle k+1 on, k+1 included. In each of them:
+
+- E's accumulator takes the value that its donor's accumulator takes at the
+  end of the same step. The donor is the lower-indexed partner when that one is
+  a donor in the step, and otherwise the other partner. In a step in which
+  neither is a donor, E keeps its own value and the next bullet does not apply.
+- A checked slot of that step that outvotes E still shows on ``st_outvote``
+  one cycle later, but does not step E's count.
+
+Nothing else changes at the ports. The voted words are unchanged (E's results
+are outvoted until the repair has reached them), and from the fourth step on
+the results of a healthy E equal its donor's. The records of the active context
+must be written by beats at least two cycles before the TRACKER_CLEAR beat,
+which every strike reload meets. A TRACKER_CLEAR in duplex or simplex mode, or
+one that names every member of a set, repairs nothing in that set.
 
 
 Formats
@@ -745,7 +777,8 @@ Part 3 carries commands, whatever ctx is:
    * - 0
      - TRACKER_CLEAR
      - ``cfg_data[5:0]`` clear the counts of E0 to E5, ``cfg_data[8:6]`` clear
-       the counts of pairs 0 to 2
+       the counts of pairs 0 to 2. In triplex, named elements with a donor are
+       repaired (see Accumulator repair).
    * - 1
      - DATAPATH_CLEAR
      - ``op_a``, ``op_b``, forward, stage 1, accumulator, result and all port
@@ -1421,6 +1454,20 @@ Health table and tracker
        meanwhile, which the vote masks.
    * - TRACKER_CLEAR and an increment of the same count
      - the count ends at 1
+   * - TRACKER_CLEAR naming several members of one triplex set
+     - no named member is a donor. A named member is repaired only from the
+       set's member that is not named, and the beat naming all three repairs
+       none.
+   * - TRACKER_CLEAR of an element while a partner is in a repair
+     - the partner in its repair is no donor, so the element takes the third
+       member as donor, or is not repaired if that one is no donor either.
+   * - TRACKER_CLEAR of an element already in a repair
+     - the repair starts again with three steps if the element has a donor,
+       and otherwise goes on with the steps it has left.
+   * - demotion of E's donor during E's repair
+     - from the cycle after the new mask is at the tile's pins, the other
+       partner is the donor if it qualifies, and otherwise E's remaining steps
+       are ordinary steps.
 
 Registers and counters
 ----------------------
@@ -1458,8 +1505,9 @@ While ``rst_core_n`` is low:
 - ``s_axis_tready`` is low from the moment the reset arrives, so no beat is taken
   on the edge at which it arrives.
 - ``m_axis_tvalid`` falls at the first ``clk_core`` edge. A transfer on that edge
-  is a normal transfer of the presented beat. ``m_axis_tlast`` is 0 from that
-  edge on. Beats in the input buffer, the array, the lane FIFOs and the output
+  is a normal transfer of the presented beat. ``m_axis_tlast`` is 0 from the
+  next edge on, because the output register's clock is gated while a beat waits
+  for ``m_axis_tready``. Beats in the input buffer, the array, the lane FIFOs and the output
   register are lost and not counted.
 - The sequencer goes to OFF: ``clamp_release`` and ``arr_alive`` clear at the
   first ``clk_core`` edge, the tiles' clock is gated, their inputs are parked and

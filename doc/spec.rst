@@ -168,7 +168,8 @@ Tracker and status
 The tracker keeps a 4-bit saturating count for each element and for each duplex
 pair ({E0,E1}, {E2,E3}, {E4,E5}).
 
-- An element's count goes up by one in a cycle in which any voter outvotes it.
+- An element's count goes up by one in a cycle in which any voter outvotes it,
+  except in the steps of an accumulator repair (see Demotion).
 - A pair's count goes up by one in a cycle in which any voter of that pair
   reports a mismatch in duplex mode. Mismatches in triplex mode count against no
   pair.
@@ -425,12 +426,114 @@ The second time, the health table demotes the element and raises the DEMOTED
 cause. A single upset context bit therefore costs one reload, not a healthy
 element. Requests from elements that are already demoted are ignored.
 
+The reload repairs the records, but not a MULACC accumulator that has already
+summed wrong products (or was itself upset). That sum would last until the next
+invalid slot, so within a long packet the element would be outvoted again and
+demoted although it is healthy. In triplex the TRACKER_CLEAR of the strike
+therefore also repairs the element from a replica that agreed with the vote.
+
 Take as an example a triplex set with one odd coefficient held in the SRAM
 (which is how the testbench makes a fault) and THRESHOLD 8 at full rate. The odd
 element is outvoted on each valid result, its count reaches 8 after eight beats,
 and the strike follows 256 cycles later. The reload brings the odd coefficient
 back and the count reaches 8 again. The element is demoted about 550 cycles
 after its first outvote. The set then runs as a compared pair.
+
+Accumulator repair
+~~~~~~~~~~~~~~~~~~
+
+An element E is repaired when a TRACKER_CLEAR names E while the active context
+is in triplex mode and E has a donor. A donor of E is another member of E's
+triplex set that
+
+- is not demoted (``ctl_dem_mask`` as registered in the tile),
+- is not named in the same TRACKER_CLEAR, and
+- is not in a repair of its own.
+
+The repair lasts three steps, counted from the cycle in which the tile decodes
+the command (the cycle after the beat is at the tile's pins), that cycle
+included when adv is high in it. In each of the three steps:
+
+- E's accumulator register takes its donor's next accumulator value, which is
+  the value the donor's own accumulator takes at the end of the same step, and
+- an outvote of E does not step E's count, although ``st_outvote`` still
+  shows it.
+
+E's donor in a step is the lower-indexed of its two partners if that partner is
+a donor in that step, and otherwise the other partner. A step in which E has no
+donor is an ordinary step, in which E's accumulator takes its own value and its
+outvotes count. A step of DATAPATH_CLEAR is a step like any other and leaves
+both accumulators at 0. Where no partner is a donor in the decoding cycle, no
+repair starts. E's result register is not copied, because its input is the end
+of the tile's critical path.
+
+Three steps is the depth of the element. The records of the active context are
+in use from the decoding cycle on, so the operand registers take the repaired
+record in the first step and stage 1 takes it in the second. The accumulator
+copies of those two steps cover the sums of the old operands, and the result
+written in the third step is E's own again, computed from the donor's
+accumulator and fresh stage-1 values. The three result words built from the old state are checked in
+the three steps and not counted. A healthy E therefore leaves its strike with
+count 0 and, from the fourth step on, with the accumulator and results of its
+donor. A lasting fault (a bad coefficient that the reload brings back, or a
+broken accumulator bit) shows again in the result checked in the fourth step.
+That outvote counts, so the second threshold crossing demotes E as before.
+
+The rule needs the last record beat of the reload at the tile's pins at least
+two cycles before the TRACKER_CLEAR beat. The strike reload sends the element
+words at least six cycles and the tile word's record beat four cycles before
+it.
+
+Because a donor is never named in the same command and is never being repaired
+itself, no element copies from one whose accumulator is being overwritten in the
+same step. A clear of several members of one set can therefore never copy a
+wrong accumulator over a right one. The TRACKER_CLEAR of HEALTH_CLEAR names all
+six elements and repairs none. With one member of the set demoted, E's donor is
+the remaining healthy member. It has agreed with E at every checked slot since
+the third member's demotion, because a difference in a compared pair stops the
+stream and the abort clears every accumulator.
+
+Duplex and simplex sets are not repaired, and their elements keep their own
+accumulators. A simplex element has no replica. Two duplex members that differ
+cannot tell which of them is right, and their first difference stops the stream
+for an abort, whose DATAPATH_CLEAR clears both accumulators anyway.
+
+Take as an example the set {E0,E1,E2} in MULACC at full rate with THRESHOLD 8,
+after E1's accumulator was upset in mid-packet. E1 is outvoted on every valid
+result, and its strike ends with a TRACKER_CLEAR naming E1 (``cfg_data`` 0x002)
+at the tile's pins in cycle 100. E0 is not demoted, so it is E1's donor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - E1
+   * - 100
+     - outvoted, and the pulse of the outvote of cycle 99 is on ``st_outvote``
+   * - 101
+     - step 1. The command is decoded, the count is cleared at the end of the
+       cycle (the pulse of cycle 100 is lost to the clear), and the accumulator
+       takes E0's next value. The result, written in cycle 100 from the old
+       sum, is outvoted without counting.
+   * - 102
+     - step 2. Copy again. The result, written in step 1 from the old sum, is
+       outvoted without counting.
+   * - 103
+     - step 3. Copy again. The result, written in step 2 from the copied sum,
+       agrees.
+   * - 104 on
+     - E1 computes alone, with the same accumulator and results as E0, and its
+       count stays 0.
+
+Had adv been low from cycle 101 to 150, steps 1 to 3 would have been cycles 151
+to 153, with the same outcome. Had the reload brought back an odd coefficient
+for E1, E1's result written in step 3 would already hold an odd product. It is
+outvoted in cycle 104 and counted, the count reaches 8 again after eight valid
+results, and the second strike demotes E1.
+
+Demoted elements and pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A demoted element drops out of its set's vote. A triplex set falls back to a
 compared pair and then to an unchecked single member, which ``st_unchecked``
@@ -1409,6 +1512,11 @@ The testbench runs (``+test=NAME``) are:
    * - demotion
      - outvotes under back-pressure, a cut inside the hold-off, two strikes,
        demotion and set lost
+   * - repair
+     - a healthy triplex MULACC element with an upset accumulator stays in
+       service after its strike with count 0, a lasting fault in the same
+       element is demoted at the second strike, and a TRACKER_CLEAR naming
+       several members of one set repairs none of them
    * - ecc
      - corrected and uncorrectable words in loads and scrubbing, and AHB writes
        racing the scrubber
@@ -1440,10 +1548,6 @@ sees BIST finish with all fail bits clear, and a failing SRAM is not covered.
 Open points
 ===========
 
-- MULACC accumulators are not restored from the voted state after a strike
-  reload. A MULACC element in a triplex set keeps its wrong accumulator until the
-  next invalid slot clears it, so within a long packet it can reach the threshold
-  again and be demoted although it is healthy.
 - Equal lane latencies and the 112-step limit are rules for the configuration,
   which the hardware does not check.
 - Discarding waits for a tlast beat. A source that never sends one keeps the

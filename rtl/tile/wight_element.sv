@@ -3,7 +3,8 @@
 // registers the product and the ALU result, while the accumulator register takes the
 // rounding and pre-shifted B term of the same slot, so stage 2 is one 40-bit sum, the
 // shift and the saturation. For MULACC the accumulator holds its sum plus the rounding
-// term, which therefore needs no adder of its own.
+// term, which therefore needs no adder of its own. A triplex repair loads the
+// accumulator with a partner's next value for a few steps.
 module wight_element
   import wight_pkg::*;
 (
@@ -21,6 +22,9 @@ module wight_element
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINK_WIDTH-1:0] operand_b_in,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]            partner_select,
+  input  logic [1:0][ACC_WIDTH-1:0] partner_accumulator,
+  output logic [ACC_WIDTH-1:0]  accumulator_next,
   output logic [LINK_WIDTH-1:0] result,
   output logic [LINK_WIDTH-1:0] forward
 );
@@ -177,13 +181,19 @@ module wight_element
   // Outside a valid MULACC slot the accumulator takes the preload of the slot entering
   // stage 1, which is the rounding term alone for MULACC, so an invalid slot restarts
   // the sum at zero.
+  assign accumulator_next = (stage_accumulate && stage_valid) ? total : preload;
+
+  // During a repair the accumulator takes a partner's next value instead. The selects
+  // are decoded from registers in the tracker, so only the partner's sum arrives late.
   always_ff @(posedge accumulator_clk) begin
     if (datapath_zero) begin
       accumulator <= '0;
-    end else if (stage_accumulate && stage_valid) begin
-      accumulator <= total;
+    end else if (partner_select[0]) begin
+      accumulator <= partner_accumulator[0];
+    end else if (partner_select[1]) begin
+      accumulator <= partner_accumulator[1];
     end else begin
-      accumulator <= preload;
+      accumulator <= accumulator_next;
     end
   end
 

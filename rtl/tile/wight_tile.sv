@@ -66,6 +66,8 @@ module wight_tile
   logic [NUM_OUTPUTS-1:0][LINK_WIDTH-1:0] voted_word;
   logic [NUM_ELEMENTS-1:0][LINK_WIDTH-1:0] result;
   logic [NUM_ELEMENTS-1:0][LINK_WIDTH-1:0] forward;
+  logic [NUM_ELEMENTS-1:0][ACC_WIDTH-1:0]  accumulator_next;
+  logic [NUM_ELEMENTS-1:0][1:0]            partner_select;
   logic [3:0][LINK_WIDTH-1:0]             port_word;
   logic [3:0][LINK_WIDTH-1:0]             link_out;
 
@@ -146,6 +148,10 @@ module wight_tile
 
   // elements
   for (genvar e = 0; e < NUM_ELEMENTS; e++) begin : g_element
+    localparam int FIRST = 3 * (e / 3);
+    localparam int PARTNER0 = (e == FIRST) ? FIRST + 1 : FIRST;
+    localparam int PARTNER1 = (e == FIRST + 2) ? FIRST + 1 : FIRST + 2;
+
     logic [ELEM_RECORD_WIDTH-1:0] record;
 
     assign record = element_record[e];
@@ -165,6 +171,9 @@ module wight_tile
       .b_zero(record[ER_B_ZERO_BIT]),
       .operand_a_in(voted_word[2*e]),
       .operand_b_in(voted_word[2*e+1]),
+      .partner_select(partner_select[e]),
+      .partner_accumulator({accumulator_next[PARTNER1], accumulator_next[PARTNER0]}),
+      .accumulator_next(accumulator_next[e]),
       .result(result[e]),
       .forward(forward[e])
     );
@@ -219,6 +228,8 @@ module wight_tile
     .mode(mode),
     .element_enable(element_enable),
     .demoted(dem_mask_q),
+    .datapath_enable(datapath_enable),
+    .partner_select(partner_select),
     .st_dup_mismatch(st_dup_mismatch),
     .st_outvote(st_outvote),
     .st_demote_req(st_demote_req),

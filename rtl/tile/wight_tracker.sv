@@ -2,7 +2,9 @@
 // Voter events of checked slots are registered as the outvote and mismatch pulses, and
 // the pulses step saturating counts per element and per duplex pair one cycle later.
 // Counts are compared with the threshold and the set health of the active context is
-// judged from the demotion mask, each into a status register.
+// judged from the demotion mask, each into a status register. In triplex, a count clear
+// also starts an accumulator repair of the element from a partner that agreed with the
+// vote, which lasts three steps and keeps those steps' outvotes out of the count.
 module wight_tracker
   import wight_pkg::*;
 (
@@ -17,6 +19,8 @@ module wight_tracker
   input  logic [1:0]              mode,
   input  logic [NUM_ELEMENTS-1:0] element_enable,
   input  logic [NUM_ELEMENTS-1:0] demoted,
+  input  logic                    datapath_enable,
+  output logic [NUM_ELEMENTS-1:0][1:0] partner_select,
   output logic                    st_dup_mismatch,
   output logic [NUM_ELEMENTS-1:0] st_outvote,
   output logic [NUM_ELEMENTS-1:0] st_demote_req,
@@ -34,6 +38,13 @@ module wight_tracker
   logic [NUM_ELEMENTS-1:0]             element_lost;
   logic [NUM_ELEMENTS-1:0]             element_unchecked;
   logic                                redundant;
+  logic                                triplex;
+  logic [NUM_ELEMENTS-1:0][1:0]        repair_steps;
+  logic [NUM_ELEMENTS-1:0]             donor;
+  logic [NUM_ELEMENTS-1:0][1:0]        partner_donor;
+  logic [NUM_ELEMENTS-1:0]             repair_start;
+  logic [NUM_ELEMENTS-1:0]             repairing;
+  logic [NUM_ELEMENTS-1:0]             repaired_step;
 
   // event pulses
   always_ff @(posedge clk) begin
@@ -53,7 +64,7 @@ module wight_tracker
     always_ff @(posedge clk) begin
       if (!rst_n || clear_element_count[e]) begin
         element_count[e] <= '0;
-      end else if (st_outvote[e] && (element_count[e] != 4'hf)) begin
+      end else if (st_outvote[e] && !repaired_step[e] && (element_count[e] != 4'hf)) begin
         element_count[e] <= element_count[e] + 4'd1;
       end
     end
@@ -71,6 +82,44 @@ module wight_tracker
     end
 
     assign pair_over[p] = (threshold != 4'd0) && (pair_count[p] >= threshold);
+  end
+
+  // accumulator repair
+  // A donor is never named by the same clear and never in a repair itself, so a clear of
+  // several members of one set cannot copy a sum that is being overwritten in that step.
+  assign triplex = (mode == MODE_TRIPLEX);
+
+  for (genvar e = 0; e < NUM_ELEMENTS; e++) begin : g_repair
+    localparam int FIRST = 3 * (e / 3);
+    localparam int PARTNER0 = (e == FIRST) ? FIRST + 1 : FIRST;
+    localparam int PARTNER1 = (e == FIRST + 2) ? FIRST + 1 : FIRST + 2;
+
+    assign donor[e] = triplex && !demoted[e] && !clear_element_count[e] && (repair_steps[e] == 2'd0);
+    assign partner_donor[e] = {donor[PARTNER1], donor[PARTNER0]};
+    assign repair_start[e] = clear_element_count[e] && (partner_donor[e] != 2'b00);
+    assign repairing[e] = repair_start[e] || (repair_steps[e] != 2'd0);
+    assign partner_select[e][0] = repairing[e] && partner_donor[e][0];
+    assign partner_select[e][1] = repairing[e] && !partner_donor[e][0] && partner_donor[e][1];
+
+    // Steps left after this cycle, counting this cycle when it is a step
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        repair_steps[e] <= 2'd0;
+      end else if (repair_start[e]) begin
+        repair_steps[e] <= datapath_enable ? 2'd2 : 2'd3;
+      end else if ((repair_steps[e] != 2'd0) && datapath_enable) begin
+        repair_steps[e] <= repair_steps[e] - 2'd1;
+      end
+    end
+
+    // lines up with the outvote pulse of the same step
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        repaired_step[e] <= 1'b0;
+      end else begin
+        repaired_step[e] <= datapath_enable && (partner_select[e] != 2'b00);
+      end
+    end
   end
 
   // healthy members of each element's set
