@@ -1453,7 +1453,7 @@ Health table and tracker
      - the strike waits until the flag clears. The element stays outvoted
        meanwhile, which the vote masks.
    * - TRACKER_CLEAR and an increment of the same count
-     - the count ends at 1
+     - the clear wins and the count ends at 0
    * - TRACKER_CLEAR naming several members of one triplex set
      - no named member is a donor. A named member is repaired only from the
        set's member that is not named, and the beat naming all three repairs

@@ -187,7 +187,7 @@ pair ({E0,E1}, {E2,E3}, {E4,E5}).
 
 Counts are cleared by the tile reset and by the TRACKER_CLEAR command of the cfg
 port, but not by DATAPATH_CLEAR. When a clear and an increment of the same count
-meet in one cycle, the count ends at 1. All status outputs are registers, active
+meet in one cycle, the clear wins and the count ends at 0. All status outputs are registers, active
 high and 0 in reset.
 
 Contexts
