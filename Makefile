@@ -52,7 +52,8 @@ TILE_SDCS := $(filter-out %/views.sdc,$(wildcard constraints/wight_tile/*.sdc))
 TILE_SIDE ?= 85.86
 TILE_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_SIDE=$(TILE_SIDE)
 TILE_FLOW := flow/common/setup.tcl flow/tile/constraints.tcl
-TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
+# hooks that the tile's steps call
+TILE_HOOKS := $(wildcard $(addprefix tools/hooks/,floorplan.tcl place.tcl cts.tcl eco.tcl))
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile gds-tile early-tile check-tile check-tile-routed ir-tile views-tile equiv-tile picture-tile signoff-tile clean-tile
 
@@ -78,19 +79,19 @@ $(TILE)/2_floorplan.def: $(TILE)/floorplan.stamp
 	$(call layout,flow/tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log,OUT_DIR=$(TILE) NETLIST=$(TILE)/synth/wight_tile.v SDC=$(TILE_SDC) TILE_SIDE=$(TILE_SIDE))
 
 $(TILE)/place.stamp: $(TILE)/2_floorplan.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/place.tcl \
-    flow/common/scan_stitch.tcl $(TOOL_HOOKS) FORCE
+    flow/common/scan_stitch.tcl $(TILE_HOOKS) FORCE
 	$(call stamp,$(TILE_SETTINGS))
 
 $(TILE)/3_place.def: $(TILE)/place.stamp
 	$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
 
-$(TILE)/cts.stamp: $(TILE)/3_place.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/cts.tcl $(TOOL_HOOKS) FORCE
+$(TILE)/cts.stamp: $(TILE)/3_place.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/cts.tcl $(TILE_HOOKS) FORCE
 	$(call stamp,$(TILE_SETTINGS))
 
 $(TILE)/4_cts.def: $(TILE)/cts.stamp
 	$(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log,OUT_DIR=$(TILE) SDC=$(TILE_SDC))
 
-$(TILE)/route.stamp: $(TILE)/4_cts.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/route.tcl $(TOOL_HOOKS) FORCE
+$(TILE)/route.stamp: $(TILE)/4_cts.def $(TILE_SDCS) $(TILE_FLOW) flow/tile/route.tcl $(TILE_HOOKS) FORCE
 	$(call stamp,$(TILE_SETTINGS))
 
 $(TILE)/5_route.def: $(TILE)/route.stamp
@@ -104,7 +105,7 @@ $(TILE_ROUTE_SPEF)/SS.spef: $(TILE)/5_route.def
 	  > $(TILE)/logs/signoff_route.log 2>&1 || { tail -20 $(TILE)/logs/signoff_route.log; exit 1; }
 
 $(TILE)/eco.stamp: $(TILE)/5_route.def $(TILE_ROUTE_SPEF)/SS.spef $(TILE_SDCS) $(TILE_FLOW) flow/tile/eco.tcl \
-    $(TOOL_HOOKS) FORCE
+    $(TILE_HOOKS) FORCE
 	$(call stamp,$(TILE_SETTINGS))
 
 $(TILE)/6_final.def: $(TILE)/eco.stamp

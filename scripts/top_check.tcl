@@ -178,7 +178,7 @@ proc follow {net {depth 0}} {
   }
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[[$term getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[[$term getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -201,7 +201,7 @@ proc reaches_port {net name {depth 0}} {
   }
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[[$term getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[[$term getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name [expr {$depth + 1}]]} {
           return 1

@@ -389,10 +389,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at both corners
-# Hold keeps 5 ps in hand for the routed wires.
+# Hold is left to the route step. The placement estimate read the stream inputs' hold
+# 32 ps worse than the global routes do (-115.4 against -83.5 ps), and the pads that it
+# asked for stayed in the routed top as about 570 surplus hold buffers.
+run_hook repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -63,6 +63,7 @@ if {$setup < 0 || $hold < $hold_margin || $slews + $loads + $fanouts > 0} {
   # Each repair runs only for its own misses, since a repair with nothing to mend still
   # resizes cells all over the strip and reroutes their nets through its crowded north side.
   global_route -start_incremental
+  run_hook repair
   if {$slews + $loads + $fanouts > 0} {
     repair_design
   }

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $out_dir/2_pdn.odb
 source [file dirname [info script]]/constraints.tcl
+run_hook repair
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
@@ -80,9 +81,26 @@ foreach name $unclamped {
 
 # Port buffers and electrical repair
 # Later repairs would take out the buffer of an input that has slack to spare, such as
-# hresetn, so every port buffer is kept as it is.
+# hresetn, so every port buffer is kept as it is. The clamps of the tile scan chains drive
+# scan_out[0] to scan_out[3] and are dont_touch from synthesis, which would leave those
+# ports without a buffer, so they are released while the ports are buffered.
 estimate_parasitics -placement
+set released {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [[$bterm getNet] getITerms] {
+    if {[$term isOutputSignal] && [[$term getInst] isDoNotTouch]} {
+      [$term getInst] setDoNotTouch 0
+      lappend released [$term getInst]
+    }
+  }
+}
 buffer_ports
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
 repair_design
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[get_full_name $port] in {clk_core hclk}} {

@@ -15,11 +15,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out_dir/reports/5_route_congestion.rpt
 
 # repair on global-route parasitics
+# This is the first hold repair, and it keeps 5 ps in hand for the routed wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
+run_hook repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+set hold_options {}
+run_hook hold
+repair_timing -hold -hold_margin 5 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -17,6 +17,7 @@ TOP_TILE_SIZE ?= 80
 TOP_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
 TOP_ENV := OUT_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(TOP_TILE_VIEWS)
 TOP_FLOW := flow/top/setup.tcl flow/top/snap.tcl flow/top/constraints.tcl
+TOP_HOOKS := $(wildcard $(addprefix tools/hooks/,cts.tcl eco.tcl repair.tcl hold.tcl))
 
 .PHONY: tile-abstract-top synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top early-top check-top \
   check-top-routed picture-top signoff-top sram-trial-top grid-ir-top clean-top
@@ -58,21 +59,21 @@ $(TOP)/2_pdn.def: $(TOP)/2_floorplan.def flow/top/pdn.tcl
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log,$(TOP_ENV))
 
 # Placement at the slow corner
-$(TOP)/place.stamp: $(TOP)/2_pdn.def $(TOP_SDCS) $(TOP_FLOW) flow/top/place.tcl flow/top/scan_stitch.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/2_pdn.def $(TOP_SDCS) $(TOP_FLOW) flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/3_place.def: $(TOP)/place.stamp
 	$(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log,$(TOP_ENV) SDC=$(TOP_SDC))
 
 # Clock structure, leaf trees and repair at both corners
-$(TOP)/cts.stamp: $(TOP)/3_place.def $(TOP_SDCS) $(TOP_FLOW) flow/top/cts.tcl flow/top/clock_report.tcl $(TOOL_HOOKS) FORCE
+$(TOP)/cts.stamp: $(TOP)/3_place.def $(TOP_SDCS) $(TOP_FLOW) flow/top/cts.tcl flow/top/clock_report.tcl $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/4_cts.def: $(TOP)/cts.stamp
 	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log,$(TOP_ENV) SDC=$(TOP_SDC))
 
 # Global route, repair, fill and detailed route
-$(TOP)/route.stamp: $(TOP)/4_cts.def $(TOP_SDCS) $(TOP_FLOW) flow/top/route.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/4_cts.def $(TOP_SDCS) $(TOP_FLOW) flow/top/route.tcl $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/5_route.def: $(TOP)/route.stamp
@@ -87,7 +88,7 @@ $(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def signoff/wight_array.toml
 
 # ECO on the routed database
 $(TOP)/eco.stamp: $(TOP)/5_route.def $(TOP_ROUTE_SPEF)/SS.spef $(TOP_SDCS) $(TOP_FLOW) flow/top/eco.tcl flow/top/clock_report.tcl \
-    $(TOOL_HOOKS) FORCE
+    $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/6_final.def: $(TOP)/eco.stamp
@@ -129,9 +130,19 @@ check-top-routed: $(TOP)/6_final.def
 	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_routed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
 
 # Decisions before the outline: the turned-SRAM route and the grid-only IR
+# A trial is named ORIENT or ORIENT_ACCESS (router, stub or via) and runs in
+# $(SRAM_TRIAL_DIR)/sram_trial_NAME.
+SRAM_TRIALS ?= R270 MY R270_stub R270_via
+SRAM_TRIAL_DIR ?= $(TOP)
+
+define sram_trial
+$(call layout,flow/top/sram_trial.tcl,$(SRAM_TRIAL_DIR)/sram_trial_$(1)/layout.log,OUT_DIR=$(SRAM_TRIAL_DIR)/sram_trial_$(1) \
+  SRAM_ORIENT=$(word 1,$(subst _, ,$(1))) SRAM_ACCESS=$(or $(word 2,$(subst _, ,$(1))),router))
+
+endef
+
 sram-trial-top:
-	$(call layout,flow/top/sram_trial.tcl,$(TOP)/logs/sram_trial_R270.log,OUT_DIR=$(TOP)/sram_trial_R270 SRAM_ORIENT=R270)
-	$(call layout,flow/top/sram_trial.tcl,$(TOP)/logs/sram_trial_MY.log,OUT_DIR=$(TOP)/sram_trial_MY SRAM_ORIENT=MY)
+	$(foreach trial,$(SRAM_TRIALS),$(call sram_trial,$(trial)))
 
 grid-ir-top: $(TOP_TILE_LEF)
 	$(call layout,flow/top/grid_ir.tcl,$(TOP)/logs/grid_ir.log,OUT_DIR=$(TOP)/grid_ir TILE_LEF=$(TOP_TILE_LEF))
