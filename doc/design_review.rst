@@ -223,7 +223,7 @@ the README.
        demoted, nor named in the same clear, nor being repaired, and its
        outvotes do not count. A healthy MULACC element then stays in service,
        and a lasting fault is still demoted at the second strike.
-     - demotion, repair
+     - demotion, ecc (accumulator repair), model self-test
    * - DR-22
      - After BIST in RUN, the background rewrite loads erased (all-zero, valid)
        words into the active contexts. Software edits of the active context's

@@ -1512,14 +1512,12 @@ The testbench runs (``+test=NAME``) are:
    * - demotion
      - outvotes under back-pressure, a cut inside the hold-off, two strikes,
        demotion and set lost
-   * - repair
-     - a healthy triplex MULACC element with an upset accumulator stays in
-       service after its strike with count 0, a lasting fault in the same
-       element is demoted at the second strike, and a TRACKER_CLEAR naming
-       several members of one set repairs none of them
    * - ecc
      - corrected and uncorrectable words in loads and scrubbing, and AHB writes
-       racing the scrubber
+       racing the scrubber. Then the accumulator repair: a healthy triplex
+       MULACC element with an upset accumulator stays in service after its
+       strike with count 0, the TRACKER_CLEAR of HEALTH_CLEAR repairs none, and
+       a lasting fault in the same element is demoted at the second strike
    * - power
      - cuts with and without warning, a ``pm_arr_pgood`` glitch, orderly
        power-down under back-pressure, a cut during LOAD, suspect counting

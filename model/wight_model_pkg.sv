@@ -494,6 +494,10 @@ package wight_model_pkg;
     logic [23:0][3:0] pair_count;
     logic [47:0] strikes;
 
+    // Accumulator repairs: steps left, and the elements named by the clear that began each
+    int repair_steps[48];
+    logic [5:0] repair_named[48];
+
     // Packet events
     int unsigned steps_run;
     int unsigned mismatch_steps[NUM_TILES];
@@ -510,6 +514,7 @@ package wight_model_pkg;
     logic [5:0] step_outvoted[NUM_TILES];
     logic step_mismatch[NUM_TILES];
     logic [2:0] step_pair_mismatch[NUM_TILES];
+    logic [5:0] step_repaired[NUM_TILES];
 
     function new(int contexts = 4);
       num_contexts = contexts;
@@ -517,6 +522,7 @@ package wight_model_pkg;
       demotion = '0;
       threshold = '0;
       strikes = '0;
+      end_repairs();
       for (int t = 0; t < NUM_TILES; t++)
         for (int c = 0; c < MAX_CONTEXTS; c++)
           for (int p = 0; p < 3; p++) parts[t][c][p] = '0;
@@ -545,7 +551,11 @@ package wight_model_pkg;
       beat = int'(address[1:0]);
       if (part == 3) begin
         if (beat == int'(COMMAND_TRACKER_CLEAR)) clear_tracker(tile, data[5:0], data[8:6]);
-        if (beat == int'(COMMAND_DATAPATH_CLEAR)) reset_tile_datapath(tile);
+        if (beat == int'(COMMAND_DATAPATH_CLEAR)) begin
+          reset_tile_datapath(tile);
+          for (int e = 0; e < NUM_ELEMENTS; e++)
+            if (repair_steps[6 * tile + e] > 0) repair_steps[6 * tile + e]--;
+        end
         return;
       end
       if (ctx >= num_contexts) return;
@@ -600,11 +610,44 @@ package wight_model_pkg;
       lane_data = '0;
     endfunction
 
+    // TRACKER_CLEAR. In triplex each named element that has a donor also starts a repair of
+    // three steps. Donors are judged before any named element starts, since a named element
+    // is never a donor.
     function void clear_tracker(int tile, logic [5:0] elements, logic [2:0] pairs);
+      logic [5:0] starting;
+      starting = '0;
       for (int e = 0; e < NUM_ELEMENTS; e++)
         if (elements[e]) element_count[6 * tile + e] = '0;
       for (int p = 0; p < 3; p++)
         if (pairs[p]) pair_count[3 * tile + p] = '0;
+      if (record_mode(tile_of(tile)) != SETS_TRIPLEX) return;
+      for (int e = 0; e < NUM_ELEMENTS; e++)
+        if (elements[e] && donor_of(tile, e, elements) >= 0) starting[e] = 1'b1;
+      for (int e = 0; e < NUM_ELEMENTS; e++) begin
+        if (!starting[e]) continue;
+        repair_steps[6 * tile + e] = 3;
+        repair_named[6 * tile + e] = elements;
+      end
+    endfunction
+
+    // The lower partner in the element's triplex set that is healthy, not named with it and
+    // not in a repair of its own, else the other one, else -1
+    function int donor_of(int tile, int element, logic [5:0] named);
+      int first;
+      first = 3 * (element / 3);
+      for (int p = first; p < first + 3; p++) begin
+        if (p == element || named[p] || demotion[6 * tile + p]) continue;
+        if (repair_steps[6 * tile + p] != 0) continue;
+        return p;
+      end
+      return -1;
+    endfunction
+
+    function void end_repairs();
+      for (int i = 0; i < 48; i++) begin
+        repair_steps[i] = 0;
+        repair_named[i] = '0;
+      end
     endfunction
 
     function void clear_tracker_all();
@@ -785,6 +828,7 @@ package wight_model_pkg;
       logic [1:0] mode;
       logic [5:0] demoted;
       link_word_t voted;
+      int donor;
       int column;
       int row;
 
@@ -809,6 +853,16 @@ package wight_model_pkg;
           next_stage[t][e] = first_stage(op_a[t][e], op_b[t][e], record);
           second_stage(stage[t][e], accumulator[t][e], next_result[t][e],
                        next_accumulator[t][e]);
+        end
+
+        // A donor is never in a repair, so its next value is its own
+        step_repaired[t] = '0;
+        for (int e = 0; e < NUM_ELEMENTS; e++) begin
+          if (repair_steps[6 * t + e] == 0) continue;
+          donor = donor_of(t, e, repair_named[6 * t + e]);
+          if (donor < 0) continue;
+          next_accumulator[t][e] = next_accumulator[t][donor];
+          step_repaired[t][e] = 1'b1;
         end
 
         for (int p = 0; p < 4; p++) begin
@@ -848,8 +902,10 @@ package wight_model_pkg;
         for (int e = 0; e < NUM_ELEMENTS; e++) begin
           if (step_outvoted[t][e]) begin
             outvote_steps[6 * t + e]++;
-            element_count[6 * t + e] = saturating_add(element_count[6 * t + e], 1);
+            if (!step_repaired[t][e])
+              element_count[6 * t + e] = saturating_add(element_count[6 * t + e], 1);
           end
+          if (repair_steps[6 * t + e] > 0) repair_steps[6 * t + e]--;
         end
         for (int p = 0; p < 3; p++) begin
           if (step_pair_mismatch[t][p]) begin
@@ -958,8 +1014,10 @@ package wight_model_pkg;
       return mask;
     endfunction
 
-    // Acts once on every standing request. A first strike asks for a reload of the tile's
-    // active context and clears the element's count; a second one demotes the element.
+    // Acts once on every standing request, in ascending element order. A first strike asks
+    // for a reload of the tile's active context and sends the TRACKER_CLEAR that ends it,
+    // which in triplex also repairs the element. The caller writes the reloaded records
+    // before the next step. A second strike demotes the element.
     function void apply_strikes(output logic [7:0] reload_tiles, output logic [47:0] demoted_now);
       logic [47:0] requests;
       strike_action_t action;
@@ -971,7 +1029,7 @@ package wight_model_pkg;
         if (action == STRIKE_RELOAD) begin
           strikes[i] = 1'b1;
           reload_tiles[i / 6] = 1'b1;
-          element_count[i] = '0;
+          clear_tracker(i / 6, 6'b1 << (i % 6), 3'b000);
         end else if (action == STRIKE_DEMOTE) begin
           demotion[i] = 1'b1;
           demoted_now[i] = 1'b1;

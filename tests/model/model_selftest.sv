@@ -495,6 +495,144 @@ module model_selftest;
           model.pair_count == 0, model.summary());
   endtask
 
+  // Accumulator repair at a strike, on the set {E3,E4,E5} of tile (0,0) in MULACC at shift 14.
+  // Lane 0 carries samples from 1000 to 4000, so a coefficient step of 64 changes every result
+  // of E4 and its wrong sum only grows.
+
+  function automatic tile_parts_t accumulate_parts(sample_t coef, int odd_element,
+                                                   sample_t odd_coef, logic [1:0] mode);
+    tile_parts_t parts;
+    element_record_t records[NUM_ELEMENTS];
+    for (int e = 0; e < 3; e++) records[e] = '0;
+    for (int e = 3; e < NUM_ELEMENTS; e++)
+      records[e] = elem_record(OPCODE_MULACC, (e == odd_element) ? odd_coef : coef, 5'd14, 1'b1,
+                               SOURCE_SOUTH, SOURCE_SOUTH, 1'b1, 1'b1);
+    parts[0] = context_part(records[0], records[1], records[2]);
+    parts[1] = context_part(records[3], records[4], records[5]);
+    parts[2] = tile_part(tile_record(mode, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b0,
+                                     result_source(3), 1'b1, SOURCE_SOUTH, 1'b0));
+    return parts;
+  endfunction
+
+  function automatic void feed(wight_array_model model, sample_queue_t samples, int first,
+                               int count);
+    for (int n = first; n < first + count; n++) model.step({48'h0, samples[n]}, 1'b1);
+  endfunction
+
+  task automatic test_repair();
+    wight_array_model model;
+    tile_parts_t healthy;
+    tile_parts_t odd;
+    sample_queue_t samples;
+    sample_queue_t expected;
+    logic [7:0] reload;
+    logic [47:0] demoted_now;
+    sample_t coef;
+    longint sum;
+    int shown;
+    string detail;
+
+    coef = random_sample(64);
+    healthy = accumulate_parts(coef, -1, 16'sd0, SETS_TRIPLEX);
+    odd = accumulate_parts(coef, 4, coef + 16'sd64, SETS_TRIPLEX);
+    for (int n = 0; n < 60; n++) samples.push_back(sample_t'($urandom_range(4000, 1000)));
+    sum = 0;
+    foreach (samples[n])
+      expected.push_back(expected_operation(OPCODE_MULACC, samples[n], 16'sd0, coef, 14, 1'b1,
+                                            sum));
+
+    // The strike lands after 40 beats of an odd coefficient in E4. In the first case the reload
+    // cures it, in the second it brings the odd one back, and in the third the count alone is
+    // cleared, as before the repair.
+    for (int kind = 0; kind < 3; kind++) begin
+      model = new();
+      model.set_threshold(4'd3);
+      model.load_tile_parts(0, 0, odd);
+      feed(model, samples, 0, 40);
+      check($sformatf("repair case %0d: E4 outvoted before its strike", kind),
+            model.outvote_steps[4] == 36 && model.element_count[4] == 4'd15 &&
+            model.demote_request_mask() == 48'h10, model.summary());
+
+      model.load_tile_parts(0, 0, (kind == 1) ? odd : healthy);
+      shown = int'(model.outvote_steps[4]);
+      if (kind == 2) begin
+        model.element_count[4] = '0;
+      end else begin
+        model.apply_strikes(reload, demoted_now);
+        check($sformatf("repair case %0d: strike reloads tile 0 and starts a repair", kind),
+              reload == 8'h01 && demoted_now == 0 && model.strikes == 48'h10 &&
+              model.element_count[4] == 0 && model.repair_steps[4] == 3 &&
+              model.donor_of(0, 4, 6'b010000) == 3);
+      end
+      feed(model, samples, 40, 10);
+      shown = int'(model.outvote_steps[4]) - shown;
+
+      case (kind)
+        0: check("repaired upset: two outvotes shown, none counted, sum of the donor",
+                 shown == 2 && model.element_count[4] == 0 &&
+                 model.accumulator[0][4] == model.accumulator[0][3] &&
+                 model.demote_request_mask() == 0,
+                 $sformatf("shown %0d count %0d", shown, model.element_count[4]));
+        1: check("lasting fault: counted again from the fourth step",
+                 shown == 10 && model.element_count[4] == 4'd7 &&
+                 model.demote_request_mask() == 48'h10,
+                 $sformatf("shown %0d count %0d", shown, model.element_count[4]));
+        default: check("without the repair the healthy element counts again",
+                       shown == 10 && model.element_count[4] == 4'd10,
+                       $sformatf("shown %0d count %0d", shown, model.element_count[4]));
+      endcase
+
+      feed(model, samples, 50, 10);
+      repeat (8) model.step('0, 1'b0);
+      detail = (model.returned_words[0].size() == 60) ? "" : "missing words";
+      foreach (expected[n])
+        if (detail == "" && model.returned_words[0][n] != expected[n])
+          detail = $sformatf("word %0d: got %h, expected %h", n, model.returned_words[0][n],
+                             expected[n]);
+      check($sformatf("repair case %0d: voted words follow the healthy sum", kind), detail == "",
+            detail);
+      if (kind == 1) begin
+        model.apply_strikes(reload, demoted_now);
+        check("lasting fault: second strike demotes", reload == 0 && demoted_now == 48'h10);
+      end
+    end
+
+    // Donor choice, clears of several members, DATAPATH_CLEAR and duplex
+    model = new();
+    model.load_tile_parts(0, 0, healthy);
+    feed(model, samples, 0, 8);
+    model.set_demotion(48'h08);
+    model.accumulator[0][3] = 40'h12_3456;
+    model.accumulator[0][4] = 40'h65_4321;
+    model.cfg_write(0, cfg_address(0, 3, 0), 32'h0000_0010);
+    check("donor is the other partner when the lower one is demoted",
+          model.repair_steps[4] == 3 && model.donor_of(0, 4, 6'b010000) == 5);
+    feed(model, samples, 8, 3);
+    check("repair ends after three steps with the donor's sum",
+          model.repair_steps[4] == 0 && model.accumulator[0][4] == model.accumulator[0][5] &&
+          model.accumulator[0][3] != model.accumulator[0][5]);
+
+    model.set_demotion('0);
+    model.cfg_write(0, cfg_address(0, 3, 0), 32'h0000_0030);
+    check("two members named repair from the third",
+          model.repair_steps[4] == 3 && model.repair_steps[5] == 3 &&
+          model.donor_of(0, 4, 6'b110000) == 3 && model.donor_of(0, 5, 6'b110000) == 3);
+    feed(model, samples, 11, 1);
+    model.cfg_write(0, cfg_address(0, 3, 1), 32'h0);
+    feed(model, samples, 12, 1);
+    check("DATAPATH_CLEAR takes one repair step",
+          model.repair_steps[4] == 0 && model.repair_steps[5] == 0 &&
+          model.accumulator[0][4] == model.accumulator[0][3]);
+
+    model.cfg_write(0, cfg_address(0, 3, 0), 32'h0000_0038);
+    check("a clear of the whole set repairs none",
+          model.repair_steps[3] == 0 && model.repair_steps[4] == 0 && model.repair_steps[5] == 0);
+
+    model.load_tile_parts(0, 0, accumulate_parts(coef, -1, 16'sd0, SETS_DUPLEX));
+    model.cfg_write(0, cfg_address(0, 3, 0), 32'h0000_0010);
+    check("a clear in duplex repairs nothing", model.repair_steps[4] == 0);
+  endtask
+
   task automatic test_rates();
     check("macs per cycle by mode",
           macs_per_cycle(SETS_SIMPLEX, 100, 100) == 48.0 &&
@@ -524,6 +662,7 @@ module model_selftest;
     test_fir(SETS_TRIPLEX, 2, 15, 1'b1, 32768, 32768, 64);
     test_fir(SETS_TRIPLEX, 0, 0, 1'b0, 100, 100, 64);
     test_faults();
+    test_repair();
     test_rates();
 
     $display("%0d passed, %0d failed", passed, failed);
