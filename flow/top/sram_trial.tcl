@@ -2,6 +2,10 @@
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set orient [expr {[info exists ::env(SRAM_ORIENT)] ? $::env(SRAM_ORIENT) : "R270"}]
+set access [expr {[info exists ::env(SRAM_ACCESS)] ? $::env(SRAM_ACCESS) : "router"}]
+if {$access ni {router stub via}} {
+  error "SRAM_ACCESS must be router, stub or via, not $access"
+}
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/top/sram_trial_$orient"}]
 file mkdir $out_dir
 set_thread_count 4
@@ -118,6 +122,126 @@ write_def $out_dir/placed.def
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 0
+
+# Pin escapes
+# The router can reach a turned pin only by a via on the pin's centre, whose M4 runs into
+# the obstruction, and it takes no other via for it even when one is read or made the
+# default. So each SRAM net is routed first and its last hop then redrawn. The router's
+# via and M4 patch on the pin go, its M5 drop is cut back to the new cut, and an escape
+# that keeps M4 inside the pin's own span is drawn.
+#   stub: a 24 nm M4 stub to 96 nm past the edge, with a VIA45 on the M4 track 84 nm
+#         out, whose M4 then lies 72 nm (the wide-metal spacing) off the obstruction.
+#   via:  VIA45_NORTH at the pin's centre, a single via with its M4 enclosure along
+#         the pin rather than across it. Its 24 by 84 nm M4 holds the minimum area
+#         without a patch, and its cut sits 24 nm outside the edge.
+# The pins are 288 nm apart, so the escapes need no stagger.
+proc draw_escape {iterm edge access} {
+  set tech [ord::get_db_tech]
+  set net [$iterm getNet]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set cut [expr {$access eq "stub" ? $edge + 84 : $y + 48}]
+
+  set kept {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] via_x via_y
+      if {$via_x == $x && $via_y == $y} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        lappend kept [list via [$shape getVia] $via_x $via_y]
+      } else {
+        lappend kept [list tech_via $via $via_x $via_y]
+      }
+      continue
+    }
+    set layer [$shape getTechLayer]
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+    if {[$layer getName] eq "M4" && $y1 < $edge} {
+      continue
+    }
+    if {[$layer getName] eq "M5" && $x1 < $x && $x2 > $x && $y1 < $edge} {
+      set y1 [expr {$cut - 12}]
+      set y2 [expr {max($y2, $cut + 23)}]
+    }
+    lappend kept [list rect $layer $x1 $y1 $x2 $y2]
+  }
+
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $kept {
+    lassign $item kind object a b c d
+    switch $kind {
+      rect {
+        set centre_x [expr {($a + $c) / 2}]
+        set centre_y [expr {($b + $d) / 2}]
+        $encoder newPath $object ROUTED
+        $encoder addPoint $centre_x $centre_y
+        $encoder addRect [expr {$a - $centre_x}] [expr {$b - $centre_y}] \
+          [expr {$c - $centre_x}] [expr {$d - $centre_y}]
+      }
+      tech_via {
+        $encoder newPath [$object getBottomLayer] ROUTED
+        $encoder addPoint $a $b
+        $encoder addTechVia $object
+      }
+      via {
+        $encoder newPath [$object getBottomLayer] ROUTED
+        $encoder addPoint $a $b
+        $encoder addVia $object
+      }
+    }
+  }
+  $encoder newPath [$tech findLayer M4] ROUTED
+  $encoder addPoint $x $y
+  $encoder addITerm $iterm
+  if {$access eq "stub"} {
+    $encoder addPoint $x $cut
+    $encoder addTechVia [$tech findVia VIA45]
+  } else {
+    $encoder addTechVia [$tech findVia VIA45_NORTH]
+  }
+  $encoder end
+}
+
+if {$access ne "router"} {
+  if {$access eq "via"} {
+    set lef [open $out_dir/escape_via.lef w]
+    puts $lef "VERSION 5.8 ;"
+    puts $lef "VIA VIA45_NORTH"
+    puts $lef "  LAYER M4 ;\n    RECT -0.012 -0.012 0.012 0.072 ;"
+    puts $lef "  LAYER V4 ;\n    RECT -0.012 0.036 0.012 0.060 ;"
+    puts $lef "  LAYER M5 ;\n    RECT -0.012 0.025 0.012 0.109 ;"
+    puts $lef "END VIA45_NORTH"
+    puts $lef "END LIBRARY"
+    close $lef
+    read_lef $out_dir/escape_via.lef
+  }
+  set sram [[ord::get_db_block] findInst u_sram]
+  set edge [[$sram getBBox] yMax]
+  set escapes 0
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getBBox] yMax] != $edge} {
+      error "pin [[$iterm getMTerm] getName] is not on the macro's north edge"
+    }
+    draw_escape $iterm $edge $access
+    incr escapes
+  }
+  puts "redrew the access of $escapes SRAM pins"
+  drt::check_drc -output_file $out_dir/escape_drc.rpt
+}
+
 write_db $out_dir/routed.odb
 write_def $out_dir/routed.def
 
