@@ -98,12 +98,14 @@ puts [format "clock: trunk of %.1f um, %d buffers" $trunk_length $segments]
 
 # Tile branch
 # The RTL's gate for the tiles moves beside the root. Behind it two buffers at the centre,
-# the second of which sets the tiles' insertion against the strip's, drive one buffer in
-# each outer vertical channel, through a repeater where that channel
-# crosses the one between the rows, and each of these drives, through a leaf buffer
-# beside each pin, the clock pins of its four tiles. Every path from the centre to a pin is
-# one channel pitch across and about one tile pitch along channels, so the eight pins
-# arrive together.
+# the second of which sets the tiles' insertion against the strip's, drive a repeater in
+# each outer vertical channel where it crosses the channel between the rows. Each repeater
+# feeds a buffer midway between the rows, which drives a buffer in the same channel level
+# with each row's leaves, and each of those drives the leaf buffers beside the clock pins
+# of its two tiles.
+# Every net below the repeater has its pins in one line, so its shortest tree is unique
+# and lies in a channel. One four-pin net per side had two trees of equal length, and the
+# router ran the east one over the lower tiles, 40 um longer and up to 19 ps late.
 set tile_pins [get_pins u_tile_*/clk_core]
 set tile_net [get_full_name [get_nets -of_objects [lindex $tile_pins 0]]]
 set tile_gate [driver_inst $tile_net]
@@ -112,16 +114,25 @@ lappend hand_cells [$tile_gate getName]
 lappend hand_nets $root_net $tile_net
 hand_buffer BUFx16f_ASAP7_75t_L [list [expr {$centre_x + 1.0}] $channel_y] clk_tile_root $tile_pins
 hand_buffer BUFx16f_ASAP7_75t_L [list [expr {$centre_x + 1.0}] [expr {$channel_y + 2.0}]] clk_tile_delay $tile_pins
-set middle_y [expr {($strip_top + [lindex [dict get $tiles 0 1] 1]) / 2}]
+set leaf_drop 1.5
 foreach side {west east} columns {{0 1} {2 3}} x [list [lindex $channel_x 0] [lindex $channel_x 2]] {
   set pins [get_pins [lmap column $columns {list u_tile_${column}_*/clk_core}]]
+  set row_y {}
+  foreach row {0 1} {
+    lassign [[[$block findInst u_tile_[lindex $columns 0]_$row] findITerm clk_core] getAvgXY] found pin_x pin_y
+    lappend row_y [expr {[um $pin_y] - $leaf_drop}]
+  }
   hand_buffer BUFx16f_ASAP7_75t_L [list $x $channel_y] clk_tile_${side}_crossing $pins
-  hand_buffer BUFx24_ASAP7_75t_L [list $x $middle_y] clk_tile_$side $pins
+  hand_buffer BUFx24_ASAP7_75t_L [list $x [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}]] clk_tile_$side $pins
+  foreach row {0 1} y $row_y {
+    hand_buffer BUFx16f_ASAP7_75t_L [list $x $y] clk_tile_${side}_$row \
+      [get_pins [lmap column $columns {list u_tile_${column}_$row/clk_core}]]
+  }
 }
 foreach pin $tile_pins {
   set name [get_full_name [get_cells -of_objects $pin]]
   lassign [[[$block findInst $name] findITerm clk_core] getAvgXY] found x y
-  hand_buffer BUFx6f_ASAP7_75t_L [list [um $x] [expr {[um $y] - 1.5}]] clk_leaf_$name $pin
+  hand_buffer BUFx6f_ASAP7_75t_L [list [um $x] [expr {[um $y] - $leaf_drop}]] clk_leaf_$name $pin
 }
 
 # Strip branch
