@@ -193,28 +193,43 @@ gate-selftest: $(TILE)/3_place.def
 	  -log $(TILE)/logs/check_supplies_bad.log flow/common/check_supplies.tcl > /dev/null 2>&1; test $$? -ne 0
 	grep "unconnected supply pin" $(TILE)/logs/check_supplies_bad.log
 
-# The checks that run on every landing (the README's test command). The function checks
-# of both levels and the tile's flow run side by side under make -j 3.
+# The checks that run on every landing (the README's test command)
+# Make starts the prerequisites of ci in the order listed, so the two function checks,
+# the longest jobs, take two of the three slots at once, and the tile's flow, the top's
+# early check and the model's self-test follow each other in the third. No slot runs more
+# than four threads, which keeps CI to twelve cores of the fifteen.
 CI := $(BUILD)/ci
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-flow
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-flow ci-top
 
-ci: ci-model ci-function-tile ci-function-array ci-flow
+ci: ci-function-array ci-function-tile ci-flow ci-top ci-model
 	@echo "ci: every check passed"
-
-ci-model:
-	bash tests/model/run.sh
-
-ci-function-tile:
-	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
 
 ci-function-array:
 	signoff run signoff/wight_array.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_array
 
-# the tile through placement with its gates, checks and proof, then the top's synthesis
-ci-flow: gate-tile gate-selftest check-tile equiv-tile early-tile views-tile synth-top
-	signoff run signoff/wight_array.toml --early $(TOP)/synth/wight_array.v -j $(THREADS) --out $(CI)/early_array
+ci-function-tile:
+	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
+
+# the tile through placement with its gates, checks and proof
+ci-flow: early-tile equiv-tile gate-tile gate-selftest check-tile
+
+# The top is synthesized against views of the placed tile, in a folder of its own, so it
+# waits for no tile route and leaves the top's own build as it is.
+CI_TOP := $(CI)/top
+CI_TILE_VIEWS := $(CI)/tile_views
+
+$(CI_TILE_VIEWS)/wight_tile_%.lib: $(TILE)/3_place.def constraints/wight_tile/views.sdc flow/tile/abstract.tcl
+	$(call layout,flow/tile/abstract.tcl,$(CI_TILE_VIEWS)/views_$*.log,OUT_DIR=$(TILE) STAGE=3_place VIEWS_DIR=$(CI_TILE_VIEWS) CORNER=$*)
+
+ci-top: $(foreach corner,slow fast typical,$(CI_TILE_VIEWS)/wight_tile_$(corner).lib)
+	$(MAKE) TOP=$(CI_TOP) TOP_TILE_VIEWS=$(CI_TILE_VIEWS) synth-top
+	signoff run signoff/wight_array.toml --early $(CI_TOP)/synth/wight_array.v -D tile_views=$(CI_TILE_VIEWS) -j $(THREADS) \
+	  --out $(CI)/early_array
+
+ci-model:
+	bash tests/model/run.sh
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks
 .PHONY: signoff handoff

@@ -5,20 +5,29 @@
 set corner $::env(CORNER)
 set ::env(CORNERS) $corner
 source flow/common/setup.tcl
-read_db $::env(OUT_DIR)/6_final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $::env(OUT_DIR)}]
+file mkdir $views_dir
+read_db $::env(OUT_DIR)/$stage.odb
 source $::env(RC_TCL)
 
-# extracted parasitics
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
-file mkdir $::env(OUT_DIR)/views
-write_spef $::env(OUT_DIR)/views/wight_tile_$corner.spef
-read_spef $::env(OUT_DIR)/views/wight_tile_$corner.spef
+# parasitics
+# The routed tile is extracted. Views of the placed tile, which the top's early check
+# uses in CI, rest on placement estimates and an ideal clock.
+if {$stage eq "6_final"} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics
+  file mkdir $::env(OUT_DIR)/views
+  write_spef $::env(OUT_DIR)/views/wight_tile_$corner.spef
+  read_spef $::env(OUT_DIR)/views/wight_tile_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 read_sdc constraints/wight_tile/views.sdc
-write_timing_model -library_name wight_tile_$corner $::env(OUT_DIR)/wight_tile_$corner.lib
+write_timing_model -library_name wight_tile_$corner $views_dir/wight_tile_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/wight_tile.lef
-  write_verilog $::env(OUT_DIR)/wight_tile.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/wight_tile.lef
+  write_verilog $views_dir/wight_tile.v
 }
