@@ -2071,6 +2071,32 @@ package wight_bench_pkg;
       plan[tile][element / 3][36 * (element % 3) +: 36] = record;
     endfunction
 
+    // Beat 3 of an element part holds only the upper fields of E2 or E5, which several
+    // mappings share. Each context gets fields there that differ from those of the context
+    // loaded before it (7 before 0), in a way that its own operations use, and a set's members
+    // all take them.
+    function void sign_slot(int ctx);
+      element_record_t record;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int e = 0; e < NUM_ELEMENTS; e++) begin
+          record = plan[t][e / 3][36 * (e % 3) +: 36];
+          case (ctx)
+            1: if (e >= 2) record[24:20] = 5'd18;
+            3: if (e == 2 || e == 5) record[24:20] = 5'd18;
+            4: begin
+              if (e == 2) record[29:26] = forward_source(0);
+              if (e == 5) record[25] = 1'b0;
+            end
+            5: if (e < 3 && record[3:0] != OPCODE_NOP) record[34] = 1'b0;
+            6: if (e >= 2) record[25] = 1'b0;
+            7: if (e == 5) record[25] = 1'b0;
+            default: ;
+          endcase
+          set_element(t, e, record);
+        end
+      end
+    endfunction
+
     // Each slot gets its own mapping, so a cfg write that lands in the wrong slot, part or beat
     // changes some lane's results
     function void plan_slot(int ctx);
@@ -2140,6 +2166,7 @@ package wight_bench_pkg;
           end
         end
       endcase
+      sign_slot(ctx);
     endfunction
 
     task expect_dirty(bit dirty, string label);
@@ -2160,10 +2187,11 @@ package wight_bench_pkg;
         plan_slot(ctx);
         write_plan(ctx);
       end
-      start_array(CTRL_RUN | CTRL_REWRITE, 4'd0);
+      start_array(CTRL_RUN, 4'd0);
       set_stream(0, 100);
 
-      // each slot in turn
+      // Each slot in turn, without background rewrites, which would repair a slot that a
+      // stray write had changed before its data reached the lanes
       for (int ctx = 0; ctx < MAX_CONTEXTS; ctx++) begin
         if (ctx != 0) switch_context(ctx, $sformatf("switch to context %0d", ctx));
         if (ctx == 3) begin
@@ -2187,6 +2215,8 @@ package wight_bench_pkg;
         expect_dirty(0, $sformatf("ACTIVE_DIRTY after a load of context %0d into every tile",
                                   ctx));
       end
+
+      reg_write(ADDR_CTRL, CTRL_RUN | CTRL_REWRITE);
 
       // A single error planted in a word of the active context makes every read of it count
       // in ECC_CORR, which shows the loads and rewrites that reach it
@@ -2238,6 +2268,864 @@ package wight_bench_pkg;
       irq_allowed = 32'h1 << IRQ_DEMOTED;
     endtask
 
+    // Run: accumulator repair at a strike (DR-21)
+
+    // Bottom tiles run a triplex MULACC of their lane in E3 to E5 and return it on the S port.
+    // E0 to E2 and the top tiles stand idle. E4 of tile 0 may take its own coefficient.
+    function void plan_accumulate(sample_t coef, sample_t odd_coef);
+      element_record_t records[NUM_ELEMENTS];
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int e = 0; e < NUM_ELEMENTS; e++) records[e] = '0;
+        if (t % 2 == 0)
+          for (int e = 3; e < NUM_ELEMENTS; e++)
+            records[e] = elem_record(OPCODE_MULACC, (t == 0 && e == 4) ? odd_coef : coef, 5'd14,
+                                     1'b1, SOURCE_SOUTH, SOURCE_SOUTH, 1'b1, 1'b1);
+        plan[t][0] = context_part(records[0], records[1], records[2]);
+        plan[t][1] = context_part(records[3], records[4], records[5]);
+        plan[t][2] = '0;
+        if (t % 2 == 0)
+          plan[t][2] = tile_part(tile_record(SETS_TRIPLEX, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b0,
+                                             result_source(3), 1'b1, SOURCE_SOUTH, 1'b0));
+      end
+    endfunction
+
+    // Samples from 1000 to 4000 in every lane, so that a coefficient step of 64 changes every
+    // result of E4 at shift 14 and a wrong sum only grows
+    function void send_rising_packet(int length, output logic [63:0] beats[$]);
+      logic [63:0] beat;
+      beats.delete();
+      for (int i = 0; i < length; i++) begin
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          beat[16 * lane +: 16] = 16'($urandom_range(4000, 1000));
+        beats.push_back(beat);
+      end
+      send_packet(beats);
+    endfunction
+
+    // Replays a packet in the model with E4's part rewritten, a HEALTH_CLEAR and the strike
+    // before the given steps (-1 for none). Returns E4's count before the strike and at the
+    // end. The bench knows the steps only to some tens, which does not change the outcome.
+    function void replay_strike(logic [63:0] beats[$], int fix_step, int clear_step,
+                                int strike_step, context_part_t reloaded,
+                                output int count_before, output int count_after);
+      wight_array_model model;
+      logic [7:0] reload;
+      logic [47:0] demoted_now;
+      model = new(MAX_CONTEXTS);
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int p = 0; p < 3; p++)
+          model.load_part(t, active_ctx, p, tile_mirror[t][active_ctx][p]);
+      model.set_active(active_ctx);
+      model.set_demotion(demotion);
+      model.set_threshold(4'd1);
+      model.reset_datapath();
+      model.clear_events();
+      count_before = -1;
+      foreach (beats[k]) begin
+        if (k == fix_step) model.load_part(0, active_ctx, 1, reloaded);
+        if (k == clear_step) begin
+          model.health_clear();
+          for (int t = 0; t < NUM_TILES; t++) model.clear_tracker(t, 6'h3F, 3'h7);
+        end
+        if (k == strike_step) begin
+          count_before = int'(model.element_count[4]);
+          model.apply_strikes(reload, demoted_now);
+          model.load_part(0, active_ctx, 1, reloaded);
+        end
+        model.step(beats[k], 1'b1);
+      end
+      count_after = int'(model.element_count[4]);
+    endfunction
+
+    // Polls a register back to back and returns the cycle at which it matched, or -1
+    task wait_register(logic [15:0] address, logic [31:0] mask, logic [31:0] expected,
+                       int limit_cycles, string label, output longint seen);
+      logic [31:0] value;
+      longint start;
+      start = bus.cycle;
+      seen = -1;
+      while (bus.cycle - start < limit_cycles) begin
+        reg_read(address, value);
+        if ((value & mask) == expected) begin
+          seen = bus.cycle;
+          return;
+        end
+      end
+      fail($sformatf("%0s: register %h reads %h, not %h under mask %h, after %0d cycles", label,
+                     address, value, expected, mask, limit_cycles));
+    endtask
+
+    task expect_repair_registers(logic [31:0] health, logic [31:0] uncorrectable, string label);
+      expect_reg(ADDR_STRIKES0, 32'hFFFF_FFFF, 32'h10, {label, ": STRIKES0"});
+      expect_reg(ADDR_STRIKES1, 32'h0000_FFFF, 32'h0, {label, ": STRIKES1"});
+      expect_reg(ADDR_HEALTH0, 32'hFFFF_FFFF, health, {label, ": HEALTH0"});
+      expect_reg(ADDR_HEALTH1, 32'h0000_FFFF, 32'h0, {label, ": HEALTH1"});
+      expect_reg(ADDR_UNCHECKED, 32'h0000_FFFF, 32'h0, {label, ": UNCHECKED"});
+      expect_reg(ADDR_PAIR_ALARM, 32'h00FF_FFFF, 32'h0, {label, ": PAIR_ALARM"});
+      expect_reg(ADDR_ECC_CORR, 32'hFFFF_FFFF, 32'h0, {label, ": ECC_CORR"});
+      expect_reg(ADDR_ECC_UNCORR, 32'hFFFF_FFFF, uncorrectable, {label, ": ECC_UNCORR"});
+      expect_reg(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, {label, ": DROPPED"});
+      expect_reg(ADDR_BROKEN, 32'hFFFF_FFFF, 32'h0, {label, ": BROKEN"});
+      expect_reg(ADDR_STATUS, 32'h0000_17FF, 32'h0000_0114, {label, ": STATUS"});
+    endtask
+
+    // The upset is a wrong sum in E4 of tile 0 with the right records. To make it, the tile
+    // holds an odd coefficient for E4 while the SRAM holds the right one and the context is
+    // clean: a load of context 1 that stops at an uncorrectable first word of tile 0 clears the
+    // dirty flag and leaves the tile's copy as it was. The background rewrite then cures the
+    // coefficient in mid-packet, which leaves the sum wrong and sends no TRACKER_CLEAR. It skips
+    // the uncorrectable word first, reaches E4's part 64 cycles later, and must be off again
+    // before it comes round to the bad word, 384 cycles after the first visit.
+    task run_repair();
+      logic [63:0] beats[$];
+      context_part_t healthy_part;
+      context_part_t odd_part;
+      logic [31:0] status;
+      sample_t coef;
+      longint first_cycle;
+      longint rewrite_cycle;
+      longint clear_cycle;
+      longint strike_cycle;
+      longint demote_cycle;
+      int packet_index;
+      int count_before;
+      int count_after;
+      int address;
+
+      coef = sample_t'($urandom_range(128) - 64);
+      plan_accumulate(coef, coef);
+      healthy_part = plan[0][1];
+      plan_accumulate(coef, sample_t'(coef + 16'sd64));
+      odd_part = plan[0][1];
+      note($sformatf("coefficient %0d, and %0d for E4 of tile 0 while it is odd", coef,
+                     coef + 16'sd64));
+
+      power_on_reset();
+      clear_memory();
+      write_plan(1);
+      start_array(CTRL_RUN, 4'd0);
+
+      // plant the odd coefficient
+      write_part(0, 1, 1, healthy_part);
+      address = int'(sram_context_address(0, 1, 0));
+      mem_write(0, address, secded_encode(sram_mirror[0][1][0]) ^ (128'h1 << 9) ^ (128'h1 << 70),
+                1'b1);
+      irq_mark();
+      command(CMD_LOAD | (32'h1 << 16) | (32'hFF << 24));
+      expect_irq(IRQ_ECC_UNCORR, 2000, "load stopped by the first word");
+      wait_status(32'h1 << STATUS_LOAD_BUSY, 32'h0, 2000, "stopped load ends");
+      wait_ecc_counts(0, 1, 100, "stopped load counted");
+      switch_context(1, "switch to the upset context");
+      expect_dirty(0, "ACTIVE_DIRTY after the stopped load");
+
+      // the rewrite turns the odd coefficient into a wrong sum
+      set_stream(0, 100);
+      packet_index = sb.packets.size();
+      send_rising_packet(1200, beats);
+      while (sb.packets.size() <= packet_index) @(posedge bus.clk_core);
+      first_cycle = bus.cycle;
+      wait_accepted(sb.accepted_beats + 100, 1000, "beats before the rewrite");
+      reg_write(ADDR_CTRL, CTRL_RUN | CTRL_REWRITE);
+      wait_register(ADDR_ECC_UNCORR, 32'hFFFF_FFFF, 32'd2, 1000,
+                    "rewrite skips the uncorrectable word", rewrite_cycle);
+      wait_cycles(120);
+      reg_write(ADDR_CTRL, CTRL_RUN);
+
+      // The TRACKER_CLEAR of HEALTH_CLEAR names all six elements and repairs none, so E4 is
+      // still outvoted and gets a strike. The strike's own clear repairs it.
+      command(CMD_HEALTH_CLEAR);
+      clear_cycle = bus.cycle;
+      reg_write(ADDR_THRESHOLD, 32'h1);
+      wait_register(ADDR_STRIKES0, 32'h10, 32'h10, 1000, "strike after HEALTH_CLEAR",
+                    strike_cycle);
+      wait_quiet(20000, 200, "packet with the upset");
+      wait_cycles(HOLD_OFF + 300);
+      note($sformatf("upset: rewrite seen %0d, HEALTH_CLEAR %0d and strike %0d cycles %0s",
+                     rewrite_cycle - first_cycle, clear_cycle - first_cycle,
+                     strike_cycle - first_cycle, "after the first beat"));
+      if (sb.expectation(sb.packets[packet_index], current_config).outvotes[4] != 1200)
+        fail("model does not outvote the odd E4 on every beat");
+      replay_strike(beats, int'(rewrite_cycle - first_cycle) + 60,
+                    int'(clear_cycle - first_cycle) - 8, int'(strike_cycle - first_cycle) - 8,
+                    healthy_part, count_before, count_after);
+      tile_mirror[0][1][1] = healthy_part;
+      if (count_before < 1 || count_after != 0)
+        fail($sformatf("model replay of the upset gives counts %0d and %0d around the strike",
+                       count_before, count_after));
+      read_irqs(status);
+      if (status[IRQ_DEMOTED]) fail("DEMOTED raised for the repaired upset");
+      expect_repair_registers(32'h0, 32'd3, "upset");
+      clear_irqs(IRQ_ALL);
+
+      // a coefficient that the reload brings back is still demoted at the second strike
+      command(CMD_HEALTH_CLEAR);
+      expect_reg(ADDR_STRIKES0, 32'hFFFF_FFFF, 32'h0, "HEALTH_CLEAR clears the strike");
+      write_part(0, 1, 0, sram_mirror[0][1][0]);
+      write_part(0, 1, 1, odd_part);
+      load_context(1, 8'hFF, "load of the lasting fault");
+      expect_dirty(0, "ACTIVE_DIRTY after the load of the lasting fault");
+      retarget();
+      irq_mark();
+      packet_index = sb.packets.size();
+      send_rising_packet(480, beats);
+      while (sb.packets.size() <= packet_index) @(posedge bus.clk_core);
+      first_cycle = bus.cycle;
+      wait_register(ADDR_STRIKES0, 32'h10, 32'h10, 1000, "strike of the lasting fault",
+                    strike_cycle);
+      expect_irq(IRQ_DEMOTED, 1000, "second strike demotes the lasting fault");
+      demote_cycle = bus.cycle;
+      wait_quiet(20000, 200, "packet with the lasting fault");
+      note($sformatf("lasting fault: strike seen %0d and DEMOTED %0d cycles after the first beat",
+                     strike_cycle - first_cycle, demote_cycle - first_cycle));
+      replay_strike(beats, -1, -1, int'(strike_cycle - first_cycle) - 8, odd_part, count_before,
+                    count_after);
+      if (count_before < 1 || count_after < 1)
+        fail($sformatf("model replay of the lasting fault gives counts %0d and %0d at the strike",
+                       count_before, count_after));
+      expect_repair_registers(32'h10, 32'd3, "lasting fault");
+
+      // the set runs on as a compared pair
+      demotion = 48'h10;
+      retarget();
+      packet_index = sb.packets.size();
+      send_rising_packet(40, beats);
+      wait_quiet(20000, 200, "compared pair after the demotion");
+      if (sb.expectation(sb.packets[packet_index], current_config).outvotes[4] != 0)
+        fail("model still outvotes the demoted E4");
+      expect_repair_registers(32'h10, 32'd3, "compared pair");
+      check_accounting("repair");
+      irq_allowed = (32'h1 << IRQ_ECC_UNCORR) | (32'h1 << IRQ_DEMOTED);
+    endtask
+
+    // Run: planted faults at every member position (DR-04, DR-21)
+
+    // The planted member of a tile's set is tile % 3, so each row sees every position of both
+    // triples and of all three pairs
+    function int planted_member(int tile);
+      return tile % 3;
+    endfunction
+
+    function sample_t coef_around(int low, int high);
+      int magnitude;
+      magnitude = $urandom_range(high, low);
+      return sample_t'(($urandom_range(1) == 0) ? magnitude : -magnitude);
+    endfunction
+
+    function element_record_t muladd(sample_t coef, logic [3:0] sel_a, logic [3:0] sel_b,
+                                     logic b_zero);
+      return elem_record(OPCODE_MULADD, coef, FIR_SHIFT, FIR_ROUND, sel_a, sel_b, b_zero, 1'b1);
+    endfunction
+
+    function tile_parts_t pack_tile(element_record_t records[NUM_ELEMENTS], tile_record_t trec);
+      tile_parts_t parts;
+      parts[0] = context_part(records[0], records[1], records[2]);
+      parts[1] = context_part(records[3], records[4], records[5]);
+      parts[2] = tile_part(trec);
+      return parts;
+    endfunction
+
+    // The source triple takes the S input and the reader triple takes the source's results as
+    // both operands, each reader through other replicas. The lane leaves through the reader
+    // triple. The source's own B operands (zeroed) and the idle port outputs vote on the
+    // source triple without carrying data.
+    function tile_parts_t vote_parts(bit top_tile, int source, sample_t source_coef,
+                                     sample_t reader_coef, int odd, sample_t odd_coef,
+                                     int second, sample_t second_coef);
+      element_record_t records[NUM_ELEMENTS];
+      tile_record_t trec;
+      int src[3];
+      int rdr[3];
+      sample_t coef;
+      logic [3:0] probe;
+
+      for (int k = 0; k < 3; k++) begin
+        src[k] = 3 * source + k;
+        rdr[k] = 3 * (1 - source) + k;
+      end
+      for (int k = 0; k < 3; k++) begin
+        coef = source_coef;
+        if (k == odd) coef = odd_coef;
+        if (k == second) coef = second_coef;
+        probe = (k == 0) ? forward_source(src[1]) : result_source(src[(k + 1) % 3]);
+        records[src[k]] = muladd(coef, SOURCE_SOUTH, probe, 1'b1);
+        records[rdr[k]] = muladd(reader_coef, result_source(src[k]),
+                                 result_source(src[(k + 1) % 3]), 1'b0);
+      end
+      if (top_tile)
+        trec = tile_record(SETS_TRIPLEX, result_source(src[1]), 1'b0, result_source(src[2]), 1'b0,
+                           result_source(rdr[1]), 1'b1, result_source(src[0]), 1'b0);
+      else
+        trec = tile_record(SETS_TRIPLEX, result_source(rdr[0]), 1'b1, result_source(src[2]), 1'b0,
+                           SOURCE_NORTH, 1'b1, result_source(src[0]), 1'b0);
+      return pack_tile(records, trec);
+    endfunction
+
+    // One member of the test triple works and the other two idle, so the working one is
+    // outvoted on every valid result. The lane runs through the other triple, whose B
+    // operands (zeroed) vote on the test triple: set 0 in the bottom tile, set 1 in the top.
+    function tile_parts_t lone_parts(bit top_tile, int working, sample_t test_coef,
+                                     sample_t lane_coef);
+      element_record_t records[NUM_ELEMENTS];
+      tile_record_t trec;
+      int test[3];
+      int lane[3];
+
+      for (int k = 0; k < 3; k++) begin
+        test[k] = top_tile ? 3 + k : k;
+        lane[k] = top_tile ? k : 3 + k;
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (k == working)
+          records[test[k]] = muladd(test_coef, SOURCE_SOUTH, result_source(test[(k + 1) % 3]),
+                                    1'b1);
+        else
+          records[test[k]] = elem_record(OPCODE_NOP, 16'sd0, 5'd0, 1'b0, SOURCE_SOUTH,
+                                         result_source(test[(k + 1) % 3]), 1'b1, 1'b1);
+        records[lane[k]] = muladd(lane_coef, SOURCE_SOUTH, result_source(test[k]), 1'b1);
+      end
+      if (top_tile)
+        trec = tile_record(SETS_TRIPLEX, result_source(test[0]), 1'b0, result_source(test[2]), 1'b0,
+                           result_source(lane[1]), 1'b1, forward_source(test[1]), 1'b0);
+      else
+        trec = tile_record(SETS_TRIPLEX, result_source(lane[0]), 1'b1, result_source(test[1]), 1'b0,
+                           SOURCE_NORTH, 1'b1, forward_source(test[2]), 1'b0);
+      return pack_tile(records, trec);
+    endfunction
+
+    // A duplex chain of three taps in which the demoted element, if any, carries another
+    // coefficient and is the replica that its readers and the lane port name. Its pair is
+    // unchecked, so only the choice of the healthy member keeps the data right.
+    function tile_parts_t fallback_parts(bit top_tile, int demoted, sample_t coefs[$],
+                                         sample_t offset);
+      element_record_t records[NUM_ELEMENTS];
+      tile_record_t trec;
+      int named[3];
+      sample_t coef;
+
+      for (int p = 0; p < 3; p++) named[p] = (demoted >= 0 && demoted / 2 == p) ? demoted : 2 * p;
+      for (int e = 0; e < NUM_ELEMENTS; e++) begin
+        coef = coefs[e / 2];
+        if (e == demoted) coef = sample_t'(coef + offset);
+        if (e < 2)
+          records[e] = muladd(coef, SOURCE_SOUTH, result_source(1 - e), 1'b1);
+        else
+          records[e] = muladd(coef, forward_source(named[e / 2 - 1]),
+                              result_source(named[e / 2 - 1]), 1'b0);
+      end
+      if (top_tile)
+        trec = tile_record(SETS_DUPLEX, result_source(named[0]), 1'b0, result_source(named[1]),
+                           1'b0, result_source(named[2]), 1'b1, forward_source(named[2]), 1'b0);
+      else
+        trec = tile_record(SETS_DUPLEX, result_source(named[2]), 1'b1, result_source(named[0]),
+                           1'b0, SOURCE_NORTH, 1'b1, forward_source(named[1]), 1'b0);
+      return pack_tile(records, trec);
+    endfunction
+
+    // Zero beats with a few loud ones in the chosen lanes, so a planted member differs from its
+    // set only on those beats
+    function void sparse_beats(int length, int loud[$], logic [3:0] lanes,
+                               output logic [63:0] beats[$]);
+      logic [63:0] beat;
+      beats.delete();
+      for (int i = 0; i < length; i++) begin
+        beat = '0;
+        foreach (loud[k])
+          if (loud[k] == i)
+            for (int lane = 0; lane < NUM_LANES; lane++)
+              if (lanes[lane]) beat[16 * lane +: 16] = coef_around(4096, 16383);
+        beats.push_back(beat);
+      end
+    endfunction
+
+    // One beat every other cycle, so the array freezes after every step while the packet
+    // goes in
+    task send_paced(logic [63:0] beats[$]);
+      foreach (beats[i]) begin
+        stream.push(beats[i], i == beats.size() - 1);
+        wait_cycles(2);
+      end
+    endtask
+
+    // The model of the running configuration, apart from the scoreboard's
+    function wight_array_model config_model();
+      wight_array_model model;
+      model = new(MAX_CONTEXTS);
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int c = 0; c < MAX_CONTEXTS; c++)
+          for (int p = 0; p < 3; p++) model.load_part(t, c, p, tile_mirror[t][c][p]);
+      model.set_active(active_ctx);
+      model.set_demotion(demotion);
+      return model;
+    endfunction
+
+    // Adds the model's events for one packet. The extra flush steps catch any valid word that
+    // stays in the tiles after the lanes have returned.
+    function void add_events(logic [63:0] beats[$], inout int unsigned outvotes[48],
+                             inout int unsigned pairs[24]);
+      wight_array_model model;
+      logic [63:0] outputs[$];
+      model = config_model();
+      model.run_packet(beats, outputs);
+      repeat (32) model.step('0, 1'b0);
+      for (int i = 0; i < 48; i++) outvotes[i] += model.outvote_steps[i];
+      for (int i = 0; i < 24; i++) pairs[i] += model.pair_mismatch_steps[i];
+    endfunction
+
+    task read_element_bits(logic [15:0] low_address, output logic [47:0] bits);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(low_address, low);
+      reg_read(low_address + 16'h4, high);
+      bits = {high[15:0], low};
+    endtask
+
+    task expect_elements(logic [47:0] strikes, logic [47:0] health, int settle_cycles,
+                         int limit_cycles, string label);
+      logic [47:0] strikes_seen;
+      logic [47:0] health_seen;
+      longint start;
+      start = bus.cycle;
+      wait_cycles(settle_cycles);
+      forever begin
+        read_element_bits(ADDR_STRIKES0, strikes_seen);
+        read_element_bits(ADDR_HEALTH0, health_seen);
+        if (strikes_seen == strikes && health_seen == health) return;
+        if (bus.cycle - start > limit_cycles) begin
+          fail($sformatf("%0s: STRIKES %h HEALTH %h, expected %h and %h", label, strikes_seen,
+                         health_seen, strikes, health));
+          return;
+        end
+        wait_cycles(40);
+      end
+    endtask
+
+    // No request may stay up for a hold-off at this threshold
+    task expect_no_strike(int threshold, logic [47:0] struck, string label);
+      reg_write(ADDR_THRESHOLD, 32'(threshold));
+      wait_cycles(HOLD_OFF + 60);
+      expect_elements(struck, demotion, 0, 0, $sformatf("%0s, THRESHOLD %0d", label, threshold));
+    endtask
+
+    // Element counts show only through demotion requests. At threshold v every healthy element
+    // whose count is at least v is struck in turn, so the thresholds go from the highest
+    // expected count down, each one above first to show that nothing is higher. Afterwards
+    // every count is zero or belongs to a demoted element.
+    task check_counts(int unsigned outvotes[48], inout logic [47:0] struck, input string label);
+      logic [47:0] targets;
+      logic [47:0] next_struck;
+      logic [47:0] next_demotion;
+      int count;
+      string text;
+
+      for (int value = COUNT_MAX; value >= 1; value--) begin
+        targets = '0;
+        for (int i = 0; i < 48; i++) begin
+          count = (outvotes[i] > COUNT_MAX) ? COUNT_MAX : int'(outvotes[i]);
+          if (!demotion[i] && count == value) targets[i] = 1'b1;
+        end
+        if (targets == '0) continue;
+        if (value < COUNT_MAX) expect_no_strike(value + 1, struck, label);
+        next_struck = struck | targets;
+        next_demotion = demotion | (targets & struck);
+        text = $sformatf("%0s, THRESHOLD %0d for elements %h", label, value, targets);
+        note(text);
+        reg_write(ADDR_THRESHOLD, 32'(value));
+        expect_elements(next_struck, next_demotion, $countones(targets) * HOLD_OFF,
+                        $countones(targets) * (HOLD_OFF + 120) + 400, text);
+        struck = next_struck;
+        if (next_demotion != demotion) begin
+          demotion = next_demotion;
+          retarget();
+        end
+      end
+      expect_no_strike(1, struck, label);
+      reg_write(ADDR_THRESHOLD, 32'h0);
+    endtask
+
+    // Plans of contexts 2 to 6 and how many of them the tiles hold, for the loader in the
+    // background
+    tile_parts_t planted_plans[MAX_CONTEXTS][NUM_TILES];
+    int planted_loaded;
+
+    task load_planted(int first, int last);
+      for (int ctx = first; ctx <= last; ctx++) begin
+        plan = planted_plans[ctx];
+        write_plan(ctx);
+        load_context(ctx, 8'hFF, $sformatf("load of planted context %0d", ctx));
+        planted_loaded = ctx;
+      end
+    endtask
+
+    task switch_planted(int ctx, string label);
+      while (planted_loaded < ctx) @(posedge bus.clk_core);
+      switch_context(ctx, label);
+    endtask
+
+    // Loud beats in the given lanes meet the differing members and stop the stream. Triplex
+    // mismatches count for no pair, and no member may be counted as outvoted.
+    task planted_mismatch(logic [3:0] lanes, bit count_check, logic [47:0] struck, string label);
+      logic [63:0] beats[$];
+      logic [31:0] alarms;
+      irq_mark();
+      sb.open_window();
+      sparse_beats(16, '{3, 4}, lanes, beats);
+      send_packet(beats);
+      expect_irq(IRQ_MISMATCH, 2000, label);
+      wait_status(32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, 200, {label, ": stopped"});
+      if (count_check) begin
+        expect_no_strike(1, struck, label);
+      end else begin
+        reg_write(ADDR_THRESHOLD, 32'h1);
+        wait_cycles(8);
+      end
+      reg_read(ADDR_PAIR_ALARM, alarms);
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      if (alarms[23:0] != 24'h0)
+        fail($sformatf("%0s: PAIR_ALARM %h, but a mismatch in triplex counts for no pair", label,
+                       alarms[23:0]));
+      command(CMD_ABORT);
+      wait_status((32'h1 << STATUS_STOPPED) | (32'h1 << STATUS_DISCARDING), 32'h0, 4000,
+                  {label, ": stream resumes after ABORT"});
+      wait_quiet(4000, 100, {label, ": discard after ABORT"});
+      sb.close_window();
+    endtask
+
+    task run_vote_faults();
+      sample_queue_t coefs;
+      sample_t source_coef;
+      sample_t reader_coef;
+      sample_t offset;
+      int unsigned outvotes[48];
+      int unsigned pairs[24];
+      logic [47:0] struck;
+      logic [63:0] beats[$];
+      int member;
+      bit top;
+
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      command(CMD_HEALTH_CLEAR);
+      demotion = '0;
+      struck = '0;
+      retarget();
+      check_health_clean("before the planted faults");
+
+      // Context 2 has one working member per test triple, 3 and 4 a planted member in triple
+      // 0 and 1, and 5 a duplex chain around the demoted members. In context 6 two members of
+      // the triple that holds the demoted one differ, in the top tiles of columns 0 and 2 and
+      // the bottom tiles of columns 1 and 3, so that loud beats in lanes 0 and 2 make the top
+      // tiles mismatch before any bottom tile stops the stream. Contexts 3 to 6 are written and
+      // loaded while the first strikes wait out their hold-off.
+      source_coef = coef_around(1024, 4096);
+      reader_coef = coef_around(1024, 4096);
+      offset = coef_around(2048, 3072);
+      coefs = random_coefs(3);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        member = planted_member(t);
+        top = (t % 2 == 1);
+        planted_plans[2][t] = lone_parts(top, member, coef_around(1024, 4096),
+                                         coef_around(1024, 4096));
+        for (int source = 0; source < 2; source++)
+          planted_plans[3 + source][t] = vote_parts(top, source, source_coef, reader_coef, member,
+                                                    sample_t'(source_coef + offset), -1, 16'sd0);
+        planted_plans[5][t] = fallback_parts(top, top ? 3 + member : member, coefs, offset);
+        if (top == ((t / 2) % 2 == 0))
+          planted_plans[6][t] = vote_parts(top, top ? 1 : 0, source_coef, reader_coef,
+                                           (member + 1) % 3, sample_t'(source_coef + offset),
+                                           member, sample_t'(source_coef - offset));
+        else
+          planted_plans[6][t] = vote_parts(top, top ? 1 : 0, source_coef, reader_coef, -1,
+                                           16'sd0, -1, 16'sd0);
+      end
+      planted_loaded = 1;
+      load_planted(2, 2);
+      fork
+        load_planted(3, 6);
+      join_none
+      set_stream(0, 100);
+
+      // first strikes at the ceiling
+      switch_planted(2, "switch to the lone working members");
+      outvotes = '{default: 0};
+      pairs = '{default: 0};
+      for (int i = 0; i < 20; i++) beats.push_back(random_beat());
+      add_events(beats, outvotes, pairs);
+      send_packet(beats);
+      wait_quiet(4000, 100, "lone working members");
+      check_counts(outvotes, struck, "lone working members");
+
+      // exact counts through frozen cycles, and second strikes
+      for (int source = 0; source < 2; source++) begin
+        switch_planted(3 + source, $sformatf("switch to planted members in triple %0d", source));
+        outvotes = '{default: 0};
+        sparse_beats(24, '{2, 5, 9, 12, 15}, 4'hF, beats);
+        add_events(beats, outvotes, pairs);
+        send_paced(beats);
+        wait_quiet(4000, 100, $sformatf("paced packet on triple %0d", source));
+        check_counts(outvotes, struck, $sformatf("planted members in triple %0d", source));
+      end
+
+      // triples with a demoted member
+      set_stream(20, 70);
+      for (int source = 0; source < 2; source++) begin
+        switch_planted(3 + source, $sformatf("switch back to triple %0d with demotions", source));
+        send_random_packets(3, 20, 40);
+        wait_quiet(8000, 100, $sformatf("triple %0d with demoted members", source));
+      end
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_STOPPED, 32'h0, "no mismatch from a demoted member");
+
+      // unchecked pairs
+      switch_planted(5, "switch to duplex with a demoted member in each tile");
+      expect_reg(ADDR_UNCHECKED, 32'h0000_FFFF, 32'h0000_00FF, "one unchecked pair in each tile");
+      send_random_packets(3, 20, 40);
+      wait_quiet(8000, 100, "duplex with demoted members");
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_STOPPED, 32'h0, "no mismatch from an unchecked pair");
+
+      // disagreeing pair in a triple
+      set_stream(0, 100);
+      switch_planted(6, "switch to a disagreeing pair in each triple");
+      for (int group = 0; group < 2; group++)
+        planted_mismatch(4'b0101 << group, 0, struck,
+                         $sformatf("disagreeing pair in the %0s tiles", group ? "bottom" : "top"));
+
+      // three different members
+      command(CMD_HEALTH_CLEAR);
+      demotion = '0;
+      struck = '0;
+      retarget();
+      check_health_clean("HEALTH_CLEAR after the planted faults");
+      for (int group = 0; group < 2; group++)
+        planted_mismatch(4'b0101 << group, 1, struck,
+                         $sformatf("three different members in the %0s tiles",
+                                   group ? "bottom" : "top"));
+      irq_allowed |= (32'h1 << IRQ_MISMATCH) | (32'h1 << IRQ_BROKEN) | (32'h1 << IRQ_DEMOTED);
+    endtask
+
+    // Run: exact pair counts (DR-04)
+
+    // A duplex chain of three taps whose odd element, if any, carries another coefficient. The
+    // bottom tile sends its S input straight on to the top tile, so both rows see a loud beat
+    // within a few steps of each other, and the lane returns through the top tile's chain.
+    function tile_parts_t pair_parts(bit top_tile, int odd, sample_t coefs[$], sample_t offset);
+      element_record_t records[NUM_ELEMENTS];
+      tile_record_t trec;
+      int named[3];
+      sample_t coef;
+
+      for (int p = 0; p < 3; p++) named[p] = (odd >= 0 && odd / 2 == p) ? odd : 2 * p;
+      for (int e = 0; e < NUM_ELEMENTS; e++) begin
+        coef = coefs[e / 2];
+        if (e == odd) coef = sample_t'(coef + offset);
+        if (e < 2)
+          records[e] = muladd(coef, SOURCE_SOUTH, result_source(1 - e), 1'b1);
+        else
+          records[e] = muladd(coef, forward_source(named[e / 2 - 1]),
+                              result_source(named[e / 2 - 1]), 1'b0);
+      end
+      if (top_tile)
+        trec = tile_record(SETS_DUPLEX, result_source(named[0]), 1'b0, result_source(named[1]),
+                           1'b0, result_source(named[2]), 1'b1, forward_source(named[1]), 1'b0);
+      else
+        trec = tile_record(SETS_DUPLEX, SOURCE_SOUTH, 1'b1, result_source(named[2]), 1'b0,
+                           SOURCE_NORTH, 1'b1, forward_source(named[0]), 1'b0);
+      return pack_tile(records, trec);
+    endfunction
+
+    // Replays a packet up to the stop. The mismatch flag needs six register stages to reach
+    // adv, so the step of the first mismatch and the five after it are taken.
+    function void add_stopped_events(logic [63:0] beats[$], inout int unsigned pairs[24]);
+      wight_array_model model;
+      model = config_model();
+      model.reset_datapath();
+      model.clear_events();
+      for (int k = 0; k < beats.size() + 64; k++) begin
+        if (k < beats.size()) model.step(beats[k], 1'b1);
+        else model.step('0, 1'b0);
+        if (model.first_mismatch_step >= 0 && int'(model.steps_run) > model.first_mismatch_step + 5)
+          break;
+      end
+      for (int i = 0; i < 24; i++) pairs[i] += model.pair_mismatch_steps[i];
+    endfunction
+
+    // PAIR_ALARM over every threshold gives all 24 counts, each alarm a level that holds from
+    // threshold 1 up to the count
+    task check_pair_counts(int unsigned pairs[24], string label);
+      logic [31:0] alarms;
+      int counts[24];
+      int expected;
+      string text;
+      counts = '{default: 0};
+      for (int threshold = 1; threshold <= COUNT_MAX; threshold++) begin
+        reg_write(ADDR_THRESHOLD, 32'(threshold));
+        wait_cycles(8);
+        reg_read(ADDR_PAIR_ALARM, alarms);
+        for (int i = 0; i < 24; i++) begin
+          if (!alarms[i]) continue;
+          if (counts[i] != threshold - 1)
+            fail($sformatf("%0s: pair %0d of tile %0d alarms at THRESHOLD %0d but not at %0d",
+                           label, i % 3, i / 3, threshold, counts[i] + 1));
+          counts[i] = threshold;
+        end
+      end
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      text = "";
+      for (int i = 23; i >= 0; i--) text = {text, $sformatf("%h", 4'(counts[i]))};
+      note($sformatf("%0s: pair counts %0s, tile 7 pair 2 first", label, text));
+      for (int i = 0; i < 24; i++) begin
+        expected = (pairs[i] > COUNT_MAX) ? COUNT_MAX : int'(pairs[i]);
+        if (counts[i] != expected)
+          fail($sformatf("%0s: pair %0d of tile %0d counts %0d, expected %0d", label, i % 3, i / 3,
+                         counts[i], expected));
+      end
+    endtask
+
+    task run_pair_counts();
+      sample_queue_t coefs;
+      sample_t offset;
+      int unsigned pairs[24];
+      logic [63:0] beats[$];
+      int bottom_pair[4];
+      int top_pair[4];
+      int loud;
+
+      // The odd pairs go by column. Each row holds every pair and both members, and a top
+      // pair is never earlier in the chain than the bottom pair below it. A sample moves
+      // one tap in two steps, so the loud beat of lane C comes two beats earlier for each tap
+      // that the bottom pair lies down the chain. All bottom pairs then mismatch in the same
+      // step and the top ones two or four steps later, inside the five that the stop lets by.
+      bottom_pair = '{0, 1, 2, 0};
+      top_pair = '{0, 2, 2, 1};
+      coefs = random_coefs(3);
+      offset = coef_around(2048, 3072);
+      for (int column = 0; column < 4; column++) begin
+        plan[2 * column] = pair_parts(1'b0, 2 * bottom_pair[column] + column % 2, coefs, offset);
+        plan[2 * column + 1] = pair_parts(1'b1, 2 * top_pair[column] + 1 - column % 2, coefs,
+                                          offset);
+      end
+      write_plan(2);
+      load_context(2, 8'hFF, "load of the odd pairs");
+      set_stream(0, 100);
+      switch_context(2, "switch to the odd pairs");
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      pairs = '{default: 0};
+
+      // one loud beat, then three runs of six to take the bottom pairs past the ceiling
+      for (int round = 0; round < 4; round++) begin
+        beats.delete();
+        for (int i = 0; i < 32; i++) beats.push_back(64'h0);
+        for (int column = 0; column < 4; column++) begin
+          loud = 8 - 2 * bottom_pair[column];
+          for (int i = 0; i < ((round == 0) ? 1 : 6); i++)
+            beats[loud + i][16 * column +: 16] = coef_around(4096, 16383);
+        end
+        add_stopped_events(beats, pairs);
+        irq_mark();
+        sb.open_window();
+        send_packet(beats);
+        expect_irq(IRQ_MISMATCH, 2000, $sformatf("odd pairs, round %0d", round));
+        wait_status(32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, 200,
+                    $sformatf("stopped by odd pairs, round %0d", round));
+        command(CMD_ABORT);
+        wait_status((32'h1 << STATUS_STOPPED) | (32'h1 << STATUS_DISCARDING), 32'h0, 4000,
+                    $sformatf("stream resumes after odd pairs, round %0d", round));
+        wait_quiet(4000, 100, $sformatf("discard after odd pairs, round %0d", round));
+        sb.close_window();
+        if (round == 0) check_pair_counts(pairs, "one loud beat");
+      end
+      check_pair_counts(pairs, "pair counts up to the ceiling");
+      expect_reg(ADDR_STRIKES0, 32'hFFFF_FFFF, 32'h0, "duplex mismatches strike no element");
+      expect_reg(ADDR_STRIKES1, 32'h0000_FFFF, 32'h0, "duplex mismatches strike no element");
+
+      // HEALTH_CLEAR empties the pair counts
+      command(CMD_HEALTH_CLEAR);
+      pairs = '{default: 0};
+      wait_cycles(100);
+      check_pair_counts(pairs, "pair counts after HEALTH_CLEAR");
+    endtask
+
+    // Run: outvotes inside a strike's repair (DR-21)
+
+    // Replays a packet committed in two parts. Elements at or above the threshold after the
+    // first part are struck during the freeze, and their outvotes in the first three steps
+    // after it are not counted, since their repair takes those steps.
+    function void add_split_events(logic [63:0] beats[$], int split, int threshold,
+                                   output logic [47:0] struck_now,
+                                   output int unsigned second_part[48]);
+      wight_array_model model;
+      int unsigned first_part[48];
+      int index;
+      model = config_model();
+      model.reset_datapath();
+      model.clear_events();
+      first_part = '{default: 0};
+      second_part = '{default: 0};
+      struck_now = '0;
+      for (int k = 0; k < beats.size() + 32; k++) begin
+        if (k == split)
+          for (int i = 0; i < 48; i++) struck_now[i] = !demotion[i] && first_part[i] >= threshold;
+        if (k < beats.size()) model.step(beats[k], 1'b1);
+        else model.step('0, 1'b0);
+        for (int t = 0; t < NUM_TILES; t++) begin
+          for (int e = 0; e < NUM_ELEMENTS; e++) begin
+            index = 6 * t + e;
+            if (!model.step_outvoted[t][e]) continue;
+            if (k < split) first_part[index]++;
+            else if (!struck_now[index] || k >= split + 3) second_part[index]++;
+          end
+        end
+      end
+    endfunction
+
+    task run_repair_window();
+      logic [63:0] beats[$];
+      logic [47:0] struck;
+      logic [47:0] struck_now;
+      int unsigned second_part[48];
+      sample_t source_coef;
+      sample_t reader_coef;
+      sample_t offset;
+      int split;
+
+      // planted members in triple 0 of the bottom tiles and triple 1 of the top tiles
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      source_coef = coef_around(1024, 4096);
+      reader_coef = coef_around(1024, 4096);
+      offset = coef_around(2048, 3072);
+      for (int t = 0; t < NUM_TILES; t++)
+        plan[t] = vote_parts(t % 2 == 1, t % 2, source_coef, reader_coef, planted_member(t),
+                             sample_t'(source_coef + offset), -1, 16'sd0);
+      write_plan(1);
+      load_context(1, 8'hFF, "load of the planted members");
+      set_stream(0, 100);
+      switch_context(1, "switch to the planted members");
+      struck = '0;
+
+      // The packet stops after 20 beats for want of input, long enough for the top tiles'
+      // members to pass the threshold too, and the strikes come while the array is frozen.
+      // The last three committed beats then wait in the input lane stages, so the tiles see
+      // the freeze after beat 17. One more beat ends the packet, which keeps every count after
+      // the repair below the ceiling.
+      split = 20;
+      for (int i = 0; i < 21; i++) beats.push_back(random_beat());
+      add_split_events(beats, split - 3, 4, struck_now, second_part);
+      if ($countones(struck_now) != NUM_TILES)
+        fail($sformatf("model strikes elements %h before the freeze, one a tile intended",
+                       struck_now));
+      reg_write(ADDR_THRESHOLD, 32'h4);
+      for (int i = 0; i < split; i++) stream.push(beats[i], 1'b0);
+      wait_source_empty(2000, "first part of the packet");
+      expect_elements(struck_now, demotion, $countones(struck_now) * HOLD_OFF,
+                      $countones(struck_now) * (HOLD_OFF + 120) + 400, "strikes in the freeze");
+      struck = struck_now;
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      for (int i = split; i < beats.size(); i++) stream.push(beats[i], i == beats.size() - 1);
+      wait_quiet(4000, 100, "rest of the packet");
+      check_counts(second_part, struck, "counts after the repair");
+      command(CMD_HEALTH_CLEAR);
+      demotion = '0;
+      retarget();
+      irq_allowed = 32'h1 << IRQ_DEMOTED;
+    endtask
+
     // Dispatch and end of run
 
     task run();
@@ -2246,13 +3134,25 @@ package wight_bench_pkg;
                                CTRL_RUN | CTRL_SCRUB | CTRL_REWRITE, 4'd0);
         "duplex": run_steady(SETS_DUPLEX, 1000, "duplex_macs_per_cycle", 24.0,
                              CTRL_RUN | CTRL_SCRUB | CTRL_REWRITE, 4'd1);
-        "triplex": run_steady(SETS_TRIPLEX, 1000, "triplex_macs_per_cycle", 16.0,
-                              CTRL_RUN | CTRL_SCRUB | CTRL_REWRITE, 4'd1);
+        "triplex": begin
+          run_steady(SETS_TRIPLEX, 1000, "triplex_macs_per_cycle", 16.0,
+                     CTRL_RUN | CTRL_SCRUB | CTRL_REWRITE, 4'd1);
+          run_repair_window();
+        end
         "gaps": run_gaps();
         "switch": run_switch();
-        "mismatch": run_mismatch();
-        "demotion": run_demotion();
-        "ecc": run_ecc();
+        "mismatch": begin
+          run_mismatch();
+          run_pair_counts();
+        end
+        "demotion": begin
+          run_demotion();
+          run_vote_faults();
+        end
+        "ecc": begin
+          run_ecc();
+          run_repair();
+        end
         "power": run_power();
         "resets": run_resets();
         "bist": run_bist_power();
