@@ -1500,7 +1500,9 @@ The testbench runs (``+test=NAME``) are:
    * - duplex
      - the duplex mapping, 24 per cycle
    * - triplex
-     - the triplex mapping, 16 per cycle
+     - the triplex mapping, 16 per cycle. Then strikes while the array is
+       frozen inside a packet, with the outvotes of the three repair steps left
+       uncounted for an element at every position
    * - gaps
      - random input gaps with random back-pressure, each beat against the model
    * - switch
@@ -1508,10 +1510,14 @@ The testbench runs (``+test=NAME``) are:
        no mismatch or outvote
    * - mismatch
      - duplex mismatch, stop, abort and broken packets under back-pressure, and
-       pair alarms
+       pair alarms. Then the exact value of all 24 pair counts, read by stepping
+       THRESHOLD from 1 to 15, up to the ceiling and after HEALTH_CLEAR
    * - demotion
      - outvotes under back-pressure, a cut inside the hold-off, two strikes,
-       demotion and set lost
+       demotion and set lost. Then an outvoted member at every position of both
+       triples in both rows, seen through every switch output, with exact counts
+       at thresholds 1 and 15 and at the ceiling, second strikes, and sets with
+       a demoted member
    * - ecc
      - corrected and uncorrectable words in loads and scrubbing, and AHB writes
        racing the scrubber. Then the accumulator repair: a healthy triplex
@@ -1528,6 +1534,10 @@ The testbench runs (``+test=NAME``) are:
      - March C- on fault-free SRAMs, BIST with the array off followed by a
        power-up, a cut during LOAD, BIST refused while streaming, BIST in RUN,
        an uncorrectable word in the LOAD state with LOAD_RETRY
+   * - contexts
+     - a different context in every slot of every element, each differing from
+       the one before it in a field that its operations use, and each context
+       select checked against the slot that it runs
 
 Stream protocol assertions run in all of them. Beside the testbench, the
 project's scripts run a scan shift simulation through all chains, a short
@@ -1553,7 +1563,8 @@ Open points
 - The 235 ns limit on the delay of ``pm_arr_pgood`` is a requirement on the
   SoC's power manager, stated in integration.rst.
 - The BIST fail bits are not covered (see Verification).
-- Some mutants of the tile survive every run of the testbench, because their
-  effect cannot be told apart at the ports (for example in the cfg slave's
-  decode of the context slice and in the voters' replica selection).
-  signoff/pending lists them with their count.
+- Two mutants of the tile's draw survive every run. The reset value of the
+  tile's demotion mask lasts one cycle, in which ``ctl_adv`` is always low
+  from the top. The donor rule of the accumulator repair decides only when two
+  members of one triple are cleared within three steps of each other with a
+  running MULACC context, which no run builds.
