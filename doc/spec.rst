@@ -956,21 +956,28 @@ tiles, held open in test mode, and continues as an H-tree in the channels
 
 - 90 um west and east along the channel between the rows
 - 40 um south along the channels between columns 0 and 1 and between columns 2
-  and 3
-- 90 um to each of four tile clock pins, at the centre of each tile's south edge
+  and 3, to a buffer midway between the two rows
+- 45 um north and south to one buffer for each row, in the same channel
+- 48 um east and west along the row to the two tile clock pins of that row, at
+  the centre of each tile's south edge
+
+Every net below the channel between the rows has its pins in one line, so its
+shortest route is unique and lies in a channel. A single buffer for both rows
+of a side allowed two routes of the same length, and the router once took the
+one over the lower tiles, which put one side's pins 19 ps late.
 
 Each tile pin is therefore about 220 um of tree from the centre. The wires need
 an estimated 300 to 350 ps of insertion delay, including the trees inside the
 tiles. The rest of the 600 ps comes from delay cells in the trunk, ahead of the first
 split, where all registers share them and they add no skew or OCV between tiles.
 
-The tree built on this plan (the record "Top: clk_core tree by hand" in
-runs/) has ten buffers on 283 um of trunk, with the tiles' clock gate moved
-beside the root at the centre. On the router's extraction the tile clock pins
-lie at 405.1 to 409.6 ps, the mean insertion is 596.0 ps for the strip's
-registers and 594.0 ps for the tiles', all registers sit in a 63.6 ps window,
-and neighbouring tile pins are within 3.3 ps. A tile adds 167 to 205 ps of its
-own behind its pin.
+The tree built on this plan (the records "Top: clk_core tree by hand" and
+"Top: tile clock branch in straight nets" in runs/) has ten buffers on 283 um
+of trunk, with the tiles' clock gate moved beside the root at the centre. On
+the router's extraction of the final top the tile clock pins lie at 414.3 to
+417.2 ps, the mean insertion is 606.2 ps for the strip's registers and 598.9 ps
+for the tiles', all registers sit in a 77.1 ps window, and neighbouring tile
+pins are within 2.5 ps. A tile adds 163 to 203 ps of its own behind its pin.
 
 Tiles of the same half share the tree down to its second level. The worst
 neighbours are tiles (1,R) and (2,R), which split at the centre and share only
