@@ -73,8 +73,20 @@ Checks
      - scan shift through the tile's four chains and the array's eight
      - all 12 chains give back their pattern; every scan flip-flop on a chain
      - ``scan_chains_ok``, ``scan_chain_lengths``, ``scan_flops_unchained``
+   * - ``sim-bist``
+     - March C- started over AHB-Lite with the array off, on the RTL and on the
+       top's netlist, each once with fault-free SRAM models and once with one
+       cell stuck (SRAM 2 at 1 on the RTL, SRAM 1 at 0 on the netlist). Each
+       run reads BIST_STATUS, IRQ_STATUS, STATUS and every SRAM word afterwards,
+       and counts the cycles from the command to the interrupt. The tiles are
+       the bench's stand-in, whose outputs are 0.
+     - no miss in any run: done, the fail bit of the stuck SRAM alone,
+       BIST_DONE alone, MEM_VALID clear, ACTIVE_DIRTY set, every word 0 but a
+       cell stuck at 1; 2,560 to 2,600 cycles
+     - ``bist_RUN_misses``, ``bist_RUN_cycles``, ``bist_RUN_fail_bits``,
+       ``bist_RUN_words_read``
 
-``make checks`` runs all seven, and ``make check-selftest`` runs each on a bad
+``make checks`` runs all eight, and ``make check-selftest`` runs each on a bad
 input (see below).
 
 Flat timing

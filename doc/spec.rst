@@ -1554,10 +1554,18 @@ check (utilization, keep-outs, pin sides, macro orientation, scan chains,
 routing layers and the health table's 144 flip-flops). Their results, like all
 other figures, are recorded in runs/ and the README.
 
-The fail bits of BIST_STATUS are never exercised. March C- finds faults in the
-SRAM array, and no such fault can be planted through the ports, since every
-word that AHB writes is one that the array then holds. The testbench therefore
-sees BIST finish with all fail bits clear, and a failing SRAM is not covered.
+The testbench cannot exercise the fail bits of BIST_STATUS. March C- finds
+faults in the SRAM array, and no such fault can be planted through the ports,
+since every word that AHB writes is one that the array then holds. A separate
+BIST simulation therefore plants the fault in the SRAM's simulation model, as
+one cell stuck at 0 or 1, chosen by plusargs and absent without them. It runs
+March C- on the RTL and on the top's final netlist, each once with fault-free
+SRAMs and once with a stuck cell, stuck at 1 in one run and at 0 in the other.
+After each run BIST_STATUS must show done and a fail bit for the faulty SRAM
+alone (none without a fault), IRQ_STATUS the BIST_DONE cause and STATUS
+MEM_VALID clear with ACTIVE_DIRTY set, and every word must read 0 apart from a
+cell stuck at 1. The check and its figures are described in Wight-CGRA checks
+beside sign-off.
 
 
 Open points
@@ -1569,7 +1577,9 @@ Open points
   input discarding until a core reset.
 - The 235 ns limit on the delay of ``pm_arr_pgood`` is a requirement on the
   SoC's power manager, stated in integration.rst.
-- The BIST fail bits are not covered (see Verification).
+- BIST is checked against single stuck-at cells of the SRAM model only (see
+  Verification). Address and coupling faults, which March C- also finds, are
+  never planted.
 - Two mutants of the tile's draw survive every run. The reset value of the
   tile's demotion mask lasts one cycle, in which ``ctl_adv`` is always low
   from the top. The donor rule of the accumulator repair decides only when two

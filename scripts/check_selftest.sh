@@ -59,6 +59,8 @@ expect unclamped_output input unclamped_nets check-clamps "$root/unclamped_outpu
 expect leaking_tile input array_off_unknown_registers sim-array-off "$root/leaking_tile/top.v" \
   TOP_NETLIST="$root/leaking_tile/top.v"
 expect cut_chain input scan_chains_ok sim-scan "$root/cut_chain/tile.v" TILE_NETLIST="$root/cut_chain/tile.v"
+expect stuck_cell input bist_rtl_clear_misses sim-bist - \
+  BIST_CLEAR_PLUSARGS="+stuck_sram=u_ctx_mem_3 +stuck_address=12 +stuck_bit=40 +stuck_value=1"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -33,7 +33,8 @@ SLVT_LIMIT ?= 32
 CLAMP_DISTANCE ?= 5
 HEALTH_FLOPS ?= 144
 
-CHECK_TARGETS := check-flat-timing check-clock check-utilization check-slvt check-clamps sim-array-off sim-scan
+CHECK_TARGETS := check-flat-timing check-clock check-utilization check-slvt check-clamps sim-array-off sim-scan \
+  sim-bist
 .PHONY: $(CHECK_TARGETS) checks check-selftest
 
 # Runs of the checks are pinned to four threads.
@@ -159,6 +160,41 @@ sim-scan: $(SIM_LIBRARIES)
 	$(call simulate,scan_shift_tb,$(SCAN)/top.log,$(SCAN_TOP_SOURCES),$(SIM_LIBRARIES),WHOLE_ARRAY=1,+cycles=$(SCAN_TOP_CYCLES))
 	$(PYTHON) scripts/check_scan.py $(SCAN)/tile.log $(SCAN)/top.log $(TILE_NETLIST) $(TOP_NETLIST) $(CHECKS)/scan.txt
 	$(call judge,$(CHECKS)/scan.txt,'scan_chains_ok==12' 'scan_flops_unchained==0' 'scan_misses==0')
+
+# March C- BIST through AHB-Lite, on the RTL and on the top's netlist, first with fault-free
+# SRAMs and then with one cell of one SRAM model stuck. The tiles are the bench's stand-in.
+BIST := $(CHECKS)/bist
+BIST_BENCH := tb/fakeram_256x128.sv tb/bist_tb.sv
+BIST_RTL_SOURCES := $(TOP_RTL) $(BIST_BENCH)
+BIST_NETLIST_SOURCES := rtl/wight_pkg.sv $(BIST_BENCH) $(TOP_NETLIST)
+# The march itself takes 2,560 cycles. The bench counts from the end of the command's
+# transfer to the interrupt, which adds the hold, the tail and the crossings to hclk.
+BIST_CYCLES_MIN ?= 2560
+BIST_CYCLES_MAX ?= 2600
+
+# stuck cells as SRAM:word:bit:value, one of each polarity
+BIST_RTL_STUCK ?= 2:77:93:1
+BIST_NETLIST_STUCK ?= 1:200:6:0
+stuck_field = $(word $(2),$(subst :, ,$(1)))
+stuck_plusargs = +stuck_sram=u_ctx_mem_$(call stuck_field,$(1),1) +stuck_address=$(call stuck_field,$(1),2) \
+  +stuck_bit=$(call stuck_field,$(1),3) +stuck_value=$(call stuck_field,$(1),4)
+
+# Plusargs of both fault-free runs. The self-test plants a cell through them.
+BIST_CLEAR_PLUSARGS ?=
+
+sim-bist: $(SIM_LIBRARIES)
+	$(call require,$(TOP_NETLIST))
+	$(call simulate,bist_tb,$(BIST)/rtl_clear.log,$(BIST_RTL_SOURCES),$(SIM_LIBRARIES),,$(BIST_CLEAR_PLUSARGS))
+	$(call simulate,bist_tb,$(BIST)/rtl_stuck.log,$(BIST_RTL_SOURCES),$(SIM_LIBRARIES),,$(call stuck_plusargs,$(BIST_RTL_STUCK)))
+	$(call simulate,bist_tb,$(BIST)/netlist_clear.log,$(BIST_NETLIST_SOURCES),$(SIM_LIBRARIES),,$(BIST_CLEAR_PLUSARGS))
+	$(call simulate,bist_tb,$(BIST)/netlist_stuck.log,$(BIST_NETLIST_SOURCES),$(SIM_LIBRARIES),,$(call stuck_plusargs,$(BIST_NETLIST_STUCK)))
+	$(PYTHON) scripts/check_bist.py $(CHECKS)/bist.txt --run rtl_clear $(BIST)/rtl_clear.log none \
+	  --run rtl_stuck $(BIST)/rtl_stuck.log $(call stuck_field,$(BIST_RTL_STUCK),1) \
+	  --run netlist_clear $(BIST)/netlist_clear.log none \
+	  --run netlist_stuck $(BIST)/netlist_stuck.log $(call stuck_field,$(BIST_NETLIST_STUCK),1)
+	$(call judge,$(CHECKS)/bist.txt,'bist_rtl_clear_misses==0' 'bist_rtl_stuck_misses==0' \
+	  'bist_netlist_clear_misses==0' 'bist_netlist_stuck_misses==0' \
+	  'bist_*_cycles>=$(BIST_CYCLES_MIN)' 'bist_*_cycles<=$(BIST_CYCLES_MAX)')
 
 # bad inputs
 # Each case of tests/cases makes a bad input from the current builds, and one check must

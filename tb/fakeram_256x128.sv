@@ -10,9 +10,51 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
+  // Stuck-at cell, for the BIST runs. +stuck_sram names a part of the instance path (such
+  // as u_ctx_mem_2), and +stuck_address, +stuck_bit and +stuck_value place the cell in that
+  // instance. Without +stuck_sram the model has no fault.
+  logic       stuck = 1'b0;
+  logic [7:0] stuck_address = 8'd0;
+  logic [6:0] stuck_bit = 7'd0;
+  logic       stuck_value = 1'b0;
+
+  initial begin
+    string name;
+    string path;
+    int address;
+    int bit_index;
+    int value;
+
+    path = $sformatf("%m");
+    if ($value$plusargs("stuck_sram=%s", name) && (name.len() > 0)) begin
+      for (int position = 0; position + name.len() <= path.len(); position++) begin
+        if (path.substr(position, position + name.len() - 1) == name) begin
+          stuck = 1'b1;
+        end
+      end
+    end
+
+    if (stuck) begin
+      if (!$value$plusargs("stuck_address=%d", address) || !$value$plusargs("stuck_bit=%d", bit_index)
+          || !$value$plusargs("stuck_value=%d", value)) begin
+        $fatal(1, "%m: +stuck_sram needs +stuck_address, +stuck_bit and +stuck_value");
+      end
+      if ((address < 0) || (address > 255) || (bit_index < 0) || (bit_index > 127) || (value < 0) || (value > 1)) begin
+        $fatal(1, "%m: stuck cell word %0d bit %0d value %0d is outside the array", address, bit_index, value);
+      end
+      stuck_address = address[7:0];
+      stuck_bit = bit_index[6:0];
+      stuck_value = value[0];
+      $display("STUCK %m word %0d bit %0d at %0d", address, bit_index, value);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+      if (stuck && (addr_in == stuck_address)) begin
+        rd_out[stuck_bit] <= stuck_value;
+      end
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
