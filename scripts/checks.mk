@@ -229,3 +229,6 @@ $(CASES)/leaking_tile/top.v: FORCE
 $(CASES)/cut_chain/tile.v: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/bad_inputs.py cut-chain $(TILE_NETLIST) $@
+
+# analyses of the final databases
+-include scripts/analyses.mk
