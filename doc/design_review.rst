@@ -8,7 +8,7 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards), recomputed its budgets, and reported only
 faults that they could show with a failing case. DR-01 to DR-19 come from that
 review. A later review of the revised plan found DR-20 to DR-24. The fixes of
-both are part of spec.rst and interface.rst.
+both are part of the specification and the interface document.
 
 A finding is serious when it would have given wrong results, a hang, lost data
 or a missed target, and minor when it was a narrower case or a budget
@@ -16,7 +16,7 @@ correction.
 
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a record in runs/ (named by its title), or one of the
-project's checks, whose results checks.rst records. It does not say that the
+project's checks, whose results the checks document records. It does not say that the
 case passes. Results and figures come from the runs recorded in runs/ and in
 the README.
 

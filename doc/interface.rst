@@ -6,7 +6,7 @@ Wight-CGRA interface
 its hardened partition, placed eight times. This document gives what can be
 seen at the ports of both levels and in the registers, with the formats of the
 context words and the rules for contention and resets. Behaviour, sizes and
-budgets are in spec.rst.
+budgets are in the specification.
 
 Bit 0 is the least significant bit. Signals are active high unless their name
 ends in ``_n``. Cycles are ``clk_core`` cycles unless stated, and a step is a
@@ -228,7 +228,7 @@ The reset column gives an output's value while the logic that drives it is in
 reset (``rst_core_n`` for ``clk_core`` ports, ``hresetn`` for ``hclk`` ports).
 ``m_axis_tdata`` has no reset and means nothing while ``m_axis_tvalid`` is low,
 while every control output is known from reset on. The external delays, drivers
-and loads of all ports are derived in spec.rst (Timing budgets).
+and loads of all ports are derived in the specification (Timing budgets).
 
 The supply pins are VDD (always on, the top and the channel cells), VDD_ARR (the
 tiles, cut by the board) and VSS, shared by both. Both rails are 0.7 V and are
@@ -245,7 +245,7 @@ both high.
   while the sequencer is in RUN and the input buffer has room. While the input
   discards the rest of a broken packet it is high in every cycle in RUN, and in
   every second cycle outside RUN, so that no beat after the packet's tlast is
-  taken (spec.rst, broken packets).
+  taken (the specification, broken packets).
 - ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` come from the output
   register. Once ``m_axis_tvalid`` is high, the beat holds until it is taken,
   also across an abort or a cut. Only a core reset drops ``m_axis_tvalid``
@@ -1183,7 +1183,7 @@ bit order, in one cycle. A SWITCH or LOAD that names a context at or above
    * - ABORT
      - ignored
      - ignored
-     - abort (spec.rst), whether stopped or not
+     - abort (the specification), whether stopped or not
      - ends DRAIN at once, discarding and counting the tiles and lane stages,
        without a reload
      - ignored
@@ -1288,7 +1288,7 @@ of MEM_DATA that follows sees the result.
 
 AHB reads write nothing back and do not count in ECC_CORR or ECC_UNCORR. A
 write, with ECC or raw, to part 0, 1 or 2 of a context sets the dirty flag of
-that context when it reaches the SRAM (spec.rst, memory-valid and dirty flags).
+that context when it reaches the SRAM (the specification, memory-valid and dirty flags).
 While BIST runs, every access to MEM_CMD, reads included, answers ERROR and
 makes no SRAM access. Raw writes are how the
 testbench plants single- and double-bit errors.

@@ -25,7 +25,7 @@ under Atmospheric Radiation" (section IV-A), where nearly all upsets were
 single-bit.
 
 Ports, formats, registers, and the rules for contention and resets are given in
-interface.rst. Figures marked as estimates are first estimates, made before
+the interface document. Figures marked as estimates are first estimates, made before
 any run. Measured figures are recorded in runs/ and in the README, each with
 the command that made it.
 
@@ -89,7 +89,7 @@ it. The ALU and the multiply-accumulate both take two steps from the operand
 registers to the result register, which gives all operations the same latency.
 Coefficient, shift and rounding come from the active context. The operation
 codes and their arithmetic are listed with the element record in
-interface.rst.
+the interface document.
 
 The result's valid bit is the one that ``op_a`` held two steps earlier (NOP
 gives 0). The valid bit of ``op_b`` is not used by the data path, and ``op_b``
@@ -350,7 +350,7 @@ commit comes about 50 cycles after the tlast commit of the last one.
 
 These steps are the switch in RUN. Outside RUN and DRAIN the array does not
 run, so a switch takes effect at once, and a switch still pending at a cut or at
-the end of DRAIN takes effect then. interface.rst gives the command's effect in
+the end of DRAIN takes effect then. The interface document gives the command's effect in
 each state and while STOPPED.
 
 
@@ -592,7 +592,7 @@ seen.
      - 237.6
 
 The power manager must therefore drop ``pm_arr_pgood`` within 235 ns of VDD_ARR
-leaving its tolerance, which integration.rst passes on as a requirement on the SoC's power
+leaving its tolerance, which the integration notes pass on as a requirement on the SoC's power
 manager.
 The clamps also force all requests to 0 the moment ``pm_arr_pgood`` falls, and
 the cut drops all pending requests. We count the synchronizer anyway, to avoid
@@ -639,7 +639,7 @@ Context memory
 Four ``fakeram_256x128`` SRAMs hold the context words, one under each column.
 SRAM C serves the two tiles of column C over a separate loader channel. A word
 holds 120 data bits and 8 SEC-DED check bits, and its layout and the address map
-are in interface.rst. Each SRAM is arbitrated in the order BIST, AHB, loader, scrubber,
+are in the interface document. Each SRAM is arbitrated in the order BIST, AHB, loader, scrubber,
 and the scrubber holds its SRAM from its read to its write-back, so that an AHB
 write to the same word cannot be overwritten by a stale copy.
 
@@ -721,7 +721,7 @@ words are 0 afterwards.
 
 In OFF, POWER_UP and RESET, BIST_START starts BIST whatever CTRL.RUN says. In
 RUN it needs an idle stream and no load (the exact conditions are in
-interface.rst). It is refused in LOAD, DRAIN and CLAMP and while BIST is
+the interface document). It is refused in LOAD, DRAIN and CLAMP and while BIST is
 already running, and a refusal sets BIST_REFUSED. BIST starts once the
 scrubbers and loaders have finished the word in progress, and holds all four
 SRAMs until it is done. At its start it clears MEM_VALID and marks all contexts
@@ -996,7 +996,7 @@ Resets
 reset synchronizers. All other registers use synchronous resets, since ASAP7's
 scan flip-flops have none. The tile's ``rst_n`` is a synchronous reset driven by
 the sequencer, and it resets everything in the tile except the context
-flip-flops. A reset of one domain leaves the other running. interface.rst gives
+flip-flops. A reset of one domain leaves the other running. The interface document gives
 the effect of each reset at the ports and the outcome of an access in the first
 cycle after each one.
 
@@ -1133,7 +1133,7 @@ The top misses its target because of the SRAM's shape. With the SRAMs turned, a
 (7,794 / 0.52 / 350 um). Upright, the four SRAMs (5,617 um²) and 3,793 um² of
 placed cells fill 27.2% of a strip core of about 34,700 um² (the record "Top:
 first placement at the slow corner" in runs/), and the routed top reads 30.5%
-(checks.rst). This is a listed miss.
+(the checks document). This is a listed miss.
 
 SRAM orientation
 ----------------
@@ -1576,7 +1576,7 @@ Open points
 - Discarding waits for a tlast beat. A source that never sends one keeps the
   input discarding until a core reset.
 - The 235 ns limit on the delay of ``pm_arr_pgood`` is a requirement on the
-  SoC's power manager, stated in integration.rst.
+  SoC's power manager, stated in the integration notes.
 - BIST is checked against single stuck-at cells of the SRAM model only (see
   Verification). Address and coupling faults, which March C- also finds, are
   never planted.
