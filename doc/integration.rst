@@ -9,65 +9,177 @@ on the always-on VDD with the stream ports, the AHB-Lite slave, the power
 sequencer and four context SRAMs. The payload processor carries two arrays, so
 the block is placed twice. These notes give what the SoC team needs to place,
 power, clock, time and test it. The behaviour at the ports is specified in
-interface.rst, and the sizes and budgets are derived in spec.rst.
+the interface document, and the sizes and budgets are derived in the specification.
 
 
 Hand-off
 ========
 
-``make handoff`` collects the views of both levels into ``build/handoff``, one
-folder for each level. It takes the layouts after the ECO step and the netlists
-and parasitics from the whole sign-off run of each level, so it needs both runs
-to have been made.
+``make handoff`` builds the views of both levels into ``build/handoff``, one
+folder for each level (``wight_tile`` and ``wight_array``), and reads each view
+back in the tool that the SoC team would load it into. It starts from the
+layouts after the ECO step and from the whole sign-off run of each level
+(``make signoff-tile`` and ``make signoff-top``), whose final DEF, netlist and
+parasitics it takes. Where a sign-off output is missing or older than the GDS
+being handed off, the target stops with CANNOT RUN. A view that fails its
+read-back fails the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 26 60
 
    * - view
-     - ``wight_tile``
-     - ``wight_array``
+     - file
+     - how it is made
    * - GDS
-     - the routed tile
-     - the routed top, with the tile's GDS and the kit's cells merged in
-   * - LEF
-     - abstract of the tile
-     - none
-   * - Liberty
-     - slow (SS), typical (TT) and fast (FF) timing views
-     - none
+     - ``LEVEL.gds``
+     - The tile's GDS after the ECO, and the top's GDS with the tile's GDS and
+       the kit's cells merged in, copied by KLayout with every cell but the top
+       cell renamed under the prefix ``wight_`` (``HANDOFF_PREFIX``). The tile's
+       cell keeps the name ``wight_tile`` in both files.
    * - netlist
-     - final netlist, scan stitched
-     - final netlist, scan stitched, with the tiles and SRAMs as instances
+     - ``LEVEL.v``
+     - Sign-off's final netlist (``layout/final.v``), scan stitched, without
+       supplies or physical cells.
+   * - supply netlist
+     - ``LEVEL.pg.v``
+     - ``write_verilog -include_pwr_gnd`` on sign-off's final DEF. It keeps the
+       taps, decaps and fillers with their supply pins, for LVS and power
+       checks.
+   * - LEF
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on sign-off's final DEF:
+       the pins, and an obstruction over the die on every layer in use.
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model`` on sign-off's final DEF with sign-off's SPEF of
+       the same corner, one session for each corner. The clocks come from an
+       SDC that holds clocks alone (``constraints/wight_tile/views.sdc`` and
+       ``flow/handoff/wight_array_views.sdc``), propagated.
    * - SPEF
-     - one for each corner that sign-off extracts
-     - one for each corner that sign-off extracts
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Sign-off's extraction of the final layout, copied. ASAP7 has one set of
+       RC rules, so the three files hold the same values.
    * - SDC
-     - ``func``, ``scan_shift``, the port budgets (``ports.sdc``) and the
-       clock of the timing views (``views.sdc``)
-     - ``func``, ``array_off``, ``scan_shift`` and the port budgets
-       (``ports.sdc``)
+     - ``LEVEL_MODE.sdc``
+     - Each mode's constraints as the timer reads them: read on the final
+       layout at SS with its SPEF, then written out with ``write_sdc``. Modes
+       are ``func`` and ``scan_shift`` for the tile, and ``func``,
+       ``array_off`` and ``scan_shift`` for the array.
    * - UPF
-     - one domain on the tile's supply pins
-     - PD_TOP on VDD and PD_ARRAY (the eight tiles) on VDD_ARR, with the
-       clamps as the isolation strategy
+     - ``LEVEL.upf``
+     - The level's power intent from ``upf/``, copied.
 
-The SoC times the block from its netlist and SPEF with the tile's Liberty views,
-since no abstract or timing view of ``wight_array`` itself is handed off.
+LEVEL stands for ``wight_tile`` or ``wight_array``. The scripts are in
+``flow/handoff``.
+
+The supply pins are VDD and VSS on M6 for the tile, and VDD, VDD_ARR and VSS
+on M9 for the array, as the UPF names them. In the array's supply netlist every
+tile's VDD is on VDD_ARR, and every other cell and the SRAMs are on VDD. The
+array's routed layout has supply nets but no supply ports, so the hand-off
+sessions add the three ports, each with a pin on every M9 strap of its net,
+before they write the abstract, the supply netlist and the Liberty views.
+
+Each Liberty view is written with one corner loaded. With several corners in
+one session the fast view took the slow corner's clock-to-output, which would
+hide hold misses at the SoC. The views' SDC has no driving cell, since
+``write_timing_model`` would count it into every arc. The array's views rest on
+the tile's hand-off views of the same corner and on the kit's typical-only
+model of the context SRAM, so they are estimates. Each says so in a comment at
+the head of the file and in its ``comment`` attribute.
+
+The port budgets in each mode's SDC are resolved against this layout. The
+``-reference_pin`` of each input and output delay is the register nearest the
+mean clock arrival at SS, named as in the final netlist, so the files need
+neither ``ports.sdc`` nor the sign-off installation. They must be read with the
+final netlist and its parasitics, clocks propagated.
+
+Read-backs
+----------
+
+Each read-back writes its figures to ``build/checks/handoff_LEVEL_KIND.txt``
+and holds them to the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - views
+     - tool
+     - check
+   * - LEF and Liberty
+     - OpenROAD
+     - The LEF and the three Liberty views are read with a harness netlist that
+       holds the block alone, port for port from its final netlist, and the
+       harness is linked. Every port has a pin of the same direction in the
+       LEF and in each Liberty view, and nothing more. The supply pins are
+       those of the UPF, on M6 or M9 alone, and in each view's ``pg_pin``
+       groups. Every routing layer up to that one is obstructed. With the
+       clocks propagated, each corner has setup and hold paths through the
+       block, and the earliest clock-to-output falls from SS to TT to FF.
+   * - GDS
+     - KLayout
+     - Exactly one top cell, no empty cell but the SRAM's
+       (``wight_fakeram_256x128``), no cell name twice in the file (also
+       without regard to case), and every cell but the top under the prefix.
+       In the array's GDS, every cell of the tile's hand-off GDS is present
+       under its own name with the same bounding box and number of child
+       instances, and ``wight_tile`` is placed eight times.
+   * - UPF
+     - the layout tool's ``read_upf``
+     - The UPF is read on the supply netlist without error. Each domain's
+       elements are instances of it (one domain in the tile, PD_TOP and
+       PD_ARRAY in the array), its supply ports are the level's supply pins
+       and ports of the netlist, and every supply pin of every cell is on the
+       rail that the UPF gives it.
+
+OpenROAD's own ``read_upf`` (26Q2) stops at the first line of either UPF
+(``set_scope``), because it has no commands for supply ports, supply nets or
+power states. The layout tool takes OpenROAD's commands and reads the whole
+file, so it reads the UPF here (tools/ names it). An SoC flow on OpenROAD alone
+must enter the domains by hand.
+
+With an ideal clock, OpenSTA takes a block's insertion delay off its
+clock-to-output arcs, and in a session with several corners it takes that
+delay from the first corner's view, so the tile's FF view then showed outputs
+changing before the clock edge. The SoC should time the block with its clocks
+propagated.
+
+``make check-selftest`` shows each read-back failing once on a bad input
+from ``tests/cases/handoff``, made from the tile's hand-off views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - case
+     - fault
+     - fails on
+   * - ``handoff_lib_pin``
+     - the FF view without the pin ``st_unchecked``
+     - ``handoff_tile_lib_pin_misses_FF``
+   * - ``handoff_lef_supply``
+     - the LEF without its VDD pin
+     - ``handoff_tile_lef_supply_misses``
+   * - ``handoff_stray_cell``
+     - the GDS with a second top cell
+     - ``handoff_tile_gds_top_cells``
+   * - ``handoff_upf_element``
+     - a domain over an instance that the netlist lacks
+     - ``handoff_tile_upf_missing_elements``
+
+The read-backs do not compare the GDS with the netlist (sign-off's LVS does
+that for each level), nor the Liberty views with flat timing of the array.
 
 A few points about these files need care:
 
 - The context SRAM (``fakeram_256x128``) is an abstract in the kit, without
-  layout and with a typical timing view only. Its cell in the top's GDS is
-  empty and must be filled with the SoC's own SRAM. The constraints derate the
-  SRAM's arcs by 10% each way, and figures that rest on its typical view are
-  estimates.
-- The tile's supply pins are named VDD and VSS. In the top, every tile's VDD is
-  connected to VDD_ARR.
-- Each mode's SDC sources ``ports.sdc`` by its path in the repository, and
-  ``ports.sdc`` takes the mean clock arrival at the block's registers from a
-  procedure of the sign-off installation (``at_mean_arrival``). The files must
-  be read from a checkout, or those lines replaced by the SoC's equivalent.
+  layout and with a typical timing view only. Its cell in the array's GDS is
+  ``wight_fakeram_256x128`` and is empty, and the SoC must place its own SRAM
+  layout under that name. The constraints derate the SRAM's arcs by 10% each
+  way, and figures that rest on its typical view are estimates.
+- The tile's supply pins are named VDD and VSS. In the array, every tile's VDD
+  is connected to VDD_ARR.
 - The ``array_off`` constraints hold the sequencer's clamp release and alive
   flip-flops by case analysis on their output pins, which carry the names that
   synthesis gave them.
@@ -177,7 +289,7 @@ The SoC's power manager talks to the block through three pins.
        while the array runs.
 
 The 235 ns come from the 256-cycle hold-off on demotion requests, less the
-synchronizer and the register behind the clamp (spec.rst, Hold-off). A slower
+synchronizer and the register behind the clamp (the specification, Hold-off). A slower
 power-good could let errors from a sagging rail demote healthy elements for
 good.
 
@@ -212,7 +324,7 @@ run while its reset is low. Either reset can be asserted alone in mid-traffic,
 and the other domain runs on. After ``rst_core_n`` rises, the core registers
 answer AHB only once HSTATUS.core_ready reads 1. After ``hresetn`` rises,
 ``ahb_hreadyout`` is low for two ``hclk`` edges, and a transfer whose address
-phase ends in that window gets ERROR. interface.rst gives the full behaviour.
+phase ends in that window gets ERROR. The interface document gives the full behaviour.
 The tiles' reset comes from the sequencer and is not a pin. Both resets are
 held inactive during scan test.
 
@@ -289,7 +401,7 @@ for chains 0 to 3 to pass the tiles.
      - the ``hclk`` flip-flops
      - 97
 
-The lengths are those of the shift simulation in checks.rst, on the routed top
+The lengths are those of the shift simulation in the checks document, on the routed top
 before its ECO. The scan flip-flops drive only QN, so the data is inverted at
 each stage. The reset synchronizers and the two isolation flip-flops
 (``clamp_release`` and ``arr_alive``), which are cleared asynchronously, are the
@@ -317,6 +429,6 @@ What is not signed off
 The block counts as signed off only when one ``make signoff`` run passes at
 both levels. The README's table gives the current state of each target, and
 signoff/pending lists every miss with its figure. One miss is known and stays:
-the top's 52% utilization target, which the upright SRAMs rule out (spec.rst,
-Floorplan). The fail bits of BIST are not covered by any simulation (spec.rst,
+the top's 52% utilization target, which the upright SRAMs rule out (the specification,
+Floorplan). The fail bits of BIST are not covered by any simulation (the specification,
 Verification).

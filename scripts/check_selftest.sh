@@ -61,6 +61,14 @@ expect leaking_tile input array_off_unknown_registers sim-array-off "$root/leaki
 expect cut_chain input scan_chains_ok sim-scan "$root/cut_chain/tile.v" TILE_NETLIST="$root/cut_chain/tile.v"
 expect stuck_cell input bist_rtl_clear_misses sim-bist - \
   BIST_CLEAR_PLUSARGS="+stuck_sram=u_ctx_mem_3 +stuck_address=12 +stuck_bit=40 +stuck_value=1"
+expect handoff_lib_pin input handoff_tile_lib_pin_misses_FF handoff-read-tile-views \
+  "$root/handoff_lib_pin/views/wight_tile_FF.lib" HANDOFF_READ_TILE="$root/handoff_lib_pin/views"
+expect handoff_lef_supply input handoff_tile_lef_supply_misses handoff-read-tile-views \
+  "$root/handoff_lef_supply/views/wight_tile.lef" HANDOFF_READ_TILE="$root/handoff_lef_supply/views"
+expect handoff_stray_cell input handoff_tile_gds_top_cells handoff-read-tile-gds \
+  "$root/handoff_stray_cell/views/wight_tile.gds" HANDOFF_READ_TILE="$root/handoff_stray_cell/views"
+expect handoff_upf_element input handoff_tile_upf_missing_elements handoff-read-tile-upf \
+  "$root/handoff_upf_element/views/wight_tile.upf" HANDOFF_READ_TILE="$root/handoff_upf_element/views"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
