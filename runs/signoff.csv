@@ -1,19 +1,38 @@
 name,figure,value
+wight_array,bench_cycles,6005
+wight_array,bench_duplex_macs_per_cycle,24
+wight_array,bench_macs_per_cycle,48
+wight_array,bench_steady_end_ns,5146
+wight_array,bench_steady_start_ns,2801
+wight_array,bench_triplex_macs_per_cycle,16
+wight_array,cell_area_um2,3754.13
+wight_array,core_area_um2,105405
+wight_array,die_area_um2,106872
+wight_array,excepted_endpoints,3566
+wight_array,exceptions,16
+wight_array,hold_slack_ns,0.005108
+wight_array,max_delays_ns,13.443
+wight_array,period_ns,0.943
+wight_array,power_mw,129.164
+wight_array,setup_slack_ns,0.095899
+wight_array,synth_cells,19452
+wight_array,timed_endpoints,34976
+wight_array,wire_length_um,341169
 wight_tile,bench_cycles,6005
 wight_tile,bench_duplex_macs_per_cycle,24
 wight_tile,bench_macs_per_cycle,48
 wight_tile,bench_steady_end_ns,5146
 wight_tile,bench_steady_start_ns,2801
 wight_tile,bench_triplex_macs_per_cycle,16
-wight_tile,cell_area_um2,3913.16
+wight_tile,cell_area_um2,3959.49
 wight_tile,core_area_um2,7005.69
 wight_tile,die_area_um2,7371.94
 wight_tile,excepted_endpoints,0
 wight_tile,exceptions,4
-wight_tile,hold_slack_ns,0.00813
+wight_tile,hold_slack_ns,0.008583
 wight_tile,period_ns,0.943
-wight_tile,power_mw,10.6439
-wight_tile,setup_slack_ns,0.031073
-wight_tile,synth_cells,22758
-wight_tile,timed_endpoints,14396
-wight_tile,wire_length_um,167051
+wight_tile,power_mw,11.0424
+wight_tile,setup_slack_ns,0.023165
+wight_tile,synth_cells,23177
+wight_tile,timed_endpoints,14468
+wight_tile,wire_length_um,178978
