@@ -4,7 +4,9 @@ Runs
 One row for each layout run that decided something. Setup figures are at SS and hold
 figures at FF, both with 5% OCV. The last row of a routed run is sign-off's, on extracted
 wires; earlier stages use estimated wires. Overflow is the global route's, and DRC the
-detailed router's count of violations.
+detailed router's count of violations. Where the overflow column gives a count, it is
+the number of global-route edges that the congestion report lists over their adjusted
+capacity; the detailed router then ended with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,57 @@ detailed router's count of violations.
      - 0
      - 0
      - 4,607 um², 29.5%
+   * - `2026-12-21-top-sram-escape <2026-12-21-top-sram-escape.rst>`_
+       (turned SRAM, drawn M4 stub)
+     - routed trial
+     -
+     -
+     -
+     -
+     - 802
+     -
+   * - `2026-12-21-top-sram-escape <2026-12-21-top-sram-escape.rst>`_
+       (turned SRAM, via along the pin)
+     - routed trial
+     -
+     -
+     -
+     -
+     - 842
+     -
+   * - `2026-12-21-top-cell-growth <2026-12-21-top-cell-growth.rst>`_
+       (crosstalk cures off, hold first at route)
+     - ECO, router's extraction
+     - +29.6
+     - 0
+     - +5.2
+     - 63
+     - 0
+     - 23,500 cells
+   * - `2026-12-21-top-tile-branch <2026-12-21-top-tile-branch.rst>`_
+       (one buffer for each row, neighbours 2.5 ps)
+     - ECO, router's extraction
+     - +87.4
+     - 0
+     - +4.0
+     -
+     - 0
+     -
+   * - `2026-12-21-tile-accumulator-repair <2026-12-21-tile-accumulator-repair.rst>`_
+       (accumulator repair, whole sign-off PASS)
+     - ECO, signed-off timing
+     - +23.2
+     - 0
+     - +8.6
+     - 18
+     - 0
+     - 3,959 um², 57.0%
+   * - `2026-12-21-final-signoff <2026-12-21-final-signoff.rst>`_
+       (top rebuilt, whole sign-off OPEN on its outline)
+     - ECO, signed-off timing
+     - +95.9
+     - 0
+     - +5.1
+     - 141
+     - 0
+     - 3,754 um², 27.0%

@@ -12,46 +12,57 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 
 ![The routed top: eight tiles above the strip with its four upright SRAMs](doc/pictures/wight_array.png)
 
-**The design is not signed off.** Both levels reach GDS and a whole sign-off run. The
-tile's run ends SIGNOFF OPEN, with its mutant check (19 of 30 caught) the one open item.
-The top's run passes timing in every mode at SS, TT and FF, routing, DRC, LVS, power and
-IR, and is open on the levels, record and mutant items; that run predates the
-testbench's twelfth run, with which the top's mutant draw catches 29 of 30 (checked in
-CI). What still fails is listed with its figure and cause in `signoff/pending`. The
-figures below come from the runs named in the last column on the commit that added this
-table: `signoff run` of each level (`build/tile/signoff_full`, `build/top/signoff_full`)
-and `make checks` on their final netlists and parasitics. The RTL is frozen
-(`runs/2026-12-21-rtl-freeze.rst`).
+**The design is not signed off.** The tile, `wight_tile`, is signed off: its whole
+sign-off run ends SIGNOFF PASS. The top, `wight_array`, ends SIGNOFF OPEN on one item, its
+outline goal (106,872 um2 against 92,500), and every other check passes, timing in every
+mode at SS, TT and FF, DRC, LVS, IR on all three rails, the mutant draw and the levels
+check on the tile's run included. The project's own checks pass except the top's
+utilization (27.0% against 52%), which has the same cause as the outline: the four SRAMs
+stand upright in a strip 92 um tall, because three attempts to turn them failed on their
+M4 pins (`runs/2026-12-21-top-sram-escape.rst`). Both misses stand in `signoff/pending`.
+
+The figures below come from one rebuild of both levels into an empty `build/` on commit
+cb7847b (whose RTL, constraints, scripts and sign-off configurations are those of this
+commit): the steps of `make signoff`, with each level's sign-off run with `--record`
+(`build/tile/signoff_full`, `build/top/signoff_full`), then `make -k checks` on their
+final netlists and parasitics. The record is `runs/2026-12-21-final-signoff.rst`. The
+RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps at SS, 5% OCV, 28.3 ps uncertainty | tile setup +31.1 ps, hold +8.1 ps at FF | tile sign-off, `make signoff-tile` |
-| top timing, every mode at SS, TT and FF | slack >= 0 | setup +27.9 ps, hold +2.4 ps at FF | top sign-off, `make signoff-top` |
-| flat timing across the hierarchy | slack >= 0 | setup +27.8 ps at SS, hold +0.2 ps at FF; neighbour links +489.6 and +84.5 ps | `make check-flat-timing` |
+| clk_core period | 943 ps at SS, 5% OCV, 28.3 ps uncertainty | tile setup +23.2 ps, hold +8.6 ps at FF | tile sign-off, `make signoff-tile` |
+| top timing, every mode at SS, TT and FF | slack >= 0 | setup +95.9 ps, hold +5.1 ps at FF | top sign-off, `make signoff-top` |
+| flat timing across the hierarchy | slack >= 0 | setup +22.5 ps at SS, hold +1.2 ps at FF; neighbour links +454.4 and +82.6 ps | `make check-flat-timing` |
 | multiply-accumulates per cycle | 48 simplex, 24 duplex, 16 triplex | 48.0, 24.0, 16.0 | testbench runs workload, duplex, triplex |
-| clk_core skew, tiles and strip | <= 100 ps | 57.4 ps over 33,093 registers, 2.8 ps between neighbouring tiles | `make check-clock` |
-| clk_core insertion from the corner | 600 ps at SS | 594.0 ps (mean) | `make check-clock` |
-| tile utilization | 56% | 55.9% | `make check-utilization` |
-| top utilization over the strip | 52% | 29.5%, missed: the SRAMs stand upright (`runs/`, turned-SRAM trial) | `make check-utilization` |
+| clk_core skew, tiles and strip | <= 100 ps | 75.3 ps over 33,237 registers, 2.2 ps between neighbouring tiles | `make check-clock` |
+| clk_core insertion from the corner | 600 ps at SS | 596.9 ps (mean) | `make check-clock` |
+| tile utilization | 56% | 56.5% | `make check-utilization` |
+| top utilization over the strip | 52% | 27.0%, missed: the SRAMs stand upright (three attempts in `runs/`) | `make check-utilization` |
+| outline (`die_area_um2` goal) | tile 7,600 um2, top 92,500 um2 | tile 7,372 um2; top 106,872 um2, missed (same cause) | sign-off goals |
 | channels | <= 12 um | 10.0 um | `make check-utilization` |
-| SLVT share of all cells | <= 32% | 8.9% (tile 9.5%, top 5.8%) | `make check-slvt` |
-| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.13% (10.6 mW); top VDD 1.19%, VSS 1.31% (41.3 mW), VDD_ARR not judged at the top | sign-off ir of each level |
-| every tile-to-top net clamped | all 196 | 88 of 196, missed: 108 reach their clamp through a repair buffer | `make check-clamps` |
-| array off, tile outputs unknown | no top output or always-on register unknown | no output or register unknown from the tiles; m_axis_tlast unknown after reset (open) | `make sim-array-off` |
+| SLVT share of all cells | <= 32% | 9.6% (tile 10.0%, top 6.2%) | `make check-slvt` |
+| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.12%, VDD_ARR 1.10%, VSS 1.08% (129.2 mW, the tiles at their own runs' power) | sign-off ir of each level |
+| every tile-to-top net clamped | all 196 | 196 of 196, each clamp the only load, at most 2.4 um from its pin | `make check-clamps` |
+| array off, tile outputs unknown | no top output or always-on register unknown | 0 outputs, 0 registers, 0 control outputs unknown | `make sim-array-off` |
 | scan chains | every chain shifts | 12 of 12 chains (tile 4, top 8) | `make sim-scan` |
-| tile cells | about 28,000 | 22,758 synthesized, 26,372 placed | first-synthesis record in `runs/` |
-| top cells | about 17,000 | 18,574 synthesized | first-synthesis record in `runs/` |
+| memory BIST | March C- finds a stuck cell | fail bit of the faulty SRAM alone, on RTL and final netlist | `make sim-bist` |
+| mutants caught | sign-off's draw | tile 28 of 30 (control 20 of 20), top 29 of 30 (20 of 20) | sign-off mutants |
+| tile cells | about 28,000 | 23,177 synthesized, 26,494 placed | tile sign-off |
+| top cells | about 17,000 | 19,452 synthesized, 24,149 placed | top sign-off |
+
+Figures that rest on the SRAMs' typical-only timing model or on their stated power are
+estimates, as sign-off notes.
 
 ## Outlines and areas
 
 | level | outline | cells placed | cell area |
 |---|---|---|---|
-| `wight_tile` | 85.86 x 85.86 um | 26,372 | 3,913 um2 (55.9% of the core) |
-| `wight_array` | 383.44 x 278.72 um, strip 92 um tall | 34,684 in the strip and channels, eight tiles, four SRAMs | 4,607 um2 of cells, 64,593 um2 of tiles and SRAMs |
+| `wight_tile` | 85.86 x 85.86 um | 26,494 | 3,959 um2 (57.0% of the core by sign-off, 56.5% by our check) |
+| `wight_array` | 383.44 x 278.72 um, strip 92 um tall | 24,149 in the strip and channels, eight tiles, four SRAMs | 3,754 um2 of cells in the strip and channels |
 
-The whole array holds 245,660 cells (`make check-slvt`).
+The whole array holds 236,101 cells (`make check-slvt`).
 
 ## Building and testing
 
@@ -65,8 +76,9 @@ unconnected supply, no illegal macro), the floorplan and scan check of the place
 the equivalence proof of the placed tile against the RTL, and the early sign-off of both
 levels. `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs included,
 runs the whole sign-off of each and the project's own checks (`doc/checks.rst`).
-`make handoff` collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and
-UPF) under `build/handoff/`.
+`make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty, netlists,
+SPEF, SDC and UPF) under `build/handoff/` and reads each one back (the integration
+notes list them).
 
 The project needs the sign-off command `signoff`, which is installed on the machine and
 judges every level; only its SIGNOFF PASS signs a level off. Synthesis, layout,
