@@ -237,11 +237,37 @@ levels add on VDD_ARR, the budget is split:
      - 14.0 mV
 
 VDD is held to the top's 2.0%. The analyses take the bumps as ideal sources, so
-any drop ahead of the bumps is outside these figures. The tile's sign-off reads
-0.134% at 10.64 mW (TT, the workload's steady window) in the record "Tile ECO
-and first whole sign-off" in runs/. The top's grid has only had a grid-only run
-with estimated currents, recorded in "Top grid: grid-only static IR before the
-outline".
+any drop ahead of the bumps is outside these figures. The whole sign-off runs of
+the final layouts (the record "Both levels rebuilt and signed off" in runs/) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - rail
+     - drop at peak
+     - share
+     - power
+   * - tile VDD and VSS (VDD_ARR inside the tile)
+     - 0.16%
+     - 0.4%
+     - 11.04 mW for each tile
+   * - top VDD
+     - 1.12%
+     - 2.0%
+     - 40.8 mW (estimate)
+   * - top VDD_ARR
+     - 1.10%
+     - 2.0%
+     - 88.3 mW, the eight tiles
+   * - top VSS
+     - 1.08%
+     - 2.0%
+     - 129.2 mW (estimate)
+
+The power is that of the testbench's workload run, with each tile counted at the
+power of its own run. The SRAMs count only with their stated 5 mW each, so the
+figures that include them are estimates.
 
 
 Clocks
@@ -251,9 +277,10 @@ Clocks
 M4 at the west edge 2.5 um below the north edge. The SoC's clock generator lies
 beyond that corner. The block's tree is built to a mean insertion delay of
 600 ps at SS from the pin to its registers, so that the SoC can balance its own
-stream registers to the same figure. The tree as built reads 596.0 ps for the
-strip's registers and 594.0 ps for the tiles', inside a 63.6 ps window (the
-record "Top: clk_core tree by hand" in runs/).
+stream registers to the same figure. On the final layout the mean insertion delay
+over all 33,237 registers of the strip and the tiles is 596.9 ps at SS, inside a
+75.3 ps window, and the clock pins of neighbouring tiles are within 2.2 ps of each
+other (``make check-clock``, on sign-off's parasitics of both levels).
 
 ``hclk`` is the 400 MHz AHB-Lite clock, asynchronous to ``clk_core``. It enters
 on the western half of the south edge and clocks only the AHB slave, its side of
@@ -391,18 +418,19 @@ for chains 0 to 3 to pass the tiles.
    * - 0 to 3
      - ``clk_core``
      - tile chain k through all eight tiles, each passing its clamp
-     - 6,992, 7,000, 7,000, 7,000
+     - 7,032, 7,032, 7,032, 7,040
    * - 4 to 6
      - ``clk_core``
      - the strip's flip-flops, west to east
-     - 1,699, 1,699, 1,700
+     - 1,698, 1,698, 1,699
    * - 7
      - ``hclk``
      - the ``hclk`` flip-flops
      - 97
 
-The lengths are those of the shift simulation in the checks document, on the routed top
-before its ECO. The scan flip-flops drive only QN, so the data is inverted at
+The lengths are those of the shift simulation in the checks document, on the final
+netlists of both levels, where each tile's four chains hold 879, 879, 879 and 880
+flip-flops. The scan flip-flops drive only QN, so the data is inverted at
 each stage. The reset synchronizers and the two isolation flip-flops
 (``clamp_release`` and ``arr_alive``), which are cleared asynchronously, are the
 only flip-flops left out of the chains. Only shifting has been simulated, and no
@@ -427,8 +455,8 @@ What is not signed off
 ======================
 
 The block counts as signed off only when one ``make signoff`` run passes at
-both levels. The README's table gives the current state of each target, and
-signoff/pending lists every miss with its figure. One miss is known and stays:
-the top's 52% utilization target, which the upright SRAMs rule out (the specification,
-Floorplan). The fail bits of BIST are not covered by any simulation (the specification,
-Verification).
+both levels. The tile passes. The top is open on its outline goal (106,872 um2
+against 92,500), and the project's utilization check misses the top's 52% target
+(27.0%), both because the SRAMs stand upright in a strip 92 um tall (the
+specification, Floorplan). The README's table gives the current state of each
+target, and ``signoff/pending`` lists every miss with its figure.
