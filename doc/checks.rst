@@ -176,10 +176,11 @@ chain k.
 Results
 =======
 
-The top's whole sign-off has not run yet, so the checks ran on the tile's
-final run and on the routed top before its ECO (sign-off's route run):
+The checks ran on the whole sign-off runs of both final layouts
+(``build/tile/signoff_full`` and ``build/top/signoff_full``, the record "Both
+levels rebuilt and signed off" in runs/):
 
-``make -k checks check-selftest TILE_SIGNOFF=build/tile/signoff_full TOP_SIGNOFF=build/top/signoff_route``
+``make -k checks``
 
 .. list-table::
    :header-rows: 1
@@ -190,41 +191,39 @@ final run and on the routed top before its ECO (sign-off's route run):
      - limit
      - note
    * - ``flat_setup_slack_ps``
-     - 13.3
+     - 22.5
      - 0
-     - ``func`` and ``array_off`` at SS, between two counts of the output
-       FIFOs in ``u_stream_out``
+     - ``func`` at SS, the multiplier stage of element 1 inside tiles (2,0), (3,0) and (0,0), as in the tile's own sign-off
    * - ``flat_hold_slack_ps``
-     - -4.4
+     - 1.2
      - 0
-     - miss at FF in every mode: a scan input, ``u_return_stages.stage_q[294]``
-       to ``u_tile_ctl.dem_mask[40]``, which sign-off of the top also reports
+     - ``func`` and ``scan_shift`` at FF, from ``scan_in[5]`` to ``g_channel[3].u_channel.word[9]``
    * - ``flat_link_setup_slack_ps_func_ss``
-     - 489.4
+     - 454.4
      - 0
      -
    * - ``flat_link_hold_slack_ps_func_ff``
-     - 83.3
+     - 82.6
      - 0
      -
    * - ``clock_skew_ps``
-     - 85.7
+     - 75.3
      - 100
-     - 33,096 registers, 581.8 to 667.4 ps
+     - 33,237 registers, 563.7 to 638.9 ps
    * - ``clock_insertion_ps``
-     - 597.3
+     - 596.9
      - 600 within 30
      -
    * - ``neighbour_skew_ps``
-     - 4.0
+     - 2.2
      - 20
      - ``u_tile_0_0`` and ``u_tile_0_1``
    * - ``tile_utilization_pct``
-     - 55.9
+     - 56.5
      - 56 within 2
      -
    * - ``top_utilization_pct``
-     - 30.5
+     - 27.0
      - 52 within 2
      - miss: upright SRAMs
    * - ``channel_width_um``
@@ -234,19 +233,15 @@ final run and on the routed top before its ECO (sign-off's route run):
    * - ``slvt_pct``
      - 9.6
      - 32
-     - tile 9.5, top 10.6
+     - tile 10.0, top 6.2
    * - ``unclamped_nets``
-     - 141
      - 0
-     - miss: of 196 tile outputs that enter the strip, 115 pass a buffer
-       that repair put ahead of the clamp, 4 reach three-input ANDs into which
-       synthesis merged their clamps, and 22 are gated by a net other than the
-       clamp enable
+     - 0
+     - 196 tile outputs enter the strip, each with its clamp as the only load
    * - ``clamp_misses``
-     - 151
      - 0
-     - the unclamped outputs, and ten clamps of ``u_tile_2_0`` placed 5.1 to
-       8.5 um from their pins
+     - 0
+     - clamps at most 2.4 um from their pins
    * - ``link_cells``
      - 0
      - 0
@@ -262,16 +257,19 @@ final run and on the routed top before its ECO (sign-off's route run):
    * - ``array_off_unknown_registers``
      - 0
      - 0
-     - 2,633 registers without a reset are unknown in both runs
+     - 2,632 registers without a reset are unknown in both runs
    * - ``array_off_unknown_control``
-     - 1
      - 0
-     - miss: ``m_axis_tlast`` is unknown after reset
+     - 0
+     -
    * - ``scan_chains_ok``
      - 12
      - 12
-     - lengths 874, 875, 875, 875 in the tile; 6,992, 7,000, 7,000, 7,000,
-       1,699, 1,699, 1,700, 97 at the top
+     - lengths 879, 879, 879, 880 in the tile; 7,032, 7,032, 7,032, 7,040, 1,698, 1,698, 1,699, 97 at the top
+   * - ``bist_*_misses``
+     - 0
+     - 0
+     - fail bits 0x0 and 0x4 on the RTL, 0x0 and 0x2 on the netlist, 2,568 cycles each
 
 Bad inputs
 ==========
@@ -281,8 +279,10 @@ bad input from the same builds with ``tests/cases/bad_inputs.py`` or
 ``tests/cases/remove_clamp.tcl``, runs one check on the good build and then on
 the bad input, and passes only if the check fails there on the case's key. For
 a bad input the key must also differ from the good build's figure, because
-some keys already miss on the good build. In the run above every check failed
-on its bad input:
+some keys already miss on the good build. In the run after the checks above
+(``make check-selftest``, 12 passed, 0 failed) every check failed on its bad
+input. The four cases of the hand-off read-backs are listed in the integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +296,11 @@ on its bad input:
      - the top's SS parasitics with the link from ``u_tile_0_0`` ``nb_e_out[0]``
        to ``u_tile_1_0`` 2000 times heavier (``func`` only)
      - ``flat_link_setup_slack_ps_func_ss``
-     - 489.4, -11030.2
+     - 454.4, -10934.4
    * - ``check-clock``
      - a skew limit of 1 ps (``CLOCK_SKEW_LIMIT=1``)
      - ``clock_skew_ps``
-     - 85.7, 85.7
+     - 75.3, 75.3
    * - ``check-utilization``
      - the top's DEF with column 3 moved 10 um east
      - ``channel_width_um``
@@ -308,11 +308,11 @@ on its bad input:
    * - ``check-slvt``
      - the tile's netlist with every RVT cell made SLVT
      - ``slvt_pct``
-     - 9.6, 66.3
+     - 9.6, 69.0
    * - ``check-clamps``
      - the top's DEF without the first clamp that the check found good
      - ``unclamped_nets``
-     - 141, 142
+     - 0, 1
    * - ``sim-array-off``
      - the top's netlist without the clamp on ``u_tile_0_0`` ``st_dup_mismatch``
      - ``array_off_unknown_registers``
@@ -322,4 +322,9 @@ on its bad input:
        low
      - ``scan_chains_ok``
      - 12, 10
+   * - ``sim-bist``
+     - the fault-free RTL run with a cell of SRAM 3 stuck at 1
+       (``BIST_CLEAR_PLUSARGS``)
+     - ``bist_rtl_clear_misses``
+     - 0, 1
 
