@@ -36,6 +36,10 @@ placed tile replaced the stand-ins and time 19,392 endpoints; writing them took 
 minutes in the third slot (``make ci-top``), which still ends well before the function
 checks.
 
+A later clean clone of commit 241596e, with the BIST simulation and the hand-off rules
+in, ran ``HOME= .ci/run`` in 11 min 6 s and ended ``ci: every check passed``, while the
+project's checks and their self-test ran beside it on four more threads.
+
 Not checked
 -----------
 
