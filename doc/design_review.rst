@@ -119,7 +119,9 @@ the README.
        modelled as pads. A grid-only IR run preceded each outline.
      - records "Tile grid-only IR estimate and strap pitch" and "Top grid:
        grid-only static IR before the outline", and the tile's sign-off IR in
-       "Tile ECO and first whole sign-off". Sign-off IR of the top has not run.
+       "Tile ECO and first whole sign-off", and sign-off IR of both levels on
+       the final layouts in "Both levels rebuilt and signed off" (top VDD
+       1.12%, VDD_ARR 1.10%, VSS 1.08%)
    * - DR-10
      - The SRAM's signal pins are small M4 squares on a long edge, and M4 is
        horizontal. Turned a quarter, they can only be reached by a via from M5
@@ -193,8 +195,9 @@ the README.
      - minor
      - The specification derives the budgets with derates and spread (457 and
        407 ps for the derated data path). Registering at the port stands.
-     - sign-off timing of the top's ports. Not covered yet, since the top's
-       whole sign-off has not run.
+     - sign-off timing of the top's ports in every mode, in the record "Both
+       levels rebuilt and signed off" (setup +95.9 ps at SS, hold +5.1 ps at
+       FF)
    * - DR-19
      - The tile's size table summed to 26,000 cells, not 28,000.
      - minor
@@ -255,9 +258,7 @@ the README.
 Cases not covered
 =================
 
-The fail bits of BIST_STATUS are never exercised. March C- finds faults in the
-SRAM array, and none can be planted through the ports, because every word that
-AHB writes is one that the array then holds. The bist run therefore sees BIST
-finish with all fail bits clear, and a failing SRAM is not covered by any run.
-
-DR-18 waits for the top's whole sign-off, as noted in its row.
+The BIST fail bits cannot be exercised through the ports, because every word
+that AHB writes is one that the array then holds. The BIST simulation therefore
+plants single stuck-at cells in the SRAM's simulation model (the record "Final
+netlists: scan shift and BIST"). Address and coupling faults are not planted.

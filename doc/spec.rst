@@ -1086,7 +1086,8 @@ in runs/):
      - 83.7 + 2 x 1.08 um of margin, rounded up to the 0.54 um grid of rows and
        sites: 85.86 um
    * - routed tile
-     - 3,912.7 um² of cells in the 83.70 um core, 55.9% (the cells grew 9.8%)
+     - 3,912.7 um² of cells in the 83.70 um core, 55.9% (the cells grew 9.8%);
+       3,959.5 um², 57.0%, after the accumulator repair
 
 The strip is as tall as an upright SRAM needs. The macro is 84 um tall and
 stands 1.2 um above the die edge, and about 25 rows of cells (6.8 um) lie above
@@ -1443,8 +1444,10 @@ again, since each of its 16 outputs carries its own voter and comparator. The
 tile synthesizes to 20,238, 21,124, 22,638 and 22,758 cells at 2, 4, 6 and 8
 contexts. No allowed count reaches 28,000, so ``NUM_CONTEXTS`` is 8, the
 nearest, and no logic was added to make up the difference. With the scan swap,
-clock tree, hold buffers and repair, the routed tile has 26,372 cells without
-fill and taps (the record "Tile ECO and first whole sign-off" in runs/).
+clock tree, hold buffers and repair, the routed tile had 26,372 cells without
+fill and taps (the record "Tile ECO and first whole sign-off" in runs/). The
+accumulator repair then took synthesis to 23,177 cells and the routed tile to
+26,494 (the record "Tile: accumulator repair and whole sign-off").
 
 
 Verification
