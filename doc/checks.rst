@@ -65,10 +65,21 @@ Checks
    * - ``sim-array-off``
      - four-state run of the top's netlist with the array off: outputs and
        registers that go unknown with the tiles' outputs, and control outputs
-       unknown after reset
-     - 0 each
+       unknown after reset. Then VDD_ARR is cut without warning in each
+       sequencer state (STATE is ``off`` to ``clamp``), once with the tile's
+       netlist under the top's netlist and once on the RTL of both levels, and
+       the same is counted over the 300 cycles after the cut (on the RTL, every
+       signal of the strip's modules in place of its registers), with the
+       sequencer's state at the cut and at the end.
+     - 0 each; each cut in the state it was aimed at, and OFF at the end of
+       both runs, for all 7 states at each level
      - ``array_off_unknown_outputs``, ``array_off_unknown_registers``,
-       ``array_off_unknown_control``
+       ``array_off_unknown_control``,
+       ``array_off_cut_STATE_unknown_outputs``,
+       ``array_off_cut_STATE_unknown_registers``,
+       ``array_off_cut_STATE_unknown_control``,
+       ``array_off_cut_STATE_state_at_end``, ``array_off_cut_states``, and the
+       same with ``cut_rtl`` and ``unknown_signals`` for the RTL
    * - ``sim-scan``
      - scan shift through the tile's four chains and the array's eight
      - all 12 chains give back their pattern; every scan flip-flop on a chain
@@ -159,6 +170,17 @@ tile model and the register probes from the netlists into
 ``build/checks/array_off``. The kit models RVT cells alone. The LVT and SLVT
 cells behave alike, so the runs read wrappers of the RVT models under their
 names, which the same script writes to ``build/checks/cells``.
+
+The cut runs (``tb/array_cut_tb.sv``) start with the array on. A wrapper around
+the tile's netlist, or around its RTL, passes the tile's outputs until the
+bench cuts VDD_ARR, and then drives every output unknown (or 0 in the
+comparison run). After BIST clears the SRAMs, the bench loads one tile record
+that returns beats, powers the array up through the power manager's handshake
+and the AHB commands, and drives the sequencer into the state under test,
+with stream traffic in RUN and an orderly power-down for DRAIN and CLAMP.
+Then ``pm_arr_pgood`` falls together with the tiles' outputs, and the bench
+counts as above over the next 300 cycles. Each of the seven states has its own
+run at each level, four at a time.
 
 Scan shift
 ----------
@@ -262,6 +284,18 @@ levels rebuilt and signed off" in runs/):
      - 0
      - 0
      -
+   * - ``array_off_cut_*_unknown_outputs``, ``array_off_cut_*_unknown_registers``, ``array_off_cut_*_unknown_control``
+     - 0
+     - 0
+     - every state, netlist and RTL (run record "Array cut in every sequencer state"); 240 to 2,414 registers without a reset are unknown in both runs
+   * - ``array_off_cut_rtl_*_unknown_signals``
+     - 0
+     - 0
+     - 81 to 207 signals without a reset are unknown in both runs
+   * - ``array_off_cut_states``, ``array_off_cut_rtl_states``
+     - 7, 7
+     - 7
+     - each cut in its own state (codes 0 to 6 at the cut) and OFF at the end
    * - ``scan_chains_ok``
      - 12
      - 12
@@ -280,7 +314,7 @@ bad input from the same builds with ``tests/cases/bad_inputs.py`` or
 the bad input, and passes only if the check fails there on the case's key. For
 a bad input the key must also differ from the good build's figure, because
 some keys already miss on the good build. In the run after the checks above
-(``make check-selftest``, 12 passed, 0 failed) every check failed on its bad
+(``make check-selftest``, 13 passed, 0 failed, with the cut case added) every check failed on its bad
 input. The four cases of the hand-off read-backs are listed in the integration
 notes.
 
@@ -317,6 +351,12 @@ notes.
      - the top's netlist without the clamp on ``u_tile_0_0`` ``st_dup_mismatch``
      - ``array_off_unknown_registers``
      - 0, 3
+   * - ``sim-array-off``
+     - the top's netlist with the asynchronous clear of the clamp release
+       flip-flop tied off, so that a cut in RUN or DRAIN leaves the clamps
+       open until the sequencer has seen it
+     - ``array_off_cut_run_unknown_registers``
+     - 0, 642
    * - ``sim-scan``
      - the tile's netlist with the scan input of its 100th scan flip-flop tied
        low

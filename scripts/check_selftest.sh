@@ -69,6 +69,8 @@ expect handoff_stray_cell input handoff_tile_gds_top_cells handoff-read-tile-gds
   "$root/handoff_stray_cell/views/wight_tile.gds" HANDOFF_READ_TILE="$root/handoff_stray_cell/views"
 expect handoff_upf_element input handoff_tile_upf_missing_elements handoff-read-tile-upf \
   "$root/handoff_upf_element/views/wight_tile.upf" HANDOFF_READ_TILE="$root/handoff_upf_element/views"
+expect late_clamp input array_off_cut_run_unknown_registers sim-array-off "$root/late_clamp/top.v" \
+  TOP_NETLIST="$root/late_clamp/top.v"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -130,20 +130,46 @@ $(SIM_FLAVOURS): $(KIT_MODELS) scripts/check_sim_models.py
 	$(PYTHON) scripts/check_sim_models.py --flavours $(KIT_MODELS) $@
 
 # array off: the top's netlist with every tile output unknown, against a run with them at 0
+# Then VDD_ARR is cut in each sequencer state, with the tile's netlist (and then its RTL)
+# running until the cut and every tile output unknown or 0 from then on.
 ARRAY_OFF := $(CHECKS)/array_off
 ARRAY_OFF_TOPS := array_off_tb array_off_registers
 ARRAY_OFF_SOURCES := tb/array_off_tb.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_off.v \
   $(ARRAY_OFF)/registers.sv $(TOP_NETLIST)
+ARRAY_CUT_STATES ?= off power_up reset load run drain clamp
+ARRAY_CUT_TOPS := array_cut_tb array_cut_registers
+ARRAY_CUT_SOURCES := tb/array_cut_tb.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_cut.v \
+  $(ARRAY_OFF)/cut_registers.sv $(TOP_NETLIST)
+ARRAY_CUT_RTL_SOURCES := $(TOP_RTL) $(filter-out $(TOP_RTL) rtl/tile/wight_tile.sv,$(TILE_RTL)) tb/array_cut_tb.sv \
+  tb/array_cut_rtl_probes.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_cut_rtl.v
+ARRAY_CUT_RUNS := $(foreach level,cut cut_rtl,$(foreach state,$(ARRAY_CUT_STATES),\
+  $(ARRAY_OFF)/$(level)_$(state)_unknown.log $(ARRAY_OFF)/$(level)_$(state)_zero.log))
 
 sim-array-off: $(SIM_LIBRARIES)
 	@mkdir -p $(ARRAY_OFF)
 	$(PYTHON) scripts/check_sim_models.py --tile-off $(TILE_NETLIST) $(ARRAY_OFF)/wight_tile_off.v \
-	  --probes $(TOP_NETLIST) $(ARRAY_OFF)/registers.sv
+	  --probes $(TOP_NETLIST) $(ARRAY_OFF)/registers.sv --tile-cut $(TILE_NETLIST) $(ARRAY_OFF)/wight_tile_cut.v \
+	  --cut-probes $(TOP_NETLIST) $(ARRAY_OFF)/cut_registers.sv
+	$(PYTHON) scripts/check_sim_models.py --tile-cut rtl/tile/wight_tile.sv $(ARRAY_OFF)/wight_tile_cut_rtl.v
 	$(call simulate,$(ARRAY_OFF_TOPS),$(ARRAY_OFF)/unknown.log,$(ARRAY_OFF_SOURCES),$(SIM_LIBRARIES),,+unknown_registers=$(ARRAY_OFF)/unknown.registers)
 	$(call simulate,$(ARRAY_OFF_TOPS),$(ARRAY_OFF)/zero.log,$(ARRAY_OFF_SOURCES),$(SIM_LIBRARIES),,+unknown_registers=$(ARRAY_OFF)/zero.registers +tile_outputs_zero)
-	$(PYTHON) scripts/check_array_off.py $(ARRAY_OFF) $(CHECKS)/array_off.txt
+	$(MAKE) --no-print-directory -j 4 $(ARRAY_CUT_RUNS)
+	$(PYTHON) scripts/check_array_off.py $(ARRAY_OFF) $(CHECKS)/array_off.txt $(ARRAY_CUT_STATES)
 	$(call judge,$(CHECKS)/array_off.txt,'array_off_unknown_outputs==0' 'array_off_unknown_registers==0' \
-	  'array_off_unknown_control==0')
+	  'array_off_unknown_control==0' 'array_off_cut_*_unknown_outputs==0' 'array_off_cut_*_unknown_registers==0' \
+	  'array_off_cut_*_unknown_signals==0' 'array_off_cut_*_unknown_control==0' 'array_off_cut_*_state_at_end==0' \
+	  'array_off_cut_states==$(words $(ARRAY_CUT_STATES))' 'array_off_cut_rtl_states==$(words $(ARRAY_CUT_STATES))')
+
+# One cut run per state, tile level and tile output value. The rule above runs them four at a
+# time, so each gets one thread.
+cut_plusargs = +cut_state=$(word 1,$(subst _unknown, ,$(subst _zero, ,$(1)))) $(if $(filter %_zero,$(1)),+tile_outputs_zero)
+
+$(ARRAY_OFF)/cut_%.log: THREADS = 1
+$(ARRAY_OFF)/cut_rtl_%.log: FORCE
+	$(call simulate,$(ARRAY_CUT_TOPS),$@,$(ARRAY_CUT_RTL_SOURCES),$(SIM_LIBRARIES),,$(call cut_plusargs,$*) +dump=$(@:.log=.vcd))
+
+$(ARRAY_OFF)/cut_%.log: FORCE
+	$(call simulate,$(ARRAY_CUT_TOPS),$@,$(ARRAY_CUT_SOURCES),$(SIM_LIBRARIES),,$(call cut_plusargs,$*) +unknown_registers=$(@:.log=.registers))
 
 # scan shift through the tile's four chains and the array's eight
 # Each run shifts for longer than its longest possible chain: every scan flip-flop of the run.
@@ -225,6 +251,12 @@ $(CASES)/unclamped_output/top.def: FORCE
 $(CASES)/leaking_tile/top.v: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/bad_inputs.py unclamp $(TOP_NETLIST) $@
+
+# The clamp release that a low pm_arr_pgood no longer clears, so a cut leaks until the
+# sequencer has seen it
+$(CASES)/late_clamp/top.v: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/late_clamp.py $(TOP_NETLIST) $@
 
 $(CASES)/cut_chain/tile.v: FORCE
 	@mkdir -p $(@D)
