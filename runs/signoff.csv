@@ -13,7 +13,7 @@ wight_array,exceptions,16
 wight_array,hold_slack_ns,0.005108
 wight_array,max_delays_ns,13.443
 wight_array,period_ns,0.943
-wight_array,power_mw,129.164
+wight_array,power_mw,131.604
 wight_array,setup_slack_ns,0.095899
 wight_array,synth_cells,19452
 wight_array,timed_endpoints,34976

@@ -136,7 +136,12 @@ reason = "the strip's scan flip-flops are swapped in after the floorplan and sti
 # strip, VDD_ARR and VSS over the tiles. Each 16 um bump is a set of feed
 # points on the M9 straps under it, as written by flow/top/grid_ir.tcl
 # (build/top/grid_ir/sources.toml) for the outline in use.
+# Power is taken over the workload's steady window, as at the tile, so that start-up
+# does not dilute the peak.
 [power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [["M9", 9.628, 8.360], ["M9", 9.628, 12.360], ["M9", 9.628, 16.360], ["M9", 9.628, 20.360], ["M9", 19.213, 8.360], ["M9", 19.213, 12.360], ["M9", 19.213, 16.360], ["M9", 19.213, 20.360], ["M9", 57.556, 58.360], ["M9", 57.556, 62.360], ["M9", 57.556, 66.360], ["M9", 57.556, 70.360], ["M9", 67.141, 58.360], ["M9", 67.141, 62.360], ["M9", 67.141, 66.360], ["M9", 67.141, 70.360], ["M9", 105.484, 8.360], ["M9", 105.484, 12.360], ["M9", 105.484, 16.360], ["M9", 105.484, 20.360], ["M9", 115.069, 8.360], ["M9", 115.069, 12.360], ["M9", 115.069, 16.360], ["M9", 115.069, 20.360], ["M9", 162.997, 58.360], ["M9", 162.997, 62.360], ["M9", 162.997, 66.360], ["M9", 162.997, 70.360], ["M9", 210.925, 8.360], ["M9", 210.925, 12.360], ["M9", 210.925, 16.360], ["M9", 210.925, 20.360], ["M9", 258.853, 58.360], ["M9", 258.853, 62.360], ["M9", 258.853, 66.360], ["M9", 258.853, 70.360], ["M9", 268.439, 58.360], ["M9", 268.439, 62.360], ["M9", 268.439, 66.360], ["M9", 268.439, 70.360], ["M9", 306.781, 8.360], ["M9", 306.781, 12.360], ["M9", 306.781, 16.360], ["M9", 306.781, 20.360], ["M9", 316.367, 8.360], ["M9", 316.367, 12.360], ["M9", 316.367, 16.360], ["M9", 316.367, 20.360], ["M9", 354.709, 58.360], ["M9", 354.709, 62.360], ["M9", 354.709, 66.360], ["M9", 354.709, 70.360], ["M9", 364.295, 58.360], ["M9", 364.295, 62.360], ["M9", 364.295, 66.360], ["M9", 364.295, 70.360]]
 sources.VSS = [["M9", 14.420, 58.360], ["M9", 14.420, 62.360], ["M9", 14.420, 66.360], ["M9", 14.420, 70.360], ["M9", 14.420, 158.360], ["M9", 14.420, 162.360], ["M9", 14.420, 166.360], ["M9", 14.420, 170.360], ["M9", 14.420, 258.360], ["M9", 14.420, 262.360], ["M9", 14.420, 266.360], ["M9", 14.420, 270.360], ["M9", 62.348, 8.360], ["M9", 62.348, 12.360], ["M9", 62.348, 16.360], ["M9", 62.348, 20.360], ["M9", 62.348, 108.360], ["M9", 62.348, 112.360], ["M9", 62.348, 116.360], ["M9", 62.348, 120.360], ["M9", 62.348, 208.360], ["M9", 62.348, 212.360], ["M9", 62.348, 216.360], ["M9", 62.348, 220.360], ["M9", 110.276, 58.360], ["M9", 110.276, 62.360], ["M9", 110.276, 66.360], ["M9", 110.276, 70.360], ["M9", 119.862, 58.360], ["M9", 119.862, 62.360], ["M9", 119.862, 66.360], ["M9", 119.862, 70.360], ["M9", 110.276, 158.360], ["M9", 110.276, 162.360], ["M9", 110.276, 166.360], ["M9", 110.276, 170.360], ["M9", 119.862, 158.360], ["M9", 119.862, 162.360], ["M9", 119.862, 166.360], ["M9", 119.862, 170.360], ["M9", 110.276, 258.360], ["M9", 110.276, 262.360], ["M9", 110.276, 266.360], ["M9", 110.276, 270.360], ["M9", 119.862, 258.360], ["M9", 119.862, 262.360], ["M9", 119.862, 266.360], ["M9", 119.862, 270.360], ["M9", 158.204, 8.360], ["M9", 158.204, 12.360], ["M9", 158.204, 16.360], ["M9", 158.204, 20.360], ["M9", 167.790, 8.360], ["M9", 167.790, 12.360], ["M9", 167.790, 16.360], ["M9", 167.790, 20.360], ["M9", 158.204, 108.360], ["M9", 158.204, 112.360], ["M9", 158.204, 116.360], ["M9", 158.204, 120.360], ["M9", 167.790, 108.360], ["M9", 167.790, 112.360], ["M9", 167.790, 116.360], ["M9", 167.790, 120.360], ["M9", 158.204, 208.360], ["M9", 158.204, 212.360], ["M9", 158.204, 216.360], ["M9", 158.204, 220.360], ["M9", 167.790, 208.360], ["M9", 167.790, 212.360], ["M9", 167.790, 216.360], ["M9", 167.790, 220.360], ["M9", 206.132, 58.360], ["M9", 206.132, 62.360], ["M9", 206.132, 66.360], ["M9", 206.132, 70.360], ["M9", 215.718, 58.360], ["M9", 215.718, 62.360], ["M9", 215.718, 66.360], ["M9", 215.718, 70.360], ["M9", 206.132, 158.360], ["M9", 206.132, 162.360], ["M9", 206.132, 166.360], ["M9", 206.132, 170.360], ["M9", 215.718, 158.360], ["M9", 215.718, 162.360], ["M9", 215.718, 166.360], ["M9", 215.718, 170.360], ["M9", 206.132, 258.360], ["M9", 206.132, 262.360], ["M9", 206.132, 266.360], ["M9", 206.132, 270.360], ["M9", 215.718, 258.360], ["M9", 215.718, 262.360], ["M9", 215.718, 266.360], ["M9", 215.718, 270.360], ["M9", 254.060, 8.360], ["M9", 254.060, 12.360], ["M9", 254.060, 16.360], ["M9", 254.060, 20.360], ["M9", 263.646, 8.360], ["M9", 263.646, 12.360], ["M9", 263.646, 16.360], ["M9", 263.646, 20.360], ["M9", 254.060, 108.360], ["M9", 254.060, 112.360], ["M9", 254.060, 116.360], ["M9", 254.060, 120.360], ["M9", 263.646, 108.360], ["M9", 263.646, 112.360], ["M9", 263.646, 116.360], ["M9", 263.646, 120.360], ["M9", 254.060, 208.360], ["M9", 254.060, 212.360], ["M9", 254.060, 216.360], ["M9", 254.060, 220.360], ["M9", 263.646, 208.360], ["M9", 263.646, 212.360], ["M9", 263.646, 216.360], ["M9", 263.646, 220.360], ["M9", 311.574, 58.360], ["M9", 311.574, 62.360], ["M9", 311.574, 66.360], ["M9", 311.574, 70.360], ["M9", 311.574, 158.360], ["M9", 311.574, 162.360], ["M9", 311.574, 166.360], ["M9", 311.574, 170.360], ["M9", 311.574, 258.360], ["M9", 311.574, 262.360], ["M9", 311.574, 266.360], ["M9", 311.574, 270.360], ["M9", 359.502, 8.360], ["M9", 359.502, 12.360], ["M9", 359.502, 16.360], ["M9", 359.502, 20.360], ["M9", 369.088, 8.360], ["M9", 369.088, 12.360], ["M9", 369.088, 16.360], ["M9", 369.088, 20.360], ["M9", 359.502, 108.360], ["M9", 359.502, 112.360], ["M9", 359.502, 116.360], ["M9", 359.502, 120.360], ["M9", 369.088, 108.360], ["M9", 369.088, 112.360], ["M9", 369.088, 116.360], ["M9", 369.088, 120.360], ["M9", 359.502, 208.360], ["M9", 359.502, 212.360], ["M9", 359.502, 216.360], ["M9", 359.502, 220.360], ["M9", 369.088, 208.360], ["M9", 369.088, 212.360], ["M9", 369.088, 216.360], ["M9", 369.088, 220.360]]
 sources.VDD_ARR = [["M9", 9.628, 108.360], ["M9", 9.628, 112.360], ["M9", 9.628, 116.360], ["M9", 9.628, 120.360], ["M9", 19.213, 108.360], ["M9", 19.213, 112.360], ["M9", 19.213, 116.360], ["M9", 19.213, 120.360], ["M9", 9.628, 208.360], ["M9", 9.628, 212.360], ["M9", 9.628, 216.360], ["M9", 9.628, 220.360], ["M9", 19.213, 208.360], ["M9", 19.213, 212.360], ["M9", 19.213, 216.360], ["M9", 19.213, 220.360], ["M9", 57.556, 158.360], ["M9", 57.556, 162.360], ["M9", 57.556, 166.360], ["M9", 57.556, 170.360], ["M9", 67.141, 158.360], ["M9", 67.141, 162.360], ["M9", 67.141, 166.360], ["M9", 67.141, 170.360], ["M9", 57.556, 258.360], ["M9", 57.556, 262.360], ["M9", 57.556, 266.360], ["M9", 57.556, 270.360], ["M9", 67.141, 258.360], ["M9", 67.141, 262.360], ["M9", 67.141, 266.360], ["M9", 67.141, 270.360], ["M9", 105.484, 108.360], ["M9", 105.484, 112.360], ["M9", 105.484, 116.360], ["M9", 105.484, 120.360], ["M9", 115.069, 108.360], ["M9", 115.069, 112.360], ["M9", 115.069, 116.360], ["M9", 115.069, 120.360], ["M9", 105.484, 208.360], ["M9", 105.484, 212.360], ["M9", 105.484, 216.360], ["M9", 105.484, 220.360], ["M9", 115.069, 208.360], ["M9", 115.069, 212.360], ["M9", 115.069, 216.360], ["M9", 115.069, 220.360], ["M9", 162.997, 158.360], ["M9", 162.997, 162.360], ["M9", 162.997, 166.360], ["M9", 162.997, 170.360], ["M9", 162.997, 258.360], ["M9", 162.997, 262.360], ["M9", 162.997, 266.360], ["M9", 162.997, 270.360], ["M9", 210.925, 108.360], ["M9", 210.925, 112.360], ["M9", 210.925, 116.360], ["M9", 210.925, 120.360], ["M9", 210.925, 208.360], ["M9", 210.925, 212.360], ["M9", 210.925, 216.360], ["M9", 210.925, 220.360], ["M9", 258.853, 158.360], ["M9", 258.853, 162.360], ["M9", 258.853, 166.360], ["M9", 258.853, 170.360], ["M9", 268.439, 158.360], ["M9", 268.439, 162.360], ["M9", 268.439, 166.360], ["M9", 268.439, 170.360], ["M9", 258.853, 258.360], ["M9", 258.853, 262.360], ["M9", 258.853, 266.360], ["M9", 258.853, 270.360], ["M9", 268.439, 258.360], ["M9", 268.439, 262.360], ["M9", 268.439, 266.360], ["M9", 268.439, 270.360], ["M9", 306.781, 108.360], ["M9", 306.781, 112.360], ["M9", 306.781, 116.360], ["M9", 306.781, 120.360], ["M9", 316.367, 108.360], ["M9", 316.367, 112.360], ["M9", 316.367, 116.360], ["M9", 316.367, 120.360], ["M9", 306.781, 208.360], ["M9", 306.781, 212.360], ["M9", 306.781, 216.360], ["M9", 306.781, 220.360], ["M9", 316.367, 208.360], ["M9", 316.367, 212.360], ["M9", 316.367, 216.360], ["M9", 316.367, 220.360], ["M9", 354.709, 158.360], ["M9", 354.709, 162.360], ["M9", 354.709, 166.360], ["M9", 354.709, 170.360], ["M9", 364.295, 158.360], ["M9", 364.295, 162.360], ["M9", 364.295, 166.360], ["M9", 364.295, 170.360], ["M9", 354.709, 258.360], ["M9", 354.709, 262.360], ["M9", 354.709, 266.360], ["M9", 354.709, 270.360], ["M9", 364.295, 258.360], ["M9", 364.295, 262.360], ["M9", 364.295, 266.360], ["M9", 364.295, 270.360]]
