@@ -121,7 +121,7 @@ the README.
        grid-only static IR before the outline", and the tile's sign-off IR in
        "Tile ECO and first whole sign-off", and sign-off IR of both levels on
        the final layouts in "Both levels rebuilt and signed off" (top VDD
-       1.12%, VDD_ARR 1.10%, VSS 1.08%)
+       1.22%, VDD_ARR 1.10%, VSS 1.18%)
    * - DR-10
      - The SRAM's signal pins are small M4 squares on a long edge, and M4 is
        horizontal. Turned a quarter, they can only be reached by a via from M5

@@ -253,20 +253,21 @@ the final layouts (the record "Both levels rebuilt and signed off" in runs/) rea
      - 0.4%
      - 11.04 mW for each tile
    * - top VDD
-     - 1.12%
+     - 1.22%
      - 2.0%
-     - 40.8 mW (estimate)
+     - 43.3 mW (estimate)
    * - top VDD_ARR
      - 1.10%
      - 2.0%
      - 88.3 mW, the eight tiles
    * - top VSS
-     - 1.08%
+     - 1.18%
      - 2.0%
-     - 129.2 mW (estimate)
+     - 131.6 mW (estimate)
 
-The power is that of the testbench's workload run, with each tile counted at the
-power of its own run. The SRAMs count only with their stated 5 mW each, so the
+The power is that of the testbench's workload run over its steady window, with
+each tile counted at the power of its own run. The maps of each rail are in the
+record "Per-rail static IR drop of the final databases". The SRAMs count only with their stated 5 mW each, so the
 figures that include them are estimates.
 
 

@@ -10,7 +10,8 @@ What was run
 ------------
 
 The steps are those of ``make signoff``, run one by one so that each sign-off run could
-take ``--record``. The design inputs are those of commit cb7847b.
+take ``--record``. The design inputs are those of commit cb7847b, and the top's
+sign-off configuration that of commit 6895d53 (see below).
 
 ===========================================================================  ===========
 command                                                                      wall time
@@ -18,7 +19,7 @@ command                                                                      wal
 ``make gds-tile views-tile THREADS=8``                                       5 min 10 s
 ``signoff run signoff/wight_tile.toml --record -j 8 --out build/tile/...``   19 min 49 s
 ``make gds-top`` (four threads)                                              10 min 15 s
-``signoff run signoff/wight_array.toml --record -j 8 --out build/top/...``   45 min 0 s
+``signoff run signoff/wight_array.toml --record -j 8 --out build/top/...``   52 min 12 s
 ``make -k checks`` (four threads)                                            about 6 min
 ===========================================================================  ===========
 
@@ -38,6 +39,14 @@ The top's ``levels`` check passed on the tile's run, and its ``ir`` check judged
 at the 112 bump points over the tiles, with each tile drawing the 11.04 mW of its own
 run.
 
+The top's configuration named no power window in its first whole run, so the strip's
+power was averaged over the whole workload run, start-up included, where the tile's was
+taken over the steady window. The top's ``[power]`` now takes the same window, and a
+second whole run of the same layout (52 min 12 s, beside other work) replaced the first.
+It gave the same verdict and the same figures but power and IR: 131.60 mW against
+129.16 mW, VDD 1.22% against 1.12% and VSS 1.18% against 1.08%. The figures below are
+the second run's.
+
 Figures
 -------
 
@@ -51,9 +60,9 @@ synthesized cells                      23,177                19,452
 placed cells                           26,494                24,149
 cell area                              3,959.5 um2           3,754.1 um2
 die area (goal)                        7,372 um2 (7,600)     106,872 um2 (92,500), missed
-power at the workload                  11.04 mW              129.16 mW
-static IR drop                         0.16% (0.4%)          VDD 1.12%, VDD_ARR 1.10%,
-                                                             VSS 1.08% (2.0%)
+power at the workload                  11.04 mW              131.60 mW
+static IR drop                         0.16% (0.4%)          VDD 1.22%, VDD_ARR 1.10%,
+                                                             VSS 1.18% (2.0%)
 router violations, DRC                 0, 0                  0, 0
 mutants caught (control)               28 of 30 (20 of 20)   29 of 30 (20 of 20)
 line and branch coverage               98.1%, 97.2%          97.8%, 95.7%

@@ -22,10 +22,10 @@ stand upright in a strip 92 um tall, because three attempts to turn them failed 
 M4 pins (`runs/2026-12-21-top-sram-escape.rst`). Both misses stand in `signoff/pending`.
 
 The figures below come from one rebuild of both levels into an empty `build/` on commit
-cb7847b (whose RTL, constraints, scripts and sign-off configurations are those of this
-commit): the steps of `make signoff`, with each level's sign-off run with `--record`
-(`build/tile/signoff_full`, `build/top/signoff_full`), then `make -k checks` on their
-final netlists and parasitics. The record is `runs/2026-12-21-final-signoff.rst`. The
+cb7847b, whose RTL, constraints and flow scripts are those of this commit: the steps of
+`make signoff`, with each level's sign-off run with `--record` (`build/tile/signoff_full`,
+`build/top/signoff_full`, the top's with the sign-off configuration of commit 6895d53),
+then `make -k checks` on their final netlists and parasitics. The record is `runs/2026-12-21-final-signoff.rst`. The
 RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
 
 ## Targets and results
@@ -43,7 +43,7 @@ RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
 | outline (`die_area_um2` goal) | tile 7,600 um2, top 92,500 um2 | tile 7,372 um2; top 106,872 um2, missed (same cause) | sign-off goals |
 | channels | <= 12 um | 10.0 um | `make check-utilization` |
 | SLVT share of all cells | <= 32% | 9.6% (tile 10.0%, top 6.2%) | `make check-slvt` |
-| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.12%, VDD_ARR 1.10%, VSS 1.08% (129.2 mW, the tiles at their own runs' power) | sign-off ir of each level |
+| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.22%, VDD_ARR 1.10%, VSS 1.18% (131.6 mW, the tiles at their own runs' power) | sign-off ir of each level |
 | every tile-to-top net clamped | all 196 | 196 of 196, each clamp the only load, at most 2.4 um from its pin | `make check-clamps` |
 | array off, tile outputs unknown | no top output or always-on register unknown | 0 outputs, 0 registers, 0 control outputs unknown | `make sim-array-off` |
 | scan chains | every chain shifts | 12 of 12 chains (tile 4, top 8) | `make sim-scan` |
