@@ -85,6 +85,23 @@ check                              figures                                      
 ``sim-bist``                       four runs, fail bits 0x0, 0x4, 0x0, 0x2      pass
 =================================  ===========================================  ======
 
+Release runs
+------------
+
+Each level then had a release run with the files of commit 6895d53 (the tile's are
+unchanged since cb7847b), which applies the release bars and
+compares the figures with ``runs/signoff.csv`` (``signoff run signoff/NAME.toml --release
+-j 6 --out build/LEVEL/signoff_release``, 34 min 41 s for the tile and 59 min 51 s for
+the top, beside other work)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wight_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL wight_array (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+A release allows no open item, so the top's outline goal fails it.
+
 Open items
 ----------
 

@@ -21,6 +21,9 @@ utilization (27.0% against 52%), which has the same cause as the outline: the fo
 stand upright in a strip 92 um tall, because three attempts to turn them failed on their
 M4 pins (`runs/2026-12-21-top-sram-escape.rst`). Both misses stand in `signoff/pending`.
 
+This is release 1.0 (`doc/release.rst`). The release run (`signoff run --release`)
+passes for the tile and fails for the top on its open outline goal alone.
+
 The figures below come from one rebuild of both levels into an empty `build/` on commit
 cb7847b, whose RTL, constraints and flow scripts are those of this commit: the steps of
 `make signoff`, with each level's sign-off run with `--record` (`build/tile/signoff_full`,
@@ -99,6 +102,6 @@ link to a folder under /var/cache.
 | `upf/` | power intent of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, integration notes, design review, checks |
+| `doc/` | specification, interface, integration notes, design review, checks, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools, and their notes |
