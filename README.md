@@ -25,11 +25,11 @@ This is release 1.0 (`doc/release.rst`). The release run (`signoff run --release
 passes for the tile and fails for the top on its open outline goal alone.
 
 The figures below come from one rebuild of both levels into an empty `build/` on commit
-cb7847b, whose RTL, constraints and flow scripts are those of this commit: the steps of
+cb7847b, whose RTL, constraints and layout scripts equal this commit's: the steps of
 `make signoff`, with each level's sign-off run with `--record` (`build/tile/signoff_full`,
 `build/top/signoff_full`, the top's with the sign-off configuration of commit 6895d53),
-then `make -k checks` on their final netlists and parasitics. The record is `runs/2026-12-21-final-signoff.rst`. The
-RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
+then `make -k checks` on their final netlists and parasitics. The record is
+`runs/2026-12-21-final-signoff.rst`. The RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
 | SLVT share of all cells | <= 32% | 9.6% (tile 10.0%, top 6.2%) | `make check-slvt` |
 | static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.22%, VDD_ARR 1.10%, VSS 1.18% (131.6 mW, the tiles at their own runs' power) | sign-off ir of each level |
 | every tile-to-top net clamped | all 196 | 196 of 196, each clamp the only load, at most 2.4 um from its pin | `make check-clamps` |
-| array off, tile outputs unknown | no top output or always-on register unknown | 0 outputs, 0 registers, 0 control outputs unknown | `make sim-array-off` |
+| array off, tile outputs unknown | no top output or always-on register unknown | 0 outputs, 0 registers, 0 control outputs unknown, with the array off and after a cut in each of the seven sequencer states | `make sim-array-off` |
 | scan chains | every chain shifts | 12 of 12 chains (tile 4, top 8) | `make sim-scan` |
 | memory BIST | March C- finds a stuck cell | fail bit of the faulty SRAM alone, on RTL and final netlist | `make sim-bist` |
 | mutants caught | sign-off's draw | tile 28 of 30 (control 20 of 20), top 29 of 30 (20 of 20) | sign-off mutants |
