@@ -8,8 +8,9 @@ tile ``wight_tile``, in ASAP7 at 1.06 GHz. It holds the frozen RTL, its
 testbench and reference model, the constraints by mode, the flow from synthesis
 to GDS with its ECO step, the sign-off configurations, the project's own checks
 and the rules that build and read back every hand-off view. Nothing generated is
-part of the release except the layout and IR pictures: ``make signoff`` and
-``make handoff`` build the rest from the checkout.
+part of the release except the layout and IR pictures and the sign-off figures
+in ``runs/signoff.csv``: ``make signoff`` and ``make handoff`` build the rest from
+the checkout.
 
 Verdicts
 ========
