@@ -147,6 +147,54 @@ if {[info exists ::env(CLOCK_PINS)]} {
   close $file
 }
 
+# reference of the port budgets
+# Budgets count from the mean clock arrival at the registers. Here that mean takes every
+# register of the array, while the top's own layout and sign-off see the tiles as macros and
+# take the strip's registers alone. Both means are kept, and the gap between them is what
+# the strip's input hold loses here against the top's sign-off.
+set all_sum 0.0
+set all_count 0
+set strip_sum 0.0
+set strip_count 0
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set cell [get_property $pin instance]
+  if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  # With the array off no clock reaches the tiles' registers.
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 || abs($late) > 1e9} {
+    continue
+  }
+  set arrival [expr {($early + $late) / 2.0}]
+  set all_sum [expr {$all_sum + $arrival}]
+  incr all_count
+  if {![string match u_tile_* [get_property $pin full_name]]} {
+    set strip_sum [expr {$strip_sum + $arrival}]
+    incr strip_count
+  }
+}
+if {$all_count == 0 || $strip_count == 0} {
+  give_up "no clk_core register was found for the mean arrival in $mode at $corner"
+}
+set all_mean [expr {$all_sum / $all_count}]
+set strip_mean [expr {$strip_sum / $strip_count}]
+lappend lines [format "flat_mean_arrival_ps_%s %.2f" $label $all_mean]
+lappend lines [format "flat_strip_mean_arrival_ps_%s %.2f" $label $strip_mean]
+
+# One path timed against both references, where TRACE names its start, end and the strip's
+# reference register
+if {[info exists ::env(TRACE)] && $mode ne "array_off"} {
+  lassign $::env(TRACE) trace_from trace_to trace_reference
+  report_checks -path_delay min -from [get_ports $trace_from] -to [get_pins $trace_to] -digits 1 \
+    -fields {slew cap input_pins} > $report_dir/${label}_trace_array_mean.rpt
+  set_input_delay -clock clk_core -reference_pin [get_pins $trace_reference] -min 0 [get_ports $trace_from]
+  report_checks -path_delay min -from [get_ports $trace_from] -to [get_pins $trace_to] -digits 1 \
+    -fields {slew cap input_pins} > $report_dir/${label}_trace_strip_mean.rpt
+  report_arrival [get_pins $trace_reference]
+}
+
 set file [open $figures w]
 puts $file [join $lines \n]
 close $file

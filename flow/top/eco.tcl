@@ -17,6 +17,7 @@ foreach {corner name} {slow SS fast FF} {
   }
   read_spef -corner $corner $spef
 }
+hold_inputs_to_array_mean
 
 # what the route left
 # The flow's own targets: no setup or electrical miss, and 5 ps of hold in hand.

@@ -17,6 +17,7 @@ global_route -congestion_report_file $out_dir/reports/5_route_congestion.rpt
 # repair on global-route parasitics
 # This is the first hold repair, and it keeps 5 ps in hand for the routed wires.
 estimate_parasitics -global_routing
+hold_inputs_to_array_mean
 global_route -start_incremental
 run_hook repair
 repair_design
