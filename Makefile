@@ -118,7 +118,11 @@ views-tile: $(TILE_VIEWS) $(TILE)/wight_tile.lef
 $(TILE)/wight_tile_%.lib: $(TILE)/6_final.def constraints/wight_tile/views.sdc flow/tile/abstract.tcl
 	$(call layout,flow/tile/abstract.tcl,$(TILE)/logs/views_$*.log,OUT_DIR=$(TILE) CORNER=$*)
 
-# The slow corner's session also writes the abstract LEF and the netlist.
+# Each session also writes the registers' mean clock latency, and the slow corner's the
+# abstract LEF and the netlist.
+$(TILE)/wight_tile_%.latency: $(TILE)/wight_tile_%.lib
+	@test -f $@
+
 $(TILE)/wight_tile.lef $(TILE)/wight_tile.v: $(TILE)/wight_tile_slow.lib
 	@test -f $@
 
@@ -161,8 +165,24 @@ doc/pictures/wight_tile.png: $(TILE)/6_final.def flow/tile/picture.tcl
 	  flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1 || { tail -20 $(TILE)/logs/picture.log; exit 1; }
 
 # whole sign-off of the tile
-signoff-tile: $(TILE)/6_final.gds
-	signoff run signoff/wight_tile.toml -j $(THREADS) --out $(TILE)/signoff_full
+# It runs again when the content of what it reads changes: the layout and netlists, the
+# sources, benches and model, the constraints and the configuration. Its outputs are read
+# by the top's sign-off, the checks and the hand-off, which reach them through this rule.
+TILE_SIGNOFF := $(TILE)/signoff_full
+SIGNOFF_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.sh model/*.sv))
+TILE_SIGNOFF_INPUTS := $(TILE)/6_final.gds $(TILE)/6_final.def $(TILE)/synth/wight_tile.v $(TILE_SDCS) \
+  signoff/wight_tile.toml signoff/wight_tile.limits.toml designs/wight_tile.json doc/spec.rst $(SIGNOFF_SOURCES)
+
+$(TILE)/signoff.stamp: $(TILE_SIGNOFF_INPUTS) FORCE
+	$(call stamp,)
+
+$(TILE_SIGNOFF)/report.json: $(TILE)/signoff.stamp
+	signoff run signoff/wight_tile.toml -j $(THREADS) --out $(TILE_SIGNOFF)
+
+signoff-tile: $(TILE_SIGNOFF)/report.json
+
+$(TILE_SIGNOFF)/%: | $(TILE_SIGNOFF)/report.json
+	@test -f $@ || { echo "CANNOT RUN: the tile's sign-off wrote no $@"; exit 2; }
 
 clean-tile:
 	rm -rf $(TILE)
@@ -170,8 +190,9 @@ clean-tile:
 # The top's steps, when present
 -include flow/top/top.mk
 
-# The project's own checks across levels
+# The project's own checks across levels, and formal proofs on the RTL
 -include scripts/checks.mk
+-include scripts/proofs.mk
 
 # Gates on a placed level: no constraint that matches nothing, every supply pin on its net,
 # every macro legal
@@ -203,7 +224,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function-tile ci-function-array ci-flow ci-top
 
-ci: ci-function-array ci-function-tile ci-flow ci-top ci-model
+ci: ci-function-array ci-function-tile ci-flow ci-top ci-model prove-sequencer-mutant
 	@echo "ci: every check passed"
 
 ci-function-array:

@@ -47,7 +47,12 @@ define require
 @for file in $(1); do test -f $$file || { echo "CANNOT RUN: $$file is missing"; exit 2; }; done
 endef
 
-checks: $(CHECK_TARGETS)
+# Every check reads the outputs of both levels' whole sign-off runs, which the set of checks
+# makes first where they are missing or out of date. A check run alone reads what is there.
+.PHONY: signoff-reports
+signoff-reports: $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+checks: signoff-reports $(CHECK_TARGETS)
 
 # flat timing
 # One session for each mode at each corner: the top's netlist with the tile's netlist under
@@ -261,6 +266,7 @@ $(CASES)/late_clamp/top.v: FORCE
 $(CASES)/cut_chain/tile.v: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/bad_inputs.py cut-chain $(TILE_NETLIST) $@
+
 
 # analyses of the final databases
 -include scripts/analyses.mk

@@ -24,13 +24,6 @@ HANDOFF_TOP_GDS ?= $(TOP)/6_final.gds
 HANDOFF_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 HANDOFF_SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 
-# Sign-off reads the GDS, so its outputs are newer than the GDS that they belong to.
-$(TILE_SIGNOFF)/%: $(HANDOFF_TILE_GDS)
-	@echo "CANNOT RUN: $@ is missing or older than $<; make signoff-tile writes it"; exit 2
-
-$(TOP_SIGNOFF)/%: $(HANDOFF_TOP_GDS)
-	@echo "CANNOT RUN: $@ is missing or older than $<; make signoff-top writes it"; exit 2
-
 # corners, as sign-off names its parasitics
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBS_SS := $(SLOW_LIBS)

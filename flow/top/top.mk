@@ -12,6 +12,9 @@ TOP_SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 TOP_TILE_VIEWS ?= $(TILE)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/wight_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_VIEWS)/wight_tile_slow.lib
+TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/wight_tile_fast.lib
+TOP_TILE_LIBS := $(foreach corner,slow fast typical,$(TOP_TILE_VIEWS)/wight_tile_$(corner).lib)
+TOP_TILE_LATENCY := $(foreach corner,slow fast,$(TOP_TILE_VIEWS)/wight_tile_$(corner).latency)
 TOP_TILE_SIZE ?= 80
 
 TOP_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
@@ -66,14 +69,14 @@ $(TOP)/3_place.def: $(TOP)/place.stamp
 	$(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log,$(TOP_ENV) SDC=$(TOP_SDC))
 
 # Clock structure, leaf trees and repair at both corners
-$(TOP)/cts.stamp: $(TOP)/3_place.def $(TOP_SDCS) $(TOP_FLOW) flow/top/cts.tcl flow/top/clock_report.tcl $(TOP_HOOKS) FORCE
+$(TOP)/cts.stamp: $(TOP)/3_place.def $(TOP_TILE_FAST_LIB) $(TOP_TILE_LATENCY) $(TOP_SDCS) $(TOP_FLOW) flow/top/cts.tcl flow/top/clock_report.tcl $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/4_cts.def: $(TOP)/cts.stamp
 	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log,$(TOP_ENV) SDC=$(TOP_SDC))
 
 # Global route, repair, fill and detailed route
-$(TOP)/route.stamp: $(TOP)/4_cts.def $(TOP_SDCS) $(TOP_FLOW) flow/top/route.tcl $(TOP_HOOKS) FORCE
+$(TOP)/route.stamp: $(TOP)/4_cts.def $(TOP_TILE_FAST_LIB) $(TOP_TILE_LATENCY) $(TOP_SDCS) $(TOP_FLOW) flow/top/route.tcl $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/5_route.def: $(TOP)/route.stamp
@@ -81,13 +84,13 @@ $(TOP)/5_route.def: $(TOP)/route.stamp
 
 # sign-off's parasitics of the routed top, which the ECO reads
 TOP_ROUTE_SPEF := $(TOP)/signoff_route/parasitics
-$(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def signoff/wight_array.toml
+$(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def $(TOP_TILE_LIBS) $(TOP_TILE_LEF) signoff/wight_array.toml
 	@mkdir -p $(TOP)/logs
 	signoff run signoff/wight_array.toml --only parasitics -D stage=5_route -D tile_views=$(TOP_TILE_VIEWS) \
 	  --out $(TOP)/signoff_route -j $(THREADS) > $(TOP)/logs/signoff_route.log 2>&1 || { tail -20 $(TOP)/logs/signoff_route.log; exit 1; }
 
 # ECO on the routed database
-$(TOP)/eco.stamp: $(TOP)/5_route.def $(TOP_ROUTE_SPEF)/SS.spef $(TOP_SDCS) $(TOP_FLOW) flow/top/eco.tcl flow/top/clock_report.tcl \
+$(TOP)/eco.stamp: $(TOP)/5_route.def $(TOP_ROUTE_SPEF)/SS.spef $(TOP_TILE_FAST_LIB) $(TOP_TILE_LATENCY) $(TOP_SDCS) $(TOP_FLOW) flow/top/eco.tcl flow/top/clock_report.tcl \
     $(TOP_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
@@ -108,25 +111,40 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_TILE_GDS) flow/t
 # layout picture, drawn by OpenROAD's own viewer
 picture-top: doc/pictures/wight_array.png
 
-doc/pictures/wight_array.png: $(TOP)/6_final.def flow/top/picture.tcl
+doc/pictures/wight_array.png: $(TOP)/6_final.def $(TOP_TILE_LEF) flow/top/picture.tcl
 	mkdir -p $(dir $@) $(TOP)/logs
 	DEF=$< PICTURE=$@ MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
-# whole sign-off of the top, once the tile's own run has passed on the same GDS
-signoff-top: $(TOP)/6_final.gds
-	signoff run signoff/wight_array.toml -D tile_views=$(TOP_TILE_VIEWS) -j $(THREADS) --out $(TOP)/signoff_full
+# whole sign-off of the top
+# It reads the tile's views at every corner, its GDS, and the report of the tile's own run,
+# whose verdict the levels check takes.
+TOP_SIGNOFF := $(TOP)/signoff_full
+TOP_SIGNOFF_INPUTS := $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/synth/wight_array.v $(TOP_TILE_LIBS) $(TOP_TILE_LEF) \
+  $(TOP_TILE_GDS) $(TILE_SIGNOFF)/report.json $(TOP_SDCS) signoff/wight_array.toml signoff/wight_array.limits.toml \
+  designs/wight_array.json doc/spec.rst $(SIGNOFF_SOURCES)
+
+$(TOP)/signoff.stamp: $(TOP_SIGNOFF_INPUTS) FORCE
+	$(call stamp,TILE_VIEWS=$(TOP_TILE_VIEWS))
+
+$(TOP_SIGNOFF)/report.json: $(TOP)/signoff.stamp
+	signoff run signoff/wight_array.toml -D tile_views=$(TOP_TILE_VIEWS) -j $(THREADS) --out $(TOP_SIGNOFF)
+
+signoff-top: $(TOP_SIGNOFF)/report.json
+
+$(TOP_SIGNOFF)/%: | $(TOP_SIGNOFF)/report.json
+	@test -f $@ || { echo "CANNOT RUN: the top's sign-off wrote no $@"; exit 2; }
 
 # Constraints and taps of the placed top
-early-top: $(TOP)/3_place.def
+early-top: $(TOP)/3_place.def $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
 	signoff run signoff/wight_array.toml --early $< -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP)/signoff_early -j $(THREADS)
 
 # Floorplan, pin, clamp and scan check of the placed and of the final top
-check-top: $(TOP)/3_place.def
+check-top: $(TOP)/3_place.def $(TOP_TILE_LEF)
 	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_placed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
 
-check-top-routed: $(TOP)/6_final.def
+check-top-routed: $(TOP)/6_final.def $(TOP_TILE_LEF)
 	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_routed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
 
 # Decisions before the outline: the turned-SRAM route and the grid-only IR
