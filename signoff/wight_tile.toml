@@ -67,3 +67,10 @@ to_ns = "steady_end_ns"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the port is kept for the top's scan wiring; no tile logic depends on test mode"
+
+# The tile alone at its own ports: ctl_adv in the first cycle after a reset, which the top
+# never drives, and close clears of two members of a triple in a running MULACC context.
+[[extra_bench]]
+top = "wight_tile_ports_tb"
+files = ["tb/wight_tile_ports_tb.sv"]
+plusargs = ["+test=reset", "+test=repair", "+test=random +seed=1", "+test=random +seed=2"]
