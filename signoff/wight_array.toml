@@ -57,6 +57,12 @@ lib = { slow = "$tile_views/wight_tile_slow.lib", typical = "$tile_views/wight_t
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# directed runs on the sequencer's waits
+[[extra_bench]]
+top = "sequencer_timing_tb"
+files = ["tb/fakeram_256x128.sv", "tb/sequencer_timing_tb.sv"]
+plusargs = ["+test=power_up", "+test=clamp", "+test=cut", "+test=on_ack"]
+
 # AHB-Lite inputs that the slave does not need
 [[allow]]
 what = "unread_input"
