@@ -323,9 +323,11 @@ good.
 
 A power-up starts when ``pm_arr_on_req`` and ``pm_arr_pgood`` are both high.
 The sequencer waits 64 cycles with power good, resets and loads the tiles, and
-raises ``pm_arr_on_ack`` as it enters RUN, about 285 to 385 cycles after the
-request (estimate). It waits in LOAD, with ``pm_arr_on_ack`` low, until software
-has declared the SRAM contents valid.
+raises ``pm_arr_on_ack`` one cycle after it enters RUN, 520 or 521 cycles
+(0.49 us) after the request (the specification, Sequencer). It waits in LOAD,
+with ``pm_arr_on_ack`` low, until software has declared the SRAM contents
+valid, and LOAD also takes longer while BIST runs or AHB memory accesses hold
+the SRAMs.
 
 An orderly power-down (a cut with warning) starts when ``pm_arr_on_req`` falls.
 The power manager must hold it low until ``pm_arr_on_ack`` falls and may cut

@@ -314,8 +314,9 @@ Power-manager interface
      - what follows
    * - ``pm_arr_on_req`` and ``pm_arr_pgood`` high
      - the sequencer powers the array up and raises ``pm_arr_on_ack`` one cycle
-       after it enters RUN, about 285 to 385 cycles later (estimate, longer
-       while MEM_VALID is clear)
+       after it enters RUN, 520 or 521 cycles later, of which LOAD takes 436
+       (the specification, Sequencer). It takes longer while MEM_VALID is clear
+       or BIST runs, and while AHB memory accesses hold the SRAMs.
    * - ``pm_arr_on_req`` falls
      - orderly power-down: DRAIN, CLAMP, OFF. ``pm_arr_on_ack`` falls one cycle
        after OFF is entered, at most about 4,104 cycles later. Pending
@@ -492,29 +493,40 @@ Take cycle k as the cycle in which a value is at the tile's pins.
        is high in k
    * - cfg beat in cycle k
      - registered at the end of k and written into the record at the end of
-       k+1. A write to an active record is used by the data path from cycle k+2,
-       or k+3 where the tile registers the selected record.
+       k+1. A write to an active record is used by the data path from cycle
+       k+3, because the tile registers the selected records.
    * - DATAPATH_CLEAR in cycle k
      - all data-path registers, the port registers and the pulse registers hold
-       0 from cycle k+2, whatever adv is
+       0 from cycle k+3, whatever adv is. The command is decoded in k+1 and
+       registered once more before it reaches the data path.
    * - TRACKER_CLEAR in cycle k
      - the named counts are 0 from cycle k+2 (1 if the same count is
        incremented in that cycle). In triplex, a named element with a donor
        is repaired in its first three steps from cycle k+1 on (see below).
    * - ``ctl_ctx_sel`` in cycle k
-     - picks the active records from cycle k+1, or k+2 where the tile registers
-       them. The top keeps it stable for four cycles before the next step.
-   * - ``ctl_dem_mask``, ``ctl_threshold`` in cycle k
-     - used by the voters and tracker from cycle k+1
+     - picks the active records from cycle k+2, because the tile registers
+       them, and the voters take the new mode from k+3. The top keeps it stable
+       for four cycles before the next step.
+   * - ``ctl_dem_mask`` in cycle k
+     - used by the tracker from cycle k+1 and by the voters from cycle k+2,
+       because the switch registers each set's health once more
+   * - ``ctl_threshold`` in cycle k
+     - used by the tracker from cycle k+1
    * - ``rst_n`` low in cycle k
-     - all registers but the contexts are reset at the end of k. cfg beats and
-       ``ctl_*`` inputs are not taken while ``rst_n`` is low, and a cfg beat in
-       the first cycle with ``rst_n`` high is taken.
+     - the control and cfg input registers are reset at the end of k, and the
+       data path, the port registers and the tracker at the end of k+1, from
+       the tile's own registered copy of the reset. The outputs in cycle k+1
+       are still those of normal operation, including a step at the end of k,
+       and are 0 from k+2. cfg beats and ``ctl_*`` inputs are not taken while
+       ``rst_n`` is low, and a cfg beat in the first cycle with ``rst_n`` high
+       is taken.
 
 A checked slot in cycle k (the tile's adv high in k) shows on ``st_outvote`` and
 ``st_dup_mismatch`` in cycle k+1. ``st_demote_req`` and ``st_pair_alarm`` follow
-the counts one cycle later. ``st_set_lost`` and ``st_unchecked`` follow a change
-of context, record or mask within two cycles.
+the counts one cycle later. ``st_set_lost`` and ``st_unchecked`` follow the
+records and mask in use one cycle later. For an input at the pins in cycle j,
+they change in cycle j+2 for ``ctl_dem_mask``, j+3 for ``ctl_ctx_sel`` and j+4
+for a cfg beat that writes an active record.
 
 Accumulator repair
 ------------------
@@ -1542,6 +1554,9 @@ Tile reset
 The sequencer holds ``rst_n`` low in OFF, POWER_UP and RESET, and in RESET it
 runs the tiles' clock for the 16 cycles of the reset. ``rst_n`` resets
 all tile registers except the context flip-flops, which LOAD then writes.
+The tile's data path and tracker take the reset one cycle after its input
+registers (see `Timing at the tile pins`_). The 16 cycles cover that cycle, and
+the clamps are set throughout RESET, so the late reset is never seen at the top.
 
 First access after a reset
 --------------------------

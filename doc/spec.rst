@@ -661,9 +661,12 @@ Its jobs, in order of priority when several wait, are:
 The first four are given to all four loaders together, one job at a time. A job
 that has started runs to its end unless a cut cancels it, and CMD.LOADs still
 pending when the array goes off, in a cut or an orderly power-down, are dropped.
-A word takes about four to six cycles, and the LOAD state loads the 48 words of
-a column (two tiles, eight contexts, three parts) in about 200 to 300 cycles
-(estimate).
+A word takes nine cycles. The loader registers the address in the first, the
+SRAM reads in the second, and the raw word is captured, corrected and checked in
+the next three, because the SRAM's clock-to-output leaves no time to correct it
+on the way in. The four beats follow. The LOAD state's load of the 48 words of a
+column (two tiles, eight contexts, three parts) therefore takes 48 x 9 = 432
+cycles.
 
 An uncorrectable word is not sent. It is counted in ECC_UNCORR and raises the
 ECC_UNCORR cause. In the LOAD state's load, a CMD.LOAD and an abort reload, all
@@ -787,7 +790,8 @@ clamp enable follows ``pm_arr_pgood`` alone.
 
 The sequencer reads both flip-flops through synchronizers. A cut is seen when
 the synchronized ``arr_alive`` is 0 in LOAD, RUN, DRAIN, CLAMP or RESET (in RESET
-from its third cycle, once the set value has passed the synchronizer), or when
+only from its fourth cycle, counting the first cycle of RESET as one, so that
+the set value has had three cycles to pass the synchronizer), or when
 the synchronized ``clamp_release`` is 0 in RUN or DRAIN after the release has
 passed the synchronizer. ``arr_alive`` is what makes a cut during RESET or LOAD
 visible, since ``clamp_release`` is 0 until RUN. Each clamp event is therefore a
@@ -885,10 +889,16 @@ OFF is entered, once the clamps are set, the tiles' clock has stopped and their 
 are parked. The power manager therefore does not cut a draining array in an
 orderly power-down.
 
-A power-up takes two or three cycles to see the request, 64 in POWER_UP, 16 in
-RESET and about 200 to 300 in LOAD, so ``pm_arr_on_ack`` rises about 285 to 385
-cycles (0.27 to 0.36 us) after ``pm_arr_on_req`` (estimate). LOAD also waits
-for MEM_VALID.
+A power-up takes two or three cycles to see the request and one more to leave
+OFF, 64 cycles in POWER_UP, 16 in RESET and 436 in LOAD, and ``pm_arr_on_ack``
+rises on the next edge. It therefore rises 520 or 521 cycles (0.49 us) after
+``pm_arr_on_req``, and the sequencer timing bench measured 520 on the RTL
+(sequencer_timing_tb, ``+test=on_ack``). LOAD lasts 436 cycles because the
+loaders send their columns' 48 words at nine cycles a word (see `Loader`_),
+which is 432 cycles, and the sequencer's request, the grant and the done take
+four more. LOAD takes longer while MEM_VALID is clear or BIST runs, and a few
+cycles longer for each AHB memory access, or a scrub already under way, that
+holds an SRAM.
 
 An orderly power-down runs DRAIN, which stops commits and flushes. An open
 packet is broken. DRAIN ends when all committed beats have returned or after
@@ -1583,8 +1593,19 @@ Open points
 - BIST is checked against single stuck-at cells of the SRAM model only (see
   Verification). Address and coupling faults, which March C- also finds, are
   never planted.
-- Two mutants of the tile's draw survive every run. The reset value of the
-  tile's demotion mask lasts one cycle, in which ``ctl_adv`` is always low
-  from the top. The donor rule of the accumulator repair decides only when two
-  members of one triple are cleared within three steps of each other with a
-  running MULACC context, which no run builds.
+- One mutant of the tile's draw survives every run. It changes the reset
+  value of the tile's demotion mask, which is in use only while the tile is in
+  reset and in the first cycle after it. In all those cycles ``datapath_zero``
+  loads 0 into every data register and ``local_reset`` holds the tracker in
+  reset, whatever ``ctl_adv`` is. The changed mask therefore reaches only the
+  switch's set registers, which act a cycle later on words that are 0 and
+  invalid, and the tracker, which is in reset. The tile-level bench
+  (wight_tile_ports_tb, ``+test=reset``) passes with ``ctl_adv`` high in that
+  cycle, and 3.2 million cycles of a random simulation of the real and the
+  mutated tile side by side showed no difference at any output. No formal
+  proof was run.
+- The donor-rule mutant of the accumulator repair, which the top-level
+  testbench misses, is caught by the tile-level bench (``+test=repair``).
+- One mutant of the top survives. It inverts ``u_sequencer.count[1]``, and
+  ``make prove-sequencer-mutant`` proves it equivalent to the sequencer
+  (SymbiYosys), so no test can catch it.
