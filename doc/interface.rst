@@ -1003,7 +1003,8 @@ RW, W1C (write one to clear) and WO (write only). ID and HSTATUS are in the
      - BIST_STATUS
      - RO
      - 0
-     - [0] done, [7:4] fail bit of SRAM C at bit 4 + C
+     - [0] done, [7:4] fail bit of SRAM C at bit 4 + C, [15:8] 0 (the half
+       map of ``wight_array_w64``)
    * - 0x050
      - STRIKES0
      - RO
@@ -1580,3 +1581,67 @@ First access after a reset
    * - ``rst_n`` (tile)
      - a cfg beat or ``ctl_*`` value in the first cycle with ``rst_n`` high is
        taken normally.
+
+
+Derivative wight_array_w64
+==========================
+
+The derivative ``wight_array_w64`` has the ports, registers and behaviour of
+``wight_array``, and everything in this document applies to it, apart from the
+memory organisation and BIST_STATUS below. Its RTL is the same with the define
+``WIGHT_CTX_W64``.
+
+SRAM halves
+-----------
+
+Each SRAM C is built from two 256x64 halves that share address, chip enable
+and write enable. Half h is numbered 2C for the low half and 2C + 1 for the
+high half:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - half
+     - instance
+     - bits of the SRAM word
+   * - 2C
+     - ``u_ctx_mem_C.u_half_lo``
+     - 63:0
+   * - 2C + 1
+     - ``u_ctx_mem_C.u_half_hi``
+     - 127:64
+
+Every access reads or writes the whole 128-bit word in both halves at once,
+with the read data one cycle after the access as before. The word format, the
+address map, MEM_CMD and the contention rules are therefore unchanged. For
+example, MEM_DATA2 bit 29 (word bit 93) of SRAM 2 is bit 29 of
+``u_ctx_mem_2.u_half_hi``, which is half 5.
+
+BIST_STATUS
+-----------
+
+March C- compares each half on its own. BIST_STATUS keeps the fail bit of
+each SRAM, which is set when either of its halves failed, and adds the half
+map:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - contents
+   * - 0
+     - done, as in ``wight_array``
+   * - 7:4
+     - bit 4 + C: SRAM C failed (OR of halves 2C and 2C + 1)
+   * - 15:8
+     - bit 8 + h: half h failed
+   * - 3:1, 31:16
+     - 0
+
+The half map is 0 after a core reset, is cleared with the fail bits when
+BIST_START is accepted, and holds its value until the next accepted
+BIST_START. A single cell stuck at 1 in ``u_ctx_mem_2.u_half_hi`` reads
+0x0000_2041 after the run, and one stuck at 0 in ``u_ctx_mem_1.u_half_lo``
+reads 0x0000_0421. In ``wight_array`` bits 15:8 read 0.

@@ -1581,6 +1581,58 @@ cell stuck at 1. The check and its figures are described in Wight-CGRA checks
 beside sign-off.
 
 
+Derivative wight_array_w64
+==========================
+
+The derivative ``wight_array_w64`` builds each of the four context memories
+from two ``fakeram_256x64`` halves in place of one ``fakeram_256x128``. The
+tiles, function, ports, clocks, modes and targets are those of ``wight_array``,
+and the top keeps its name. The define ``WIGHT_CTX_W64`` selects the derivative
+in the RTL, and without it the RTL describes the released design.
+
+Memory organisation
+-------------------
+
+In ``u_ctx_mem_C`` the half ``u_half_lo`` holds bits 63:0 of the SEC-DED word
+and ``u_half_hi`` bits 127:64. We number the halves h = 2C for the low half
+and 2C + 1 for the high one, so ``u_ctx_mem_2.u_half_hi`` is half 5. The two
+halves share address, chip enable and write enable, so every access covers
+the whole word, and a read returns one cycle after the access as before. The
+word format, address map, loaders, scrubbers, AHB access and the order BIST,
+AHB, loader, scrubber are those of the released design. The SEC-DED code
+still spans both halves, and a single upset in either half is corrected as
+before.
+
+BIST
+----
+
+March C- runs over both halves of all four memories at once, with the same
+operations and 2,560 cycles. The compare is made on each 64-bit half, and a
+half that returns a wrong value is flagged until the next accepted
+BIST_START. The fail bit of a memory is the OR of its two half flags, and
+BIST_STATUS adds the map of the eight halves in bits 15:8 (interface
+document, section "Derivative wight_array_w64"). BIST thus holds eight half
+flags in place of the four fail flip-flops of the released design.
+
+In the BIST simulation the stuck cell is placed in one half, so
+``+stuck_sram`` names the half (such as ``u_ctx_mem_2.u_half_hi``) and
+``+stuck_bit`` counts from 0 within it. After such a run BIST_STATUS must show
+done, the fail bit of that memory and the bit of that half, and nothing else.
+
+Power and floorplan
+-------------------
+
+The IR analysis counts 3 mW for each half on top of its Liberty view, against
+5 mW for a 256x128 SRAM, because a half has half the array and I/O but a
+decoder and control of its own. The four memories then count 24 mW in place of
+20 mW. The rest of the peak load and the IR budget are unchanged.
+
+A half is 16.72 by 42 um with its signal pins on M4 along one long edge, and
+two halves take the area of one 256x128 SRAM. Their placement and the outline
+will be set from the derivative's own layout, which has not been run, so the
+floorplan figures above apply to the released design alone.
+
+
 Open points
 ===========
 

@@ -4,10 +4,12 @@
 # libraries, so that only the cells in use are elaborated. Specify blocks are off and the
 # run has no delays. Poppy settles a clock edge through the whole tree, clock gates
 # included, before the data that the edge launches moves, so the flip-flops need none.
+# The defines in SIM_DEFINES apply to every source.
 # $(call simulate,tops,log,sources,libraries,parameters,plusargs)
 define simulate
 mkdir -p $(dir $(2))
 $(SIM_TOOL) sim $(foreach top,$(1),--top $(top)) $(foreach parameter,$(5),-G $(parameter)) \
+  $(foreach define,$(SIM_DEFINES),-D $(define)) \
   --threads $(THREADS) --build-threads $(THREADS) -nospecify \
   $(3) $(foreach library,$(4),-v $(library)) $(6) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef

@@ -19,6 +19,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 
+# the level's defines, such as the derivative's memory organisation
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -8,11 +8,11 @@ EQUIV_TOOL := eqcheck
 # Thread counts stay pinned so that runs repeat.
 THREADS ?= 8
 
-# Synthesis of one level.
+# Synthesis of one level, with the defines in SYNTH_DEFINES.
 # $(call synthesize,top,out_dir,sdc,sources)
 define synthesize
 rm -rf $(2) && mkdir -p $(2)
-SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
+SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 SYNTH_DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
 $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
