@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Results of the BIST runs against the SRAM that each run expects to fail."""
+"""Results of the BIST runs against the SRAM, or the SRAM half, that each run expects to fail."""
 
 import argparse
 import re
@@ -12,11 +12,12 @@ STATUS_AFTER = 0x20
 STATUS_BIST_BUSY = 0x40
 IRQ_AFTER = 0x40
 WORDS = 4 * 256
+HALF_BITS = 64
 
 REGISTER = re.compile(r"^BIST register (\w+) (\S+)$")
 COUNT = re.compile(r"^BIST (cycles|words_read|nonzero_words|bus_errors|unknown_samples) (\d+)$")
 WORD = re.compile(r"^BIST word (\d) (\d+) (\S+)$")
-STUCK = re.compile(r"^STUCK \S*u_ctx_mem_(\d)\S* word (\d+) bit (\d+) at ([01])$")
+STUCK = re.compile(r"^STUCK \S*u_ctx_mem_(\d)(?:\.u_half_(lo|hi))?\S* word (\d+) bit (\d+) at ([01])$")
 
 
 def cannot_run(message):
@@ -29,7 +30,7 @@ def number(text):
     return int(text, 16) if re.fullmatch(r"[0-9a-fA-F]+", text) else None
 
 
-def judge(name, log, expected):
+def judge(name, log, expected, halves):
     path = Path(log)
     if not path.is_file():
         cannot_run(f"{log} is missing")
@@ -47,7 +48,9 @@ def judge(name, log, expected):
         elif match := WORD.match(line):
             words[(int(match[1]), int(match[2]))] = match[3]
         elif match := STUCK.match(line):
-            stuck[(int(match[1]), int(match[2]))] = (int(match[3]), int(match[4]))
+            # A cell of the high half is a bit of the upper 64 of the word.
+            offset = HALF_BITS if match[2] == "hi" else 0
+            stuck.setdefault((int(match[1]), int(match[3])), []).append((offset + int(match[4]), int(match[5])))
         elif line.startswith("BIST end"):
             finished = True
     wanted = ["STATUS_BEFORE", "STATUS_RUNNING", "BIST_STATUS", "IRQ_STATUS", "STATUS"]
@@ -63,15 +66,22 @@ def judge(name, log, expected):
         if value[key] is None:
             misses.append(f"{key} reads {text}, with unknown bits")
 
-    expected_bits = 0 if expected == "none" else 1 << int(expected)
+    # With halves, half h belongs to SRAM h / 2 and sets bit 8 + h besides that SRAM's fail bit.
+    sram = None if expected == "none" else int(expected) // 2 if halves else int(expected)
+    expected_bits = 0 if sram is None else 1 << sram
+    expected_map = 0 if expected == "none" or not halves else 1 << int(expected)
+    used = 0xFFF1 if halves else 0xF1
     bist_status = value["BIST_STATUS"]
     fail_bits = None if bist_status is None else (bist_status >> 4) & 0xF
+    half_map = None if bist_status is None else (bist_status >> 8) & 0xFF
     if bist_status is not None:
         if not bist_status & 1:
             misses.append("BIST_STATUS done is clear")
         if fail_bits != expected_bits:
             misses.append(f"fail bits {fail_bits:#x}, expected {expected_bits:#x}")
-        if bist_status & ~0xF1:
+        if halves and half_map != expected_map:
+            misses.append(f"half map {half_map:#04x}, expected {expected_map:#04x}")
+        if bist_status & ~used:
             misses.append(f"BIST_STATUS {bist_status:#x} has unused bits set")
     if value["STATUS_BEFORE"] not in (None, STATUS_BEFORE):
         misses.append(f"STATUS before BIST {value['STATUS_BEFORE']:#x}, expected {STATUS_BEFORE:#x}")
@@ -85,7 +95,11 @@ def judge(name, log, expected):
     # A stuck-at-1 cell reads 1 in the zero word that BIST leaves, and nothing else may.
     if counts["words_read"] != WORDS:
         misses.append(f"{counts['words_read']} words read of {WORDS}")
-    ones = {place: 1 << bit for place, (bit, level) in stuck.items() if level == 1}
+    ones = {}
+    for place, cells in stuck.items():
+        for bit, level in cells:
+            if level == 1:
+                ones[place] = ones.get(place, 0) | 1 << bit
     for place, text in sorted(words.items()):
         if number(text) != ones.get(place):
             misses.append(f"SRAM {place[0]} word {place[1]} reads {text} after BIST")
@@ -96,28 +110,39 @@ def judge(name, log, expected):
     if counts["unknown_samples"]:
         misses.append(f"AHB outputs or irq unknown in {counts['unknown_samples']} cycles")
 
-    planted = ", ".join(f"SRAM {sram} word {word} bit {bit} stuck at {level}"
-                        for (sram, word), (bit, level) in sorted(stuck.items())) or "no stuck cell"
+    planted = ", ".join(f"SRAM {place[0]} word {place[1]} bit {bit} stuck at {level}"
+                        for place, cells in sorted(stuck.items()) for bit, level in cells) or "no stuck cell"
     shown = "unknown" if fail_bits is None else f"{fail_bits:#x}"
-    print(f"{name}: {planted}; BIST_STATUS {registers['BIST_STATUS']}, fail bits {shown} "
-          f"(expected {expected_bits:#x}), {counts['cycles']} cycles, {len(misses)} misses")
+    summary = f"fail bits {shown} (expected {expected_bits:#x})"
+    figures = [f"bist_{name}_fail_bits {shown}"]
+    if halves:
+        shown_map = "unknown" if half_map is None else f"{half_map:#04x}"
+        summary += f", half map {shown_map} (expected {expected_map:#04x})"
+        figures.append(f"bist_{name}_half_map {shown_map}")
+    print(f"{name}: {planted}; BIST_STATUS {registers['BIST_STATUS']}, {summary}, "
+          f"{counts['cycles']} cycles, {len(misses)} misses")
     for miss in misses:
         print(f"  {name}: {miss}")
-    return [f"bist_{name}_fail_bits {shown}", f"bist_{name}_cycles {counts['cycles']}",
-            f"bist_{name}_words_read {counts['words_read']}", f"bist_{name}_misses {len(misses)}"]
+    return figures + [f"bist_{name}_cycles {counts['cycles']}", f"bist_{name}_words_read {counts['words_read']}",
+                      f"bist_{name}_misses {len(misses)}"]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("figures")
+    parser.add_argument("--halves", action="store_true",
+                        help="each SRAM is two 64-bit halves, and BIST_STATUS carries the half map in [15:8]")
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "LOG", "SRAM"),
-                        help="SRAM is the index of the SRAM whose fail bit is expected, or none")
+                        help="SRAM is the index of the SRAM (with --halves, of the half) that is expected to fail, "
+                             "or none")
     arguments = parser.parse_args()
+    indices = [str(index) for index in range(8 if arguments.halves else 4)]
     lines = []
     for name, log, expected in arguments.run:
-        if expected != "none" and expected not in ("0", "1", "2", "3"):
-            cannot_run(f"the expected SRAM '{expected}' of {name} is not 0 to 3 or none")
-        lines += judge(name, log, expected)
+        if expected != "none" and expected not in indices:
+            cannot_run(f"the expected {'half' if arguments.halves else 'SRAM'} '{expected}' of {name} "
+                       f"is not 0 to {indices[-1]} or none")
+        lines += judge(name, log, expected, arguments.halves)
     Path(arguments.figures).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.figures).write_text("\n".join(lines) + "\n")
 

@@ -61,6 +61,9 @@ expect leaking_tile input array_off_unknown_registers sim-array-off "$root/leaki
 expect cut_chain input scan_chains_ok sim-scan "$root/cut_chain/tile.v" TILE_NETLIST="$root/cut_chain/tile.v"
 expect stuck_cell input bist_rtl_clear_misses sim-bist - \
   BIST_CLEAR_PLUSARGS="+stuck_sram=u_ctx_mem_3 +stuck_address=12 +stuck_bit=40 +stuck_value=1"
+expect w64_stuck_cell input bist_w64_rtl_clear_misses sim-bist-w64 - \
+  W64_CLEAR_PLUSARGS="+stuck_sram=u_ctx_mem_1.u_half_hi +stuck_address=9 +stuck_bit=40 +stuck_value=0"
+expect w64_wrong_half input bist_w64_rtl_half2_misses sim-bist-w64 - W64_PLANTED="0 1 3 2 4 5 6 7"
 expect handoff_lib_pin input handoff_tile_lib_pin_misses_FF handoff-read-tile-views \
   "$root/handoff_lib_pin/views/wight_tile_FF.lib" HANDOFF_READ_TILE="$root/handoff_lib_pin/views"
 expect handoff_lef_supply input handoff_tile_lef_supply_misses handoff-read-tile-views \

@@ -214,6 +214,9 @@ module wight_array (
   logic       bist_done;
   logic       bist_finished;
   logic [3:0] bist_fail;
+`ifdef WIGHT_CTX_W64
+  logic [7:0] bist_half_fail;
+`endif
 
   // registers and AHB bridge
   logic        bridge_req;
@@ -1013,6 +1016,9 @@ module wight_array (
     .busy(bist_busy),
     .done(bist_done),
     .finished(bist_finished),
+`ifdef WIGHT_CTX_W64
+    .half_fail(bist_half_fail),
+`endif
     .fail(bist_fail)
   );
 
@@ -1064,6 +1070,9 @@ module wight_array (
     .bist_done(bist_done),
     .bist_finished(bist_finished),
     .bist_fail(bist_fail),
+`ifdef WIGHT_CTX_W64
+    .bist_half_fail(bist_half_fail),
+`endif
     .load_busy(load_busy_status),
     .discarding(discarding),
     .health(health),

@@ -2,6 +2,7 @@
 // It first holds the channels until each has stopped, then walks the six march elements
 // (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over all 256 words. A read
 // returns three cycles after issue, through the channel's SRAM input register and the SRAM.
+// With WIGHT_CTX_W64 each SRAM is two 64-bit halves, which are compared and flagged on their own.
 module wight_bist (
   input  logic            clk,
   input  logic            rst_n,
@@ -19,6 +20,9 @@ module wight_bist (
   output logic            busy,
   output logic            done,
   output logic            finished,
+`ifdef WIGHT_CTX_W64
+  output logic [7:0]      half_fail,
+`endif
   output logic [3:0]      fail
 );
 
@@ -128,6 +132,37 @@ module wight_bist (
     end
   end
 
+`ifdef WIGHT_CTX_W64
+  // read compare per half, three cycles behind the issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 3'b000;
+      compare_value <= 3'b000;
+      half_fail <= 8'd0;
+    end else begin
+      compare_valid <= {compare_valid[1:0], (state == S_MARCH) && issue_read};
+      compare_value <= {compare_value[1:0], read_value};
+      if ((state == S_IDLE) && start) begin
+        half_fail <= 8'd0;
+      end else if (compare_valid[2]) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int k = 0; k < 2; k++) begin
+            if (compare_value[2] ? !(&read_data[c][64*k +: 64]) : (|read_data[c][64*k +: 64])) begin
+              half_fail[2*c + k] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // a memory fails when either half does
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      fail[c] = half_fail[2*c] || half_fail[2*c + 1];
+    end
+  end
+`else
   // read compare, three cycles behind the issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,6 +183,7 @@ module wight_bist (
       end
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

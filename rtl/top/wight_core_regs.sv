@@ -56,6 +56,9 @@ module wight_core_regs #(
   input  logic              bist_done,
   input  logic              bist_finished,
   input  logic [3:0]        bist_fail,
+`ifdef WIGHT_CTX_W64
+  input  logic [7:0]        bist_half_fail,
+`endif
   input  logic              load_busy,
   input  logic              discarding,
   input  logic [47:0]       health,
@@ -429,7 +432,11 @@ module wight_core_regs #(
       REG_HEALTH1: read_value = {16'd0, health[47:32]};
       REG_PAIR_ALARM: read_value = {8'd0, pair_alarm};
       REG_UNCHECKED: read_value = {16'd0, set_lost, unchecked};
+`ifdef WIGHT_CTX_W64
+      REG_BIST_STATUS: read_value = {16'd0, bist_half_fail, bist_fail, 3'd0, bist_done};
+`else
       REG_BIST_STATUS: read_value = {24'd0, bist_fail, 3'd0, bist_done};
+`endif
       REG_STRIKES0: read_value = strikes[31:0];
       REG_STRIKES1: read_value = {16'd0, strikes[47:32]};
       REG_MEM_ADDR: read_value = {22'd0, mem_addr_reg};
