@@ -222,9 +222,9 @@ gate-selftest: $(TILE)/3_place.def
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-flow ci-top
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-flow ci-top
 
-ci: ci-function-array ci-function-tile ci-flow ci-top ci-model prove-sequencer-mutant
+ci: ci-function-array ci-function-tile ci-function-w64 ci-flow ci-top ci-model prove-sequencer-mutant
 	@echo "ci: every check passed"
 
 ci-function-array:
@@ -232,6 +232,9 @@ ci-function-array:
 
 ci-function-tile:
 	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
+
+ci-function-w64:
+	signoff run signoff/wight_array_w64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_w64
 
 # the tile through placement with its gates, checks and proof
 ci-flow: early-tile equiv-tile gate-tile gate-selftest check-tile
@@ -252,13 +255,19 @@ ci-top: $(foreach corner,slow fast typical,$(CI_TILE_VIEWS)/wight_tile_$(corner)
 ci-model:
 	bash tests/model/run.sh
 
-# Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks
-.PHONY: signoff
+# Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks,
+# for the released top and for the derivative wight_array_w64 on the same tile
+.PHONY: signoff signoff-w64
 
 signoff:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) -k checks
+
+signoff-w64:
+	$(MAKE) signoff-tile
+	$(MAKE) VARIANT=w64 signoff-top
+	$(MAKE) VARIANT=w64 -k checks
 
 # Hand-off views for chip integration
 -include flow/handoff/handoff.mk

@@ -2,8 +2,10 @@
 
 PICTURES := doc/pictures
 IR_SUPPLY ?= 0.7
-IR_MAPS := $(PICTURES)/ir_tile_vdd.png $(PICTURES)/ir_tile_vss.png $(PICTURES)/ir_array_vdd.png \
-  $(PICTURES)/ir_array_vdd_arr.png $(PICTURES)/ir_array_vss.png
+# The derivative's maps take its name: ir_array_w64_*.png.
+IR_TOP := $(PICTURES)/ir_array$(subst wight_array,,$(TOP_NAME))
+IR_MAPS := $(PICTURES)/ir_tile_vdd.png $(PICTURES)/ir_tile_vss.png $(IR_TOP)_vdd.png \
+  $(IR_TOP)_vdd_arr.png $(IR_TOP)_vss.png
 .PHONY: ir-maps ir-maps-selftest
 
 # $(call ir_map,net,nominal volts,options), with the voltage file first and the layout second
@@ -11,7 +13,7 @@ ir_map = $(PYTHON) scripts/ir_map.py $< $@ --def $(word 2,$^) --net $(1) --nomin
 
 # The top's maps fill each macro's outline and mark the bumps' feed points. The LEFs give
 # only those outlines, so they are no prerequisite: the tile's is a target of the flow.
-IR_TOP_OPTIONS := --lef $(TOP_TILE_LEF) --lef $(SRAM_LEF) --sources signoff/wight_array.toml
+IR_TOP_OPTIONS := --lef $(TOP_TILE_LEF) --lef $(SRAM_LEF) --sources $(TOP_CONFIG)
 
 ir-maps: $(IR_MAPS)
 
@@ -21,16 +23,16 @@ $(PICTURES)/ir_tile_vdd.png: $(TILE_SIGNOFF)/ir/VDD.voltage.csv $(TILE_SIGNOFF)/
 $(PICTURES)/ir_tile_vss.png: $(TILE_SIGNOFF)/ir/VSS.voltage.csv $(TILE_SIGNOFF)/layout/final.def scripts/ir_map.py
 	$(call ir_map,VSS,0)
 
-$(PICTURES)/ir_array_vdd.png: $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
-  signoff/wight_array.toml
+$(IR_TOP)_vdd.png: $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
+  $(TOP_CONFIG)
 	$(call ir_map,VDD,$(IR_SUPPLY),$(IR_TOP_OPTIONS))
 
-$(PICTURES)/ir_array_vdd_arr.png: $(TOP_SIGNOFF)/ir/VDD_ARR.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
-  signoff/wight_array.toml
+$(IR_TOP)_vdd_arr.png: $(TOP_SIGNOFF)/ir/VDD_ARR.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
+  $(TOP_CONFIG)
 	$(call ir_map,VDD_ARR,$(IR_SUPPLY),$(IR_TOP_OPTIONS))
 
-$(PICTURES)/ir_array_vss.png: $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
-  signoff/wight_array.toml
+$(IR_TOP)_vss.png: $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(TOP_SIGNOFF)/layout/final.def scripts/ir_map.py \
+  $(TOP_CONFIG)
 	$(call ir_map,VSS,0,$(IR_TOP_OPTIONS))
 
 # bad voltage files

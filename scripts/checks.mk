@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-CHECKS ?= $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks$(subst wight_array,,$(TOP_NAME))
 PYTHON ?= python3
 
 # final views of both levels, as sign-off wrote and extracted them
@@ -15,8 +15,11 @@ TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 TILE_SPEF_DIR ?= $(TILE_SIGNOFF)/parasitics
 TOP_SPEF_DIR ?= $(TOP_SIGNOFF)/parasitics
 CHECK_TILE_LEF ?= $(TOP_TILE_LEF)
-SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_LEF := $(TOP_SRAM_LEF)
+SRAM_LIB := $(TOP_SRAM_LIB)
+SRAM_MODEL := tb/$(TOP_SRAM).sv
+# The derivative's define reaches every simulation, the RTL's in particular.
+SIM_DEFINES := $(TOP_DEFINES)
 
 # limits
 # The specification gives the insertion delay and the utilizations as targets alone, and
@@ -33,8 +36,10 @@ SLVT_LIMIT ?= 32
 CLAMP_DISTANCE ?= 5
 HEALTH_FLOPS ?= 144
 
+# The derivative's BIST is judged half by half.
+CHECK_BIST := $(if $(filter w64,$(VARIANT)),sim-bist-halves,sim-bist)
 CHECK_TARGETS := check-flat-timing check-clock check-utilization check-slvt check-clamps sim-array-off sim-scan \
-  sim-bist
+  $(CHECK_BIST)
 .PHONY: $(CHECK_TARGETS) checks check-selftest
 
 # Runs of the checks are pinned to four threads.
@@ -139,14 +144,14 @@ $(SIM_FLAVOURS): $(KIT_MODELS) scripts/check_sim_models.py
 # running until the cut and every tile output unknown or 0 from then on.
 ARRAY_OFF := $(CHECKS)/array_off
 ARRAY_OFF_TOPS := array_off_tb array_off_registers
-ARRAY_OFF_SOURCES := tb/array_off_tb.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_off.v \
+ARRAY_OFF_SOURCES := tb/array_off_tb.sv $(SRAM_MODEL) $(ARRAY_OFF)/wight_tile_off.v \
   $(ARRAY_OFF)/registers.sv $(TOP_NETLIST)
 ARRAY_CUT_STATES ?= off power_up reset load run drain clamp
 ARRAY_CUT_TOPS := array_cut_tb array_cut_registers
-ARRAY_CUT_SOURCES := tb/array_cut_tb.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_cut.v \
+ARRAY_CUT_SOURCES := tb/array_cut_tb.sv $(SRAM_MODEL) $(ARRAY_OFF)/wight_tile_cut.v \
   $(ARRAY_OFF)/cut_registers.sv $(TOP_NETLIST)
 ARRAY_CUT_RTL_SOURCES := $(TOP_RTL) $(filter-out $(TOP_RTL) rtl/tile/wight_tile.sv,$(TILE_RTL)) tb/array_cut_tb.sv \
-  tb/array_cut_rtl_probes.sv tb/fakeram_256x128.sv $(ARRAY_OFF)/wight_tile_cut_rtl.v
+  tb/array_cut_rtl_probes.sv $(SRAM_MODEL) $(ARRAY_OFF)/wight_tile_cut_rtl.v
 ARRAY_CUT_RUNS := $(foreach level,cut cut_rtl,$(foreach state,$(ARRAY_CUT_STATES),\
   $(ARRAY_OFF)/$(level)_$(state)_unknown.log $(ARRAY_OFF)/$(level)_$(state)_zero.log))
 
@@ -180,7 +185,7 @@ $(ARRAY_OFF)/cut_%.log: FORCE
 # Each run shifts for longer than its longest possible chain: every scan flip-flop of the run.
 SCAN := $(CHECKS)/scan
 SCAN_TILE_SOURCES := tb/scan_chain_check.sv tb/scan_shift_tb.sv $(TILE_NETLIST)
-SCAN_TOP_SOURCES := tb/scan_chain_check.sv tb/scan_shift_tb.sv tb/fakeram_256x128.sv $(TILE_NETLIST) $(TOP_NETLIST)
+SCAN_TOP_SOURCES := tb/scan_chain_check.sv tb/scan_shift_tb.sv $(SRAM_MODEL) $(TILE_NETLIST) $(TOP_NETLIST)
 scan_flops = $(shell grep -c -E '^\s*SDF\w+_ASAP7_75t_' $(1) 2>/dev/null)
 SCAN_TILE_CYCLES = $(shell echo $$(($(call scan_flops,$(TILE_NETLIST)) + 128)))
 SCAN_TOP_CYCLES = $(shell echo $$((8 * $(call scan_flops,$(TILE_NETLIST)) + $(call scan_flops,$(TOP_NETLIST)) + 128)))
@@ -267,6 +272,9 @@ $(CASES)/cut_chain/tile.v: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/bad_inputs.py cut-chain $(TILE_NETLIST) $@
 
+
+# the derivative's BIST, half by half
+include scripts/checks_w64.mk
 
 # analyses of the final databases
 -include scripts/analyses.mk

@@ -50,10 +50,12 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# SRAMs: upright, on the strip's south side, one under each column
+# SRAMs: upright, on the strip's south side, one or two halves under each column
+set sram_master [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x128"}]
+set srams_wanted [expr {$sram_master eq "fakeram_256x128" ? 4 : 8}]
 set srams 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   incr srams
@@ -72,8 +74,8 @@ foreach inst [$block getInsts] {
     fail "$name is not on the strip's south side"
   }
 }
-if {$srams != 4} {
-  fail "$srams SRAMs, not 4"
+if {$srams != $srams_wanted} {
+  fail "$srams SRAMs, not $srams_wanted"
 }
 
 # strip utilization: cells and SRAMs over the strip's core

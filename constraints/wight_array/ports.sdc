@@ -6,9 +6,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
-# The context SRAMs have a typical view only, so they take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The context SRAMs (one 256x128, or two 256x64 halves) have a typical view only, so they
+# take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

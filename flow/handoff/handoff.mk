@@ -3,11 +3,11 @@
 .PHONY: handoff handoff-tile handoff-top handoff-read-tile-views handoff-read-tile-gds handoff-read-tile-upf \
   handoff-read-top-views handoff-read-top-gds handoff-read-top-upf
 
-HANDOFF ?= $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff$(subst wight_array,,$(TOP_NAME))
 HANDOFF_TILE := $(HANDOFF)/wight_tile
 HANDOFF_TOP := $(HANDOFF)/wight_array
 HANDOFF_LOGS := $(HANDOFF)/logs
-CHECKS ?= $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks$(subst wight_array,,$(TOP_NAME))
 CASES ?= $(CHECKS)/cases
 PYTHON ?= python3
 
@@ -21,8 +21,8 @@ TILE_SIGNOFF ?= $(TILE)/signoff_full
 TOP_SIGNOFF ?= $(TOP)/signoff_full
 HANDOFF_TILE_GDS ?= $(TILE)/6_final.gds
 HANDOFF_TOP_GDS ?= $(TOP)/6_final.gds
-HANDOFF_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-HANDOFF_SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+HANDOFF_SRAM_LEF := $(TOP_SRAM_LEF)
+HANDOFF_SRAM_LIB := $(TOP_SRAM_LIB)
 
 # corners, as sign-off names its parasitics
 HANDOFF_CORNERS := SS TT FF
@@ -40,7 +40,7 @@ HANDOFF_TOP_SUPPLIES := VDD:POWER VDD_ARR:POWER VSS:GROUND
 HANDOFF_TILE_SUPPLY_LAYER := M6
 HANDOFF_TOP_SUPPLY_LAYER := M9
 
-HANDOFF_TOP_NOTE := Estimate: the context SRAMs (fakeram_256x128) are timed from a typical-only model at every corner.
+HANDOFF_TOP_NOTE := Estimate: the context SRAMs ($(TOP_SRAM)) are timed from a typical-only model at every corner.
 
 # $(call handoff_gds,input,output,kept cells,log)
 define handoff_gds

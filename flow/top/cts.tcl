@@ -65,7 +65,7 @@ proc driver_inst {net_name} {
 # the registers. They come off now and hang on the register tree once it stands.
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] eq $sram_master} {
     set iterm [$inst findITerm clk]
     lappend sram_pins $iterm
     $iterm disconnect

@@ -8,7 +8,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/$sram_master.lef
 read_lef $::env(TILE_LEF)
 
 read_verilog $::env(NETLIST)
@@ -17,14 +17,16 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 
 # Outline from the tile's size
-# The SRAMs stand upright (the turned ones could not be routed), so the
-# strip is the SRAM's 84 um height plus a margin and about 20 rows above it.
+# The SRAMs stand upright (the turned ones could not be routed). With 256x128
+# SRAMs the strip is their 84 um height plus a margin and about 20 rows above
+# it. With 256x64 halves, 42 um tall, it is the height at which the strip's
+# cells and SRAMs fill 52% of its core.
 set tile_master [[ord::get_db] findMaster wight_tile]
 set tile_width [expr {double([$tile_master getWidth]) / $units}]
 set tile_height [expr {double([$tile_master getHeight]) / $units}]
 set channel 10.0
 set margin 5.0
-set strip_height 92.0
+set strip_height [expr {[info exists ::env(STRIP_HEIGHT)] ? $::env(STRIP_HEIGHT) : 92.0}]
 set die_width [expr {2 * $margin + 4 * $tile_width + 3 * $channel}]
 set die_height [expr {$strip_height + 2 * $tile_height + $channel + $margin}]
 set row_height 0.27
@@ -52,17 +54,32 @@ foreach inst [$block getInsts] {
 
 # Context SRAMs
 # SRAM C stands in the strip under column C, its east edge 4 um short of the
-# column's centre line and its pins facing east to the column's loader.
+# column's centre line and its pins facing east to the column's loader. A
+# memory of two halves has them face each other across the column's centre
+# line, the low half west with its pins east, the high half east with its pins
+# west, and the channel's SRAM-side registers between them. A half leaves only
+# M6 for the strip's traffic across it.
+set half_gap [expr {[info exists ::env(SRAM_GAP)] ? $::env(SRAM_GAP) : 12.0}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
-  if {![regexp {^u_ctx_mem_(\d)[./]} [$inst getName] -> column]} {
-    error "SRAM instance [$inst getName] is not inside u_ctx_mem_C"
+  if {![regexp {^u_ctx_mem_(\d)[./]u_(macro|half_lo|half_hi)$} [$inst getName] -> column part]} {
+    error "SRAM instance [$inst getName] is not u_macro, u_half_lo or u_half_hi inside u_ctx_mem_C"
   }
   set sram_width [expr {double([[$inst getMaster] getWidth]) / $units}]
-  set x [expr {$margin + $column * ($tile_width + $channel) + $tile_width / 2 - 4.0 - $sram_width}]
-  place_on_tracks [$inst getName] $x 1.2 MY {rd_out[0]}
+  set column_centre [expr {$margin + $column * ($tile_width + $channel) + $tile_width / 2}]
+  switch $part {
+    macro {
+      place_on_tracks [$inst getName] [expr {$column_centre - 4.0 - $sram_width}] 1.2 MY {rd_out[0]}
+    }
+    half_lo {
+      place_on_tracks [$inst getName] [expr {$column_centre - $half_gap / 2 - $sram_width}] 1.2 MY {rd_out[0]}
+    }
+    half_hi {
+      place_on_tracks [$inst getName] [expr {$column_centre + $half_gap / 2}] 1.2 R0 {rd_out[0]}
+    }
+  }
 }
 
 # Channels

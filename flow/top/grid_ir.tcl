@@ -7,17 +7,24 @@ file mkdir $out_dir
 # Peak power estimates (W)
 # Tiles at 1.6 W/mm2 over their area. The strip's logic at a tile's power per
 # cell (17,000 of 28,000 cells), the channels' clock and clamp cells as an
-# allowance, and every SRAM at 5 mW on top of its Liberty view.
+# allowance, and every SRAM at 5 mW on top of its Liberty view. STRIP_POWER_MW
+# and SRAM_POWER_MW replace the strip's and each SRAM's figure, once a layout
+# has measured them.
 set tile_density 1.6e6
-set strip_power [expr {10.24e-3 * 17000 / 28000}]
+set strip_power [expr {[info exists ::env(STRIP_POWER_MW)] ? $::env(STRIP_POWER_MW) * 1e-3 : 10.24e-3 * 17000 / 28000}]
 set channel_power 1.0e-3
-set sram_power 5.0e-3
+set sram_power [expr {[info exists ::env(SRAM_POWER_MW)] ? $::env(SRAM_POWER_MW) * 1e-3 : 5.0e-3}]
 set supply 0.7
 set scale [expr {[info exists ::env(POWER_SCALE)] ? $::env(POWER_SCALE) : 1.0}]
 
 # Stand-in netlist of the macros alone
 set v [open $out_dir/grid_ir.v w]
-puts $v "module wight_sram ();\n  fakeram_256x128 u_macro ();\nendmodule"
+set sram_master [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x128"}]
+if {$sram_master eq "fakeram_256x128"} {
+  puts $v "module wight_sram ();\n  fakeram_256x128 u_macro ();\nendmodule"
+} else {
+  puts $v "module wight_sram ();\n  $sram_master u_half_lo ();\n  $sram_master u_half_hi ();\nendmodule"
+}
 puts $v "module wight_array ();"
 for {set column 0} {$column < 4} {incr column} {
   puts $v "  wight_tile u_tile_${column}_0 ();\n  wight_tile u_tile_${column}_1 ();"
@@ -68,7 +75,7 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "wight_tile"} {
     set tile_power [expr {$scale * $tile_density * [$master getWidth] * [$master getHeight] / $units / $units * 1e-12}]
     set_pdnsim_inst_power -inst [$inst getName] -power $tile_power
-  } elseif {[$master getName] eq "fakeram_256x128"} {
+  } elseif {[$master getName] eq $sram_master} {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $sram_power}]
   }
 }
@@ -102,7 +109,9 @@ for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
     set x [expr {$first_x + $i * $bump_pitch}]
     set y [expr {$first_y + $j * $bump_pitch}]
-    if {($i + $j) % 2} {
+    if {$y < $strip_top && [info exists ::env(STRIP_VSS_COLUMNS)]} {
+      set net [expr {$i in $::env(STRIP_VSS_COLUMNS) ? "VSS" : "VDD"}]
+    } elseif {($i + $j) % 2} {
       set net VSS
     } elseif {$y < $strip_top} {
       set net VDD
@@ -110,6 +119,7 @@ for {set i 0} {$i < $columns} {incr i} {
       set net VDD_ARR
     }
     incr bumps($net)
+    set bump_points $points($net)
     foreach strap_wire [[$block findNet $net] getSWires] {
       foreach shape [$strap_wire getWires] {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} {
@@ -130,7 +140,14 @@ for {set i 0} {$i < $columns} {incr i} {
         }
       }
     }
+    if {$points($net) == $bump_points} {
+      lappend dead_bumps [format "%s bump at (%.1f, %.1f)" $net $x $y]
+    }
   }
+}
+# A bump over no strap of its own net would feed nothing.
+if {[info exists dead_bumps]} {
+  error "bumps over no strap of their net: [join $dead_bumps {, }]"
 }
 foreach net {VDD VSS VDD_ARR} {
   close $sources($net)

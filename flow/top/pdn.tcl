@@ -44,8 +44,15 @@ set strip_top [expr {double($array_bottom) / $units}]
 # bump. M8 carries VDD over the strip and VDD_ARR over the array.
 set m9_width 1.6
 set m8_width 1.6
+# The derivative's strip has one row of bumps, so its M8 straps may be wider and denser.
+# Straps of 1 um or more need 1 um of spacing. North of the tiles the grid trims the
+# strip's straps to a quarter of their width, 0.06 um apart, which only straps under
+# 0.5 um may be, so the strip's straps stay under 2 um.
+set strip_m8_width [expr {[info exists ::env(STRIP_M8_WIDTH)] ? $::env(STRIP_M8_WIDTH) : $m8_width}]
 set m8_pitch 10.0
-set strip_straps [expr {int(($strip_top - 1.0 - $core_bottom - 2.0) / $m8_pitch)}]
+set strip_m8_pitch [expr {[info exists ::env(STRIP_M8_PITCH)] ? $::env(STRIP_M8_PITCH) : $m8_pitch}]
+set strip_m8_offset [expr {[info exists ::env(STRIP_M8_OFFSET)] ? $::env(STRIP_M8_OFFSET) : 2.0}]
+set strip_straps [expr {int(($strip_top - 1.0 - $core_bottom - 2.0) / $strip_m8_pitch)}]
 set array_offset [expr {$strip_top + 1.0 - $core_bottom}]
 set array_straps [expr {int(($core_top - $strip_top - 1.0) / $m8_pitch)}]
 
@@ -120,8 +127,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 3.4 -pitch $m8_pitch -offset 2.0 \
-  -number_of_straps $strip_straps -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width $strip_m8_width -spacing [expr {$strip_m8_pitch / 2 - $strip_m8_width}] \
+  -pitch $strip_m8_pitch -offset $strip_m8_offset -number_of_straps $strip_straps -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 3.4 -pitch $m8_pitch -offset $array_offset \
   -number_of_straps $array_straps -nets {VDD_ARR VSS}
 add_pdn_connect -grid top -layers {M1 M2}
@@ -140,7 +147,7 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 
 # SRAMs
 # Upright, the SRAMs' M4 supply pins run east-west under M5 straps of their own.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {1 1 1 1} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_master -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 # global route
 file mkdir $out_dir/reports
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over the derivative's SRAM halves M6 is the only way across, and it holds no pins there.
+if {[info exists ::env(M6_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
+}
 global_route -congestion_report_file $out_dir/reports/5_route_congestion.rpt
 
 # repair on global-route parasitics

@@ -1,10 +1,34 @@
 # wight_array: synthesis and layout steps of the top, included by the Makefile
 
+# The released top, or with VARIANT=w64 the derivative wight_array_w64, whose context
+# memories are each two 256x64 halves, with its own build folder, outline, grid and
+# sign-off configuration. Its strip is 49.8 um tall, the most that keeps utilization
+# within 2 points of 52%, since the strip's traffic can cross a half on M6 alone, and
+# the router is told that M6 over the halves, which holds no pins there, is nearly
+# free. With one row of bumps over the strip, its M8 straps are 1.96 um wide every 6 um.
+VARIANT ?=
+ifeq ($(VARIANT),w64)
+TOP_NAME := wight_array_w64
+TOP := $(BUILD)/top_w64
+TOP_SRAM := fakeram_256x64
+TOP_DEFINES := WIGHT_CTX_W64
+TOP_LAYOUT := STRIP_HEIGHT=49.8 STRIP_M8_WIDTH=1.96 STRIP_M8_PITCH=6.0 M6_ADJUSTMENT=0.10
+TOP_GRID_POWER := STRIP_POWER_MW=23.3 SRAM_POWER_MW=3.0
+else
+TOP_NAME := wight_array
 TOP := $(BUILD)/top
+TOP_SRAM := fakeram_256x128
+TOP_DEFINES :=
+TOP_LAYOUT :=
+TOP_GRID_POWER :=
+endif
+TOP_CONFIG := signoff/$(TOP_NAME).toml
 TOP_RTL := rtl/wight_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/wight_array/func.sdc
 TOP_SDCS := $(wildcard constraints/wight_array/*.sdc)
-TOP_SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+TOP_SRAM_LIB := $(LIB_DIR)/$(TOP_SRAM).lib
+TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef
+TOP_PICTURE := doc/pictures/$(TOP_NAME).png
 
 # The tile's abstract and timing views come from the tile's build, or from a copy of them
 # that holds still while the tile is rebuilt (TOP_TILE_VIEWS=$(TOP)/tile_views). Stand-ins
@@ -17,8 +41,9 @@ TOP_TILE_LIBS := $(foreach corner,slow fast typical,$(TOP_TILE_VIEWS)/wight_tile
 TOP_TILE_LATENCY := $(foreach corner,slow fast,$(TOP_TILE_VIEWS)/wight_tile_$(corner).latency)
 TOP_TILE_SIZE ?= 80
 
-TOP_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
-TOP_ENV := OUT_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_SETTINGS := DONT_USE=$(DONT_USE) VTS=$(VTS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) SRAM=$(TOP_SRAM) \
+  DEFINES=$(TOP_DEFINES) $(TOP_LAYOUT)
+TOP_ENV := OUT_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(TOP_TILE_VIEWS) SRAM_MACRO=$(TOP_SRAM) $(TOP_LAYOUT)
 TOP_FLOW := flow/top/setup.tcl flow/top/snap.tcl flow/top/constraints.tcl
 TOP_HOOKS := $(wildcard $(addprefix tools/hooks/,cts.tcl eco.tcl repair.tcl hold.tcl))
 
@@ -37,7 +62,7 @@ gds-top: $(TOP)/6_final.gds
 
 # Runs of the top are pinned to four threads.
 $(TOP)/% sram-trial-top grid-ir-top early-top check-top check-top-routed picture-top signoff-top \
-  doc/pictures/wight_array.png: THREADS = 4
+  $(TOP_PICTURE): THREADS = 4
 
 $(TOP)/wight_tile.lef $(TOP)/wight_tile_slow.lib: flow/top/tile_abstract.tcl
 	$(call layout,flow/top/tile_abstract.tcl,$(TOP)/logs/tile_abstract.log,TILE_LEF=$(TOP)/wight_tile.lef TILE_SIZE=$(TOP_TILE_SIZE))
@@ -47,6 +72,7 @@ $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDCS) $(TOP_TILE_LIB) tools/synth.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/synth/wight_array.v: private SLOW_LIBS += $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+$(TOP)/synth/wight_array.v: private SYNTH_DEFINES := $(TOP_DEFINES)
 $(TOP)/synth/wight_array.v: $(TOP)/synth.stamp
 	$(call synthesize,wight_array,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL))
 
@@ -84,9 +110,9 @@ $(TOP)/5_route.def: $(TOP)/route.stamp
 
 # sign-off's parasitics of the routed top, which the ECO reads
 TOP_ROUTE_SPEF := $(TOP)/signoff_route/parasitics
-$(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def $(TOP_TILE_LIBS) $(TOP_TILE_LEF) signoff/wight_array.toml
+$(TOP_ROUTE_SPEF)/SS.spef: $(TOP)/5_route.def $(TOP_TILE_LIBS) $(TOP_TILE_LEF) $(TOP_CONFIG)
 	@mkdir -p $(TOP)/logs
-	signoff run signoff/wight_array.toml --only parasitics -D stage=5_route -D tile_views=$(TOP_TILE_VIEWS) \
+	signoff run $(TOP_CONFIG) --only parasitics -D stage=5_route -D tile_views=$(TOP_TILE_VIEWS) \
 	  --out $(TOP)/signoff_route -j $(THREADS) > $(TOP)/logs/signoff_route.log 2>&1 || { tail -20 $(TOP)/logs/signoff_route.log; exit 1; }
 
 # ECO on the routed database
@@ -101,7 +127,7 @@ $(TOP)/6_final.def: $(TOP)/eco.stamp
 # abstract only
 TOP_TILE_GDS := $(TILE)/6_final.gds
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_TILE_GDS) flow/top/merge_gds.py
 	klayout -zz -rd design=wight_array -rd in_def=$< -rd cell_gds="$(CELL_GDS)" -rd block_gds=$(TOP_TILE_GDS) \
@@ -109,11 +135,11 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_TILE_GDS) flow/t
 	  -r flow/top/merge_gds.py > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
 
 # layout picture, drawn by OpenROAD's own viewer
-picture-top: doc/pictures/wight_array.png
+picture-top: $(TOP_PICTURE)
 
-doc/pictures/wight_array.png: $(TOP)/6_final.def $(TOP_TILE_LEF) flow/top/picture.tcl
+$(TOP_PICTURE): $(TOP)/6_final.def $(TOP_TILE_LEF) flow/top/picture.tcl
 	mkdir -p $(dir $@) $(TOP)/logs
-	DEF=$< PICTURE=$@ MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)" QT_QPA_PLATFORM=offscreen \
+	DEF=$< PICTURE=$@ MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
@@ -122,14 +148,14 @@ doc/pictures/wight_array.png: $(TOP)/6_final.def $(TOP_TILE_LEF) flow/top/pictur
 # whose verdict the levels check takes.
 TOP_SIGNOFF := $(TOP)/signoff_full
 TOP_SIGNOFF_INPUTS := $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/synth/wight_array.v $(TOP_TILE_LIBS) $(TOP_TILE_LEF) \
-  $(TOP_TILE_GDS) $(TILE_SIGNOFF)/report.json $(TOP_SDCS) signoff/wight_array.toml signoff/wight_array.limits.toml \
-  designs/wight_array.json doc/spec.rst $(SIGNOFF_SOURCES)
+  $(TOP_TILE_GDS) $(TILE_SIGNOFF)/report.json $(TOP_SDCS) $(TOP_CONFIG) signoff/$(TOP_NAME).limits.toml \
+  designs/$(TOP_NAME).json doc/spec.rst $(SIGNOFF_SOURCES)
 
 $(TOP)/signoff.stamp: $(TOP_SIGNOFF_INPUTS) FORCE
 	$(call stamp,TILE_VIEWS=$(TOP_TILE_VIEWS))
 
 $(TOP_SIGNOFF)/report.json: $(TOP)/signoff.stamp
-	signoff run signoff/wight_array.toml -D tile_views=$(TOP_TILE_VIEWS) -j $(THREADS) --out $(TOP_SIGNOFF)
+	signoff run $(TOP_CONFIG) -D tile_views=$(TOP_TILE_VIEWS) -j $(THREADS) --out $(TOP_SIGNOFF)
 
 signoff-top: $(TOP_SIGNOFF)/report.json
 
@@ -138,14 +164,16 @@ $(TOP_SIGNOFF)/%: | $(TOP_SIGNOFF)/report.json
 
 # Constraints and taps of the placed top
 early-top: $(TOP)/3_place.def $(TOP_TILE_LIBS) $(TOP_TILE_LEF)
-	signoff run signoff/wight_array.toml --early $< -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP)/signoff_early -j $(THREADS)
+	signoff run $(TOP_CONFIG) --early $< -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP)/signoff_early -j $(THREADS)
 
 # Floorplan, pin, clamp and scan check of the placed and of the final top
 check-top: $(TOP)/3_place.def $(TOP_TILE_LEF)
-	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_placed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
+	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_placed.log,DEF=$< MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
+	  SRAM_MACRO=$(TOP_SRAM))
 
 check-top-routed: $(TOP)/6_final.def $(TOP_TILE_LEF)
-	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_routed.log,DEF=$< MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)")
+	$(call layout,scripts/top_check.tcl,$(TOP)/logs/check_routed.log,DEF=$< MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
+	  SRAM_MACRO=$(TOP_SRAM))
 
 # Decisions before the outline: the turned-SRAM route and the grid-only IR
 # A trial is named ORIENT or ORIENT_ACCESS (router, stub or via) and runs in
@@ -163,7 +191,8 @@ sram-trial-top:
 	$(foreach trial,$(SRAM_TRIALS),$(call sram_trial,$(trial)))
 
 grid-ir-top: $(TOP_TILE_LEF)
-	$(call layout,flow/top/grid_ir.tcl,$(TOP)/logs/grid_ir.log,OUT_DIR=$(TOP)/grid_ir TILE_LEF=$(TOP_TILE_LEF))
+	$(call layout,flow/top/grid_ir.tcl,$(TOP)/logs/grid_ir.log,OUT_DIR=$(TOP)/grid_ir TILE_LEF=$(TOP_TILE_LEF) \
+	  SRAM_MACRO=$(TOP_SRAM) $(TOP_LAYOUT) $(TOP_GRID_POWER))
 
 clean-top:
 	rm -rf $(TOP)
