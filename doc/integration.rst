@@ -20,9 +20,9 @@ folder for each level (``wight_tile`` and ``wight_array``), and reads each view
 back in the tool that the SoC team would load it into. It starts from the
 layouts after the ECO step and from the whole sign-off run of each level
 (``make signoff-tile`` and ``make signoff-top``), whose final DEF, netlist and
-parasitics it takes. Where a sign-off output is missing or older than the GDS
-being handed off, the target stops with CANNOT RUN. A view that fails its
-read-back fails the target.
+parasitics it takes. Where a sign-off run is missing, or what it read has
+changed, the hand-off runs it first. A view that fails its read-back fails the
+target.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,50 @@
-=======================
-Wight-CGRA release 1.0
-=======================
+=========================
+Wight-CGRA release notes
+=========================
+
+A release is named by its commit on the main branch, which is all that the
+repository keeps; a user builds it with ``git checkout COMMIT`` in a clone and
+``make signoff`` (and ``make handoff`` for the views). The repository has no tags.
+
+============  ==========  ==================================================
+release       commit      what it holds
+============  ==========  ==================================================
+1.0           d351d16     the first hand-off of ``wight_array``
+1.0.1         ccd5e50     ``make signoff`` as one command, input hold against
+                          the array's registers, tests for the surviving
+                          mutants, corrected documents
+============  ==========  ==================================================
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ccd5e50. It holds the same RTL as 1.0 and the same
+design, and fixes what a build from a clean checkout found:
+
+- ``make signoff`` stopped at the top's clock tree, since no rule of the top's
+  tree, route, ECO or sign-off named the tile's fast and typical views, which
+  only a manual step had built. Every step now names what it reads, each
+  level's sign-off run is a rule that is redone when the content of its inputs
+  changes, and the checks and the hand-off build the sign-off runs that they
+  read. ``make signoff`` from a clean clone ran as one command in 112 min.
+- Flat timing read 8 ps less input hold than the top's sign-off, because the
+  port budgets count from the mean clock arrival at the registers, and the top
+  sees only the strip's. The top's hold repair now counts from the whole
+  array's mean, and flat hold at FF rose from +1.2 to +5.1 ps.
+- The surviving mutants got tests: a tile-level bench catches the donor rule,
+  the tile's other survivor (the demotion mask's reset value) changes no output,
+  and the top's (a bit of the sequencer's counter) is proved equivalent.
+- The documents give the power-up time as measured (520 cycles, not 285 to 385)
+  and the tile pins' timing as the RTL has it.
+
+Its verdicts, from ``runs/2026-12-22-make-signoff-clean.rst``: ``wight_tile``
+SIGNOFF PASS (28 passed); ``wight_array`` SIGNOFF OPEN on its outline goal alone
+(29 passed); ``make -k checks`` failing on the top's utilization alone (27.1%
+against 52%). No ``--release`` or ``--record`` run was made for 1.0.1, so
+``runs/signoff.csv`` keeps the rows of release 1.0.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Wight-CGRA to chip integration: the
 ``wight_array`` block, placed twice in the payload processor, and its hardened
@@ -13,7 +57,7 @@ in ``runs/signoff.csv``: ``make signoff`` and ``make handoff`` build the rest fr
 the checkout.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +81,7 @@ testbench, coverage, mutants, equivalence and the levels check on the tile's own
 run. The project's own checks pass except the top's utilization.
 
 Open items
-==========
+----------
 
 These are the rows of ``signoff/pending``:
 
@@ -61,16 +105,16 @@ These are the rows of ``signoff/pending``:
 
 Known weaknesses that are not rows of the list:
 
-- Two mutants of the tile's draw and one of the top's survive. The
-  specification's open points give the tile's two and why their effect does
-  not reach a port.
-- Hold at FF is +5.1 ps at the top and +1.2 ps in flat timing of the array.
+- Two mutants of the tile's draw and one of the top's survive (answered in
+  release 1.0.1).
+- Hold at FF is +5.1 ps at the top and +1.2 ps in flat timing of the array
+  (traced and mended in release 1.0.1).
 - Figures that rest on the SRAM's typical-only model or its stated power are
   estimates: paths through the SRAMs, the top's power and IR drop, and the
   array's Liberty views.
 
 What was not run
-================
+----------------
 
 - A capture pattern set, ATPG or fault coverage for scan; only shifting was
   simulated.
@@ -80,11 +124,11 @@ What was not run
 - DRC on every window of the die: sign-off ran on the windows that it draws.
 
 Where things are
-================
+----------------
 
 The README gives the targets against the measured results and names the commit
 that they come from. The release runs were made with the files of commit 6895d53, and the release is
-the commit tagged ``v1.0``. The runs are recorded in ``runs/``: "Both levels rebuilt
+commit d351d16. The runs are recorded in ``runs/``: "Both levels rebuilt
 and signed off" for the verdicts, "Hand-off views of both levels", "Per-mode
 timing of the final databases", "Per-rail static IR drop of the final
 databases", "Final netlists: scan shift and BIST" and the array-off record for

@@ -162,3 +162,39 @@ capacity; the detailed router then ended with no violation.
      - 141
      - 0
      - 3,754 um², 27.0%
+   * - `2026-12-22-flat-hold-reference <2026-12-22-flat-hold-reference.rst>`_
+       (inputs repaired against the array's mean arrival)
+     - ECO, router's extraction
+     - +85.6
+     - 0
+     - +3.6
+     -
+     - 0
+     -
+   * - `2026-12-22-make-signoff-clean <2026-12-22-make-signoff-clean.rst>`_
+       (release 1.0.1, ``make signoff`` from a clean clone)
+     - ECO, signed-off timing
+     - +91.8
+     - 0
+     - +5.1
+     -
+     - 0
+     - 3,763 um², 27.1%
+   * - `2026-12-22-w64-floorplan <2026-12-22-w64-floorplan.rst>`_
+       (derivative, run a: strip 48.6 um)
+     - global route
+     - -78.4
+     - -271.6
+     - +5.2
+     - 13,915
+     - 48
+     -
+   * - `2026-12-22-w64-floorplan <2026-12-22-w64-floorplan.rst>`_
+       (derivative, run m: strip 50 um, M6 adjustment 0.10)
+     - global route
+     - +25.3
+     - 0
+     - +0.8
+     - 1,436
+     - 18 (M8 grid)
+     -

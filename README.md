@@ -17,43 +17,42 @@ sign-off run ends SIGNOFF PASS. The top, `wight_array`, ends SIGNOFF OPEN on one
 outline goal (106,872 um2 against 92,500), and every other check passes, timing in every
 mode at SS, TT and FF, DRC, LVS, IR on all three rails, the mutant draw and the levels
 check on the tile's run included. The project's own checks pass except the top's
-utilization (27.0% against 52%), which has the same cause as the outline: the four SRAMs
+utilization (27.1% against 52%), which has the same cause as the outline: the four SRAMs
 stand upright in a strip 92 um tall, because three attempts to turn them failed on their
 M4 pins (`runs/2026-12-21-top-sram-escape.rst`). Both misses stand in `signoff/pending`.
 
-This is release 1.0 (`doc/release.rst`). The release run (`signoff run --release`)
-passes for the tile and fails for the top on its open outline goal alone.
+This is release 1.0.1 (`doc/release.rst`), commit ccd5e50. The figures below come
+from `make signoff` run once, as one command, on a clean clone of that commit with an
+empty `build/`: both levels to GDS, their whole sign-off runs and `make -k checks`, in
+112 min (`runs/2026-12-22-make-signoff-clean.rst`). The RTL of the released top is frozen
+(`runs/2026-12-21-rtl-freeze.rst`).
 
-The figures below come from one rebuild of both levels into an empty `build/` on commit
-cb7847b, whose RTL, constraints and layout scripts equal this commit's: the steps of
-`make signoff`, with each level's sign-off run with `--record` (`build/tile/signoff_full`,
-`build/top/signoff_full`, the top's with the sign-off configuration of commit 6895d53),
-then `make -k checks` on their final netlists and parasitics. The record is
-`runs/2026-12-21-final-signoff.rst`. The RTL is frozen (`runs/2026-12-21-rtl-freeze.rst`).
+The derivative `wight_array_w64`, whose context memories are each two 256x64 halves, is
+described below; it is built by `make signoff-w64`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 943 ps at SS, 5% OCV, 28.3 ps uncertainty | tile setup +23.2 ps, hold +8.6 ps at FF | tile sign-off, `make signoff-tile` |
-| top timing, every mode at SS, TT and FF | slack >= 0 | setup +95.9 ps, hold +5.1 ps at FF | top sign-off, `make signoff-top` |
-| flat timing across the hierarchy | slack >= 0 | setup +22.5 ps at SS, hold +1.2 ps at FF; neighbour links +454.4 and +82.6 ps | `make check-flat-timing` |
+| top timing, every mode at SS, TT and FF | slack >= 0 | setup +91.8 ps, hold +5.1 ps at FF | top sign-off, `make signoff-top` |
+| flat timing across the hierarchy | slack >= 0 | setup +22.5 ps at SS, hold +5.1 ps at FF; neighbour links +453.9 and +82.3 ps | `make check-flat-timing` |
 | multiply-accumulates per cycle | 48 simplex, 24 duplex, 16 triplex | 48.0, 24.0, 16.0 | testbench runs workload, duplex, triplex |
-| clk_core skew, tiles and strip | <= 100 ps | 75.3 ps over 33,237 registers, 2.2 ps between neighbouring tiles | `make check-clock` |
-| clk_core insertion from the corner | 600 ps at SS | 596.9 ps (mean) | `make check-clock` |
+| clk_core skew, tiles and strip | <= 100 ps | 74.1 ps over 33,237 registers, 2.6 ps between neighbouring tiles | `make check-clock` |
+| clk_core insertion from the corner | 600 ps at SS | 596.7 ps (mean) | `make check-clock` |
 | tile utilization | 56% | 56.5% | `make check-utilization` |
-| top utilization over the strip | 52% | 27.0%, missed: the SRAMs stand upright (three attempts in `runs/`) | `make check-utilization` |
+| top utilization over the strip | 52% | 27.1%, missed: the SRAMs stand upright (three attempts in `runs/`) | `make check-utilization` |
 | outline (`die_area_um2` goal) | tile 7,600 um2, top 92,500 um2 | tile 7,372 um2; top 106,872 um2, missed (same cause) | sign-off goals |
 | channels | <= 12 um | 10.0 um | `make check-utilization` |
 | SLVT share of all cells | <= 32% | 9.6% (tile 10.0%, top 6.2%) | `make check-slvt` |
-| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.22%, VDD_ARR 1.10%, VSS 1.18% (131.6 mW, the tiles at their own runs' power) | sign-off ir of each level |
+| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.22%, VDD_ARR 1.10%, VSS 1.18% (131.7 mW, the tiles at their own runs' power) | sign-off ir of each level |
 | every tile-to-top net clamped | all 196 | 196 of 196, each clamp the only load, at most 2.4 um from its pin | `make check-clamps` |
 | array off, tile outputs unknown | no top output or always-on register unknown | 0 outputs, 0 registers, 0 control outputs unknown, with the array off and after a cut in each of the seven sequencer states | `make sim-array-off` |
 | scan chains | every chain shifts | 12 of 12 chains (tile 4, top 8) | `make sim-scan` |
 | memory BIST | March C- finds a stuck cell | fail bit of the faulty SRAM alone, on RTL and final netlist | `make sim-bist` |
-| mutants caught | sign-off's draw | tile 28 of 30 (control 20 of 20), top 29 of 30 (20 of 20) | sign-off mutants |
+| mutants caught | sign-off's draw | tile 29 of 30 (control 20 of 20), top 29 of 30 (20 of 20); the survivors change no output (`runs/2026-12-22-surviving-mutants.rst`) | sign-off mutants |
 | tile cells | about 28,000 | 23,177 synthesized, 26,494 placed | tile sign-off |
-| top cells | about 17,000 | 19,452 synthesized, 24,149 placed | top sign-off |
+| top cells | about 17,000 | 19,452 synthesized, 24,181 placed | top sign-off |
 
 Figures that rest on the SRAMs' typical-only timing model or on their stated power are
 estimates, as sign-off notes.
@@ -63,9 +62,9 @@ estimates, as sign-off notes.
 | level | outline | cells placed | cell area |
 |---|---|---|---|
 | `wight_tile` | 85.86 x 85.86 um | 26,494 | 3,959 um2 (57.0% of the core by sign-off, 56.5% by our check) |
-| `wight_array` | 383.44 x 278.72 um, strip 92 um tall | 24,149 in the strip and channels, eight tiles, four SRAMs | 3,754 um2 of cells in the strip and channels |
+| `wight_array` | 383.44 x 278.72 um, strip 92 um tall | 24,181 in the strip and channels, eight tiles, four SRAMs | 3,763 um2 of cells in the strip and channels |
 
-The whole array holds 236,101 cells (`make check-slvt`).
+The whole array holds 236,133 cells (`make check-slvt`).
 
 ## Building and testing
 
@@ -78,7 +77,13 @@ the tile's flow through placement with its gates (no constraint that matches not
 unconnected supply, no illegal macro), the floorplan and scan check of the placed tile,
 the equivalence proof of the placed tile against the RTL, and the early sign-off of both
 levels. `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs included,
-runs the whole sign-off of each and the project's own checks (`doc/checks.rst`).
+runs the whole sign-off of each and the project's own checks (`doc/checks.rst`), as one
+command; each step builds what it reads, and a sign-off run is redone when the content
+of what it reads changes. Besides each design's own testbench, sign-off runs two extra
+benches, a tile-level bench on the tile's ports (`tb/wight_tile_ports_tb.sv`) and the
+sequencer's timing runs (`tb/sequencer_timing_tb.sv`); they count for mutants and
+coverage but not at a release. `make prove-sequencer-mutant` proves the top's surviving
+mutant equivalent.
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) under `build/handoff/` and reads each one back (the integration
 notes list them).
