@@ -1628,9 +1628,25 @@ decoder and control of its own. The four memories then count 24 mW in place of
 20 mW. The rest of the peak load and the IR budget are unchanged.
 
 A half is 16.72 by 42 um with its signal pins on M4 along one long edge, and
-two halves take the area of one 256x128 SRAM. Their placement and the outline
-will be set from the derivative's own layout, which has not been run, so the
-floorplan figures above apply to the released design alone.
+two halves take the area of one 256x128 SRAM. They stand upright at the
+strip's south edge, so the strip can be as low as the 52% utilization target
+allows: 49.8 um, which with the tiles above gives a die of 383.44 by 236.52 um
+(90,691 um2). The two halves of memory C face each other across column C's
+centre line, 12 um apart, the low half west and mirrored with its pins east,
+the high half east with its pins west, and the channel's SRAM-side registers
+sit between them.
+
+A half blocks M1 to M4 over its whole area, so the strip's east-west traffic
+crosses it on M6 or in the 6.6 um of rows above it. At the strip's centre about
+800 nets cross, which a half's M6 carries only if global routing is allowed to
+fill it: over the halves M6 holds no pin and no cell, and the derivative's
+route reserves 10% of M6 instead of 25%. The attempts that led here are in the
+record "Derivative wight_array_w64: strip height, halves and the route".
+
+The strip has one row of bumps, four VDD and four VSS, for about 47 mW, so its
+M8 straps are 1.96 um wide every 6 um instead of 1.6 um every 10 um. The grid
+estimate gives VDD 1.95%, VDD_ARR 0.81% and VSS 1.03% at peak. The clock tree
+and the rest of the plan are those of the released design.
 
 
 Open points

@@ -64,6 +64,7 @@ proc driver_inst {net_name} {
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of
 # the registers. They come off now and hang on the register tree once it stands.
 set sram_pins {}
+set sram_leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set iterm [$inst findITerm clk]
@@ -296,7 +297,25 @@ foreach iterm $sram_pins {
     }
   }
   $iterm connect $best
+  dict lappend sram_leaves [$best getName] $iterm
   puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+}
+
+# A clock pin of an SRAM loads its leaf like 56 flip-flops. Where two land on one leaf,
+# as the two halves of a memory do, each gets a buffer of its own beside its pin, or the
+# leaf's slew passes the clock's limit.
+dict for {leaf iterms} $sram_leaves {
+  if {[llength $iterms] < 2} {
+    continue
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? 1.5 : -1.5}]
+    hand_buffer BUFx4_ASAP7_75t_L [list [expr {[um $pin_x] + $side}] [um $pin_y]] clk_sram_[string map {. _} [$inst getName]] \
+      [get_pins [$inst getName]/clk]
+  }
 }
 
 # Balance
