@@ -215,10 +215,11 @@ gate-selftest: $(TILE)/3_place.def
 	grep "unconnected supply pin" $(TILE)/logs/check_supplies_bad.log
 
 # The checks that run on every landing (the README's test command)
-# Make starts the prerequisites of ci in the order listed, so the two function checks,
-# the longest jobs, take two of the three slots at once, and the tile's flow, the top's
-# early check and the model's self-test follow each other in the third. No slot runs more
-# than four threads, which keeps CI to twelve cores of the fifteen.
+# Make starts the prerequisites of ci in the order listed, so the three function checks,
+# the longest jobs, take three of the four slots at once, and the tile's flow, the top's
+# early check, the model's self-test and the sequencer proof follow each other in the
+# fourth. No slot runs more than four threads, so CI asks for sixteen threads on the
+# fifteen cores.
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
