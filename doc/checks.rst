@@ -21,7 +21,11 @@ netlist and DEF in ``layout/`` and the extracted parasitics in ``parasitics/``
 and ``build/top/signoff_full``. ``TILE_SIGNOFF`` and ``TOP_SIGNOFF`` point the
 checks at another run, and each file has its own variable (``TILE_NETLIST``,
 ``TOP_DEF``, ``TOP_SPEF_DIR`` and so on). The tile's abstract comes from the
-top's own setting (``TOP_TILE_LEF``). Every run uses four threads.
+top's own setting (``TOP_TILE_LEF``). Every run uses four threads. ``make
+checks`` runs both levels' whole sign-off first where it is missing or out of
+date; a check run alone reads what is there. With ``VARIANT=w64`` the checks
+judge the derivative ``wight_array_w64`` from ``build/top_w64/signoff_full``
+and write to ``build/checks_w64``.
 
 Checks
 ======
@@ -97,6 +101,12 @@ Checks
      - ``bist_RUN_misses``, ``bist_RUN_cycles``, ``bist_RUN_fail_bits``,
        ``bist_RUN_words_read``
 
+For the derivative, ``sim-bist-halves`` takes the place of ``sim-bist``: the
+same bench runs once fault-free and once with a stuck cell in each of the eight
+256x64 halves, on the RTL (with the derivative's define) and on the final
+netlist, and each run must show its own half alone in BIST_STATUS bits 15:8 and
+its memory alone in bits 7:4 (``bist_w64_LEVEL_RUN_misses``).
+
 ``make checks`` runs all eight, and ``make check-selftest`` runs each on a bad
 input (see below).
 
@@ -111,6 +121,13 @@ OpenROAD's commands and runs in the layout tool that ``tools/tools.mk`` names.
 The setup figure covers every max-delay check, recovery included. A link is a
 path through a tile input that another tile drives. In ``array_off`` the tiles'
 clock is stopped, so no link is timed there.
+
+Port budgets count from the mean clock arrival at the registers. Each run
+reports that mean over every register of the array
+(``flat_mean_arrival_ps_MODE_CORNER``) and over the strip's alone
+(``flat_strip_mean_arrival_ps_MODE_CORNER``), which is what the top's own layout
+and sign-off see; the gap is what the strip's input hold loses here against the
+top's sign-off. ``TRACE="FROM TO REFERENCE"`` times one path against both.
 
 The kit's clock gate, held open by case analysis, would pass no rising edge
 because its falling arc carries a condition that disables the default arc.

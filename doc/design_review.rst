@@ -255,6 +255,94 @@ the README.
        suspect.
      - power
 
+Derivative wight_array_w64
+==========================
+
+The plan of the derivative, whose context memories are each two 256x64 halves
+in a strip 48.6 um tall, got the same kind of review against the requirements,
+the released plan and the derivative's floorplan, power and clock plan. It found
+DR-25 to DR-32. Three did not stand once checked against the layout (DR-25,
+DR-29 and DR-30), and one (DR-27) was found true by the first whole sign-off
+run; the table says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 33 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-25
+     - With VDD straps only at every other M9 track (19.17 um apart), one of
+       the four VDD bumps over the strip lies over no VDD strap, and the
+       nearest working bump is 100 um away.
+     - serious
+     - None needed: over the strip every M9 track that is not VSS carries VDD,
+       9.586 um apart, so each 16 um bump covers one or two VDD straps (the
+       estimate's 28 feed points for 4 bumps). The grid estimate now stops on
+       any bump that covers no strap of its net, and did so with 0.5 um pads.
+     - the record "Derivative wight_array_w64: strip height, halves and the route"
+   * - DR-26
+     - The strip's peak power leaves out the Liberty power of the four added
+       SRAM instances, 1.56 mW each at 1.06 GHz with the clock free-running,
+       so VDD could draw up to 59 mW instead of 47 mW.
+     - minor
+     - Sign-off counts each half at the limits' 3 mW, as it counted the
+       released SRAM at 5 mW. The grid estimate was run both ways: 1.81% with
+       3 mW a half and 1.96% with 4.56 mW, both under the top's 2.0%.
+     - sign-off ir; the same record
+   * - DR-27
+     - Each half's clock pin is 25 fF, and a pair hung on one register leaf
+       after the tree adds about 80 ps to that leaf and a slew near the
+       macro's 227 ps limit.
+     - serious
+     - Found true: the first whole run failed the clock slew limit, 133 ps
+       against 60 ps at TT, where both halves of memory 2 had landed on one
+       BUFx4 leaf with ten flip-flops. Each SRAM clock pin that shares a leaf
+       with another now gets a BUFx4 of its own beside its pin.
+     - sign-off clocks; check-clock
+   * - DR-28
+     - The strip's groups are padded to 625 ps, 25 ps past the 600 ps target,
+       which spreads strip and tiles 29.5 ps apart.
+     - minor
+     - Kept from the released design, whose clock check read 596.9 ps of
+       insertion over all 33,237 registers: the strip's late aim balances the
+       tiles' registers, which the tree reaches earlier.
+     - check-clock
+   * - DR-29
+     - Rows in the 12 um gap between a pair's halves get no well taps, since
+       rows under 14 um beside a macro get none.
+     - minor
+     - None needed: each of the 156 rows in every gap ends in a tap cell at both
+       sides (the end caps are the kit's tap cell), counted on the derivative's
+       floorplan.
+     - the same record
+   * - DR-30
+     - The plan says that the strip branch of the clock is shorter and the
+       tiles sit 43 um lower, but the trunk and the run from the array's centre
+       to the strip are unchanged.
+     - minor
+     - The wording was wrong; the tree's buffers are placed from the floorplan
+       by query, and its padding follows the measured arrivals.
+     - check-clock
+   * - DR-31
+     - A 10% derate on the SRAM's typical view does not cover SS, where the
+       kit's own cells slow down by 1.35 to 1.5 times.
+     - minor
+     - As in the released design, paths through the SRAMs are estimates, and
+       the integration notes say so. A read captured beside the halves keeps
+       about 500 ps at the estimated 1.5 times.
+     - the integration notes
+   * - DR-32
+     - The plan's 3,754 um2 of strip cells depends on which released figure is
+       used.
+     - minor
+     - It is the released top's routed cells as the utilization check counts
+       them (27.0%); the derivative's own figure replaces it.
+     - check-utilization
+
 Cases not covered
 =================
 

@@ -210,12 +210,12 @@ Supplies and bumps
 VDD must be up whenever the block is used. The power states have no case with
 VDD_ARR on and VDD off.
 
-Bumps sit at 50 um pitch over the whole outline, 8 columns by 6 rows, centred
-on the die (the first at 16.72, 14.36 um). They form a checkerboard of supply
-and ground. The two rows over the strip carry VDD and VSS (8 of each), and the
-four rows over the tiles carry VDD_ARR and VSS (16 of each). Each bump lands on
-the block's M9 straps. These positions are ours, and an SoC bump map that
-differs needs a new IR analysis.
+Bumps sit at 50 um pitch over the whole outline, 8 columns by 6 rows, centred on
+the die and shifted onto the M9 straps (the first at 14.42, 14.36 um). They form
+a checkerboard of supply and ground. The two rows over the strip carry VDD and
+VSS (8 of each), and the four rows over the tiles carry VDD_ARR and VSS (16 of
+each). Each bump lands on the block's M9 straps. These positions are ours, and
+an SoC bump map that differs needs a new IR analysis.
 
 The limit is a static drop of 3% per rail at 1.25 times peak power, which is
 2.4% at peak. Peak is all 48 elements in simplex on random data at full stream
@@ -453,6 +453,46 @@ The SoC's supply must carry twice one array's peak load. Only the unmirrored
 block has been built and timed, and a mirrored placement would move the clock
 corner.
 
+
+The derivative wight_array_w64
+==============================
+
+``wight_array_w64`` is the same block with each context memory built of two
+``fakeram_256x64`` halves. Its ports, clocks, modes, budgets, resets, scan and
+power-manager handshake are those of ``wight_array``, and the top module keeps
+that name, so an SoC can take either. ``make VARIANT=w64 handoff`` builds its
+views into ``build/handoff_w64`` and reads them back as for the released block.
+What differs for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - derivative
+   * - outline
+     - 383.44 by 236.52 um (90,691 um2), the strip 49.8 um tall; the released
+       block is 383.44 by 278.72 um
+   * - pins
+     - placed by the same rules: ``clk_core`` at the northwest corner, the
+       stream on the strip's west and east edges, the rest on the south edge.
+       The stream's pins therefore lie within 49.8 um of the south edge; the
+       hand-off LEF gives every position
+   * - bumps
+     - 8 columns by 5 rows at 50 um, the first at (14.42, 18.26) um. The one
+       row over the strip carries 4 VDD and 4 VSS bumps, the four rows over the
+       tiles 16 VDD_ARR and 16 VSS
+   * - SRAM power
+     - eight halves at 3 mW each on top of their Liberty view, 24 mW, against
+       four SRAMs at 5 mW
+   * - BIST status
+     - BIST_STATUS bits 15:8 flag the half that failed (bit 8 + 2C for memory
+       C's bits 63:0, bit 9 + 2C for its bits 127:64); bits 7:4 keep the
+       memory's flag, so software written for the released block still works
+   * - SRAM timing
+     - the halves have a typical view alone, derated 10% each way, so paths
+       through them and the views that rest on them are estimates, as in the
+       released block
 
 What is not signed off
 ======================
