@@ -262,8 +262,8 @@ The plan of the derivative, whose context memories are each two 256x64 halves
 in a strip 48.6 um tall, got the same kind of review against the requirements,
 the released plan and the derivative's floorplan, power and clock plan. It found
 DR-25 to DR-32. Three did not stand once checked against the layout (DR-25,
-DR-29 and DR-30), and one (DR-27) was found true by the first whole sign-off
-run; the table says why.
+DR-29 and DR-30), and two (DR-26 and DR-27) were found true by the first whole
+sign-off run; the table says why.
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,11 @@ run; the table says why.
        SRAM instances, 1.56 mW each at 1.06 GHz with the clock free-running,
        so VDD could draw up to 59 mW instead of 47 mW.
      - minor
-     - Sign-off counts each half at the limits' 3 mW, as it counted the
-       released SRAM at 5 mW. The grid estimate was run both ways: 1.81% with
-       3 mW a half and 1.96% with 4.56 mW, both under the top's 2.0%.
+     - Found true: sign-off counts each half at its Liberty power plus the
+       limits' 3 mW, about 4.5 mW, and the derivative's macros draw 136.2 mW
+       against 120.3 mW in the released top. The grid estimate was run both
+       ways (1.81% with 3 mW a half, 1.96% with 4.56 mW), and sign-off's drop
+       on VDD is 1.84%, under the top's 2.0%.
      - sign-off ir; the same record
    * - DR-27
      - Each half's clock pin is 25 fF, and a pair hung on one register leaf

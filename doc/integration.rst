@@ -483,7 +483,8 @@ What differs for the SoC:
        row over the strip carries 4 VDD and 4 VSS bumps, the four rows over the
        tiles 16 VDD_ARR and 16 VSS
    * - SRAM power
-     - eight halves at 3 mW each on top of their Liberty view, 24 mW, against
+     - eight halves at 3 mW each on top of their Liberty view (35.9 mW with it
+       in the workload run), against
        four SRAMs at 5 mW
    * - BIST status
      - BIST_STATUS bits 15:8 flag the half that failed (bit 8 + 2C for memory

@@ -93,3 +93,16 @@ by area; the strip itself drops 1.4%. Giving two or three of the strip row's
 checkerboard places to VDD instead lowered VDD to 1.83% but raised VSS to 2.62%,
 so the checkerboard stays. The estimate now stops on any bump that covers no
 strap of its own net, and did so with pads of 0.5 um.
+
+First whole sign-off
+--------------------
+
+The first whole run of this layout failed the clock slew limit: both halves of
+memory 2 had been hung on one BUFx4 leaf with ten flip-flops, and their two
+25 fF clock pins took its slew to 133 ps at TT against 60 ps (10 of 5,204
+clock pins over). Each SRAM pin that shares a leaf with another now gets a
+BUFx4 of its own beside its pin (memories 2 and 3 here). The rebuilt layout
+routed clean, its ECO ended at +50.6 ps of setup and +1.9 ps of hold on its own
+extraction, and sign-off passed its clock checks. Its sign-off is recorded in
+"Derivative wight_array_w64: make signoff-w64 from a clean checkout, and its
+release run".

@@ -1,0 +1,17 @@
+CI time with the derivative's function checks
+=============================================
+
+``.ci/run`` ran on a clean clone of commit 754b735, with ``build/`` linked to
+an empty folder under /var/cache and HOME unset, as CI runs it. It now starts
+four slots of four threads (``make -j 4 ci THREADS=4``): the function checks of
+the tile, the released top and the derivative, and the tile's flow, the top's
+early check, the model's self-test and the sequencer proof.
+
+::
+
+    ci: every check passed
+    real    16m16.058s
+
+The run shared the machine with two whole sign-off runs of the derivative
+(eight threads between them), so it was slower than it would be alone. Release
+1.0's CI took 12 min 22 s with three slots.
