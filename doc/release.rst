@@ -13,7 +13,39 @@ release       commit      what it holds
 1.0.1         ccd5e50     ``make signoff`` as one command, input hold against
                           the array's registers, tests for the surviving
                           mutants, corrected documents
+1.1           8166123     the derivative ``wight_array_w64``, signed off
 ============  ==========  ==================================================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 8166123. It adds the derivative ``wight_array_w64``,
+whose four context memories are each two ``fakeram_256x64`` halves, and keeps
+the released ``wight_array`` of 1.0.1 as it was: without the define
+``WIGHT_CTX_W64`` the RTL synthesizes to the released netlist byte for byte,
+and ``make signoff`` builds it with the verdicts of 1.0.1. A user checks out
+8166123 and runs ``make signoff-w64``, and ``make VARIANT=w64 handoff`` for the
+derivative's views.
+
+The derivative keeps the tile, function, ports, clocks, modes and targets.
+Its strip is 49.8 um tall, which puts the die at 383.44 by 236.52 um (90,691
+um2, goal 92,500) and the strip's utilization at 50.8% (target 52%). The halves
+of each memory face each other across their column's centre line, global
+routing may fill M6 over the halves, the strip's M8 straps are denser for its
+single row of bumps, and each SRAM clock pin that shares a clock leaf gets a
+buffer of its own. BIST reports the failing half in BIST_STATUS bits 15:8.
+
+Verdicts, from ``make signoff-w64`` on a clean clone of 8166123
+(``runs/2026-12-22-w64-signoff.rst``): ``wight_tile`` SIGNOFF PASS,
+``wight_array_w64`` SIGNOFF PASS (30 passed, the record check 21 of 21), and
+every project check passed. The hand-off views were built and read back (48
+figures, none missed). ``runs/signoff.csv`` holds the derivative's figures from
+a ``--record`` run of the same layout (commit 754b735). The release run is
+recorded with the sign-off run.
+
+Open for the derivative: paths through the SRAM halves and the IR drop rest on
+their typical-only view and stated power, so they are estimates, as in the
+released design. The released ``wight_array`` remains open on its outline.
 
 Release 1.0.1
 =============

@@ -198,3 +198,12 @@ capacity; the detailed router then ended with no violation.
      - 1,436
      - 18 (M8 grid)
      -
+   * - `2026-12-22-w64-signoff <2026-12-22-w64-signoff.rst>`_
+       (derivative, ``make signoff-w64`` from a clean clone, SIGNOFF PASS)
+     - ECO, signed-off timing
+     - +57.9
+     - 0
+     - +5.2
+     -
+     - 0
+     - 3,827 um², 50.8%

@@ -12,7 +12,7 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 
 ![The routed top: eight tiles above the strip with its four upright SRAMs](doc/pictures/wight_array.png)
 
-**The design is not signed off.** The tile, `wight_tile`, is signed off: its whole
+**The released design is not signed off.** The tile, `wight_tile`, is signed off: its whole
 sign-off run ends SIGNOFF PASS. The top, `wight_array`, ends SIGNOFF OPEN on one item, its
 outline goal (106,872 um2 against 92,500), and every other check passes, timing in every
 mode at SS, TT and FF, DRC, LVS, IR on all three rails, the mutant draw and the levels
@@ -28,7 +28,7 @@ empty `build/`: both levels to GDS, their whole sign-off runs and `make -k check
 (`runs/2026-12-21-rtl-freeze.rst`).
 
 The derivative `wight_array_w64`, whose context memories are each two 256x64 halves, is
-described below; it is built by `make signoff-w64`.
+signed off (release 1.1, described below and built by `make signoff-w64`).
 
 ## Targets and results
 
@@ -66,11 +66,51 @@ estimates, as sign-off notes.
 
 The whole array holds 236,133 cells (`make check-slvt`).
 
+## The derivative wight_array_w64
+
+![The routed derivative: eight tiles above a strip 49.8 um tall with eight SRAM halves](doc/pictures/wight_array_w64.png)
+
+`wight_array_w64` is the same array with each context memory built of two 256x64 SRAM
+halves (`fakeram_256x64`), which lets the strip drop to the height that its 52%
+utilization target gives. Tiles, function, ports, clocks, modes and targets are the
+released design's; the define `WIGHT_CTX_W64` selects the memory organisation, and
+BIST reports a failing half in BIST_STATUS bits 15:8 (`doc/interface.rst`). The two
+halves of each memory face each other across their column's centre line, and the
+strip's traffic crosses a half on M6 alone (`runs/2026-12-22-w64-floorplan.rst`).
+`make signoff-w64` builds it from a clean checkout with the released tile, and
+`make VARIANT=w64 handoff` builds its hand-off views. The released `wight_array` stays
+as it is, open on its outline.
+
+**The derivative is signed off.** `make signoff-w64` from a clean clone of commit
+8166123 with an empty `build/` ends SIGNOFF PASS for `wight_tile` and for
+`wight_array_w64` (30 passed, the outline goal and the record check among them), and
+every project check passes (`runs/2026-12-22-w64-signoff.rst`). The figures below are
+that run's.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| top timing, every mode at SS, TT and FF | slack >= 0 | setup +57.9 ps, hold +5.2 ps at FF | sign-off |
+| flat timing across the hierarchy | slack >= 0 | setup +22.5 ps at SS, hold +5.2 ps at FF; links +453.6 and +81.6 ps | `make VARIANT=w64 check-flat-timing` |
+| multiply-accumulates per cycle | 48, 24, 16 | 48.0, 24.0, 16.0 | testbench |
+| clk_core skew, tiles and strip | <= 100 ps | 56.4 ps over 33,241 registers, 3.5 ps between neighbouring tiles | `make VARIANT=w64 check-clock` |
+| clk_core insertion from the corner | 600 ps | 596.7 ps (mean) | `make VARIANT=w64 check-clock` |
+| top utilization over the strip | 52% | 50.8% | `make VARIANT=w64 check-utilization` |
+| outline (`die_area_um2` goal) | 92,500 um2 | 90,691 um2 (383.44 x 236.52 um) | sign-off goals |
+| channels | <= 12 um | 10.0 um | `make VARIANT=w64 check-utilization` |
+| SLVT share | <= 32% | 9.9% (top 9.2%) | `make VARIANT=w64 check-slvt` |
+| static IR drop at the workload's power | top 2.0% | VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% (147.9 mW, the tiles at their own runs' power) | sign-off ir |
+| every tile-to-top net clamped | all 196 | 196 of 196 | `make VARIANT=w64 check-clamps` |
+| array off and cuts | nothing unknown | 0 outputs, 0 registers, 0 control outputs, after a cut in each of the seven sequencer states | `make VARIANT=w64 sim-array-off` |
+| scan chains | every chain shifts | 12 of 12 | `make VARIANT=w64 sim-scan` |
+| memory BIST | a stuck cell found in each half | the stuck half's bit alone, in each of the eight halves, on RTL and final netlist | `make VARIANT=w64 sim-bist-halves` |
+| mutants caught | sign-off's draw | 29 of 30 (control 20 of 20); the survivor is the released top's, proved equivalent | sign-off mutants |
+| top cells | about 17,000 | 19,419 synthesized, 24,888 placed | sign-off |
+
 ## Building and testing
 
 The test command, which CI runs from `.ci/run`, is
 
-    make -j 3 ci THREADS=4
+    make -j 4 ci THREADS=4
 
 It runs the reference model's self-test, the testbench and its mutants at both levels,
 the tile's flow through placement with its gates (no constraint that matches nothing, no
