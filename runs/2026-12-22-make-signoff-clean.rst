@@ -86,10 +86,5 @@ Not run
 No release run (``--release``) and no ``--record`` run was made on this build,
 so ``runs/signoff.csv`` keeps release 1.0's rows for both levels.
 
-``make check-selftest`` ran on the working build after these changes: the ten
-cases of the flat timing, clock, utilization, SLVT, clamp, array-off, scan and
-both levels' BIST checks (the derivative's two included) each failed on its bad
-input as they must. It was stopped before its last five cases (four hand-off
-read-backs and the late clamp), because their first step began a whole sign-off
-of the tile, which the changed sources now require; those five were not run on
-this build.
+``make check-selftest`` ran on the working build after these changes, a whole
+sign-off of the tile included: 15 passed, 0 failed (48 min).

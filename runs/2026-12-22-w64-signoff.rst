@@ -59,8 +59,10 @@ Every project check passed (``make VARIANT=w64 -k checks``, no miss). The
 figures of the clean build equal those of the working build's run to the last
 digit, which the record check confirms within its 2%.
 
-The release run on the same build had not finished when this record was
-written; its verdict is added below when it ends.
+The release run on the same build::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wight_array_w64: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
 -------
