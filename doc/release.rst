@@ -129,7 +129,7 @@ These are the rows of ``signoff/pending``:
      - The strip is 92 um tall instead of about 53 um, because the four SRAMs
        stand upright.
    * - the top's utilization (``top_utilization_pct``)
-     - 27.0% against 52%
+     - 27.1% against 52%
      - The same. Three attempts to turn the SRAMs failed on their 24 nm M4
        pins inside the macro's M4 obstruction: the router's own access (534
        violations), a drawn M4 stub (802) and a via with its enclosure along
