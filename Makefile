@@ -215,17 +215,17 @@ gate-selftest: $(TILE)/3_place.def
 	grep "unconnected supply pin" $(TILE)/logs/check_supplies_bad.log
 
 # The checks that run on every landing (the README's test command)
-# Make starts the prerequisites of ci in the order listed, so the three function checks,
-# the longest jobs, take three of the four slots at once, and the tile's flow, the top's
-# early check, the model's self-test and the sequencer proof follow each other in the
-# fourth. No slot runs more than four threads, so CI asks for sixteen threads on the
+# Make starts the prerequisites of ci in the order listed, so the four function checks,
+# the longest jobs, take the four slots at once, and the tile's flow, the top's early
+# check, the model's self-test and the sequencer proof follow each other in the first slot
+# that frees. No slot runs more than four threads, so CI asks for sixteen threads on the
 # fifteen cores.
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-flow ci-top
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top
 
-ci: ci-function-array ci-function-tile ci-function-w64 ci-flow ci-top ci-model prove-sequencer-mutant
+ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant
 	@echo "ci: every check passed"
 
 ci-function-array:
@@ -236,6 +236,10 @@ ci-function-tile:
 
 ci-function-w64:
 	signoff run signoff/wight_array_w64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_w64
+
+# the release 1.2 ECO's patched sources, bench and model
+ci-function-eco: eco-sources
+	signoff run signoff/wight_array_w64_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_eco
 
 # the tile through placement with its gates, checks and proof
 ci-flow: early-tile equiv-tile gate-tile gate-selftest check-tile
@@ -257,7 +261,8 @@ ci-model:
 	bash tests/model/run.sh
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks,
-# for the released top and for the derivative wight_array_w64 on the same tile
+# for the released top, and for the derivative wight_array_w64 on the same tile with its
+# release 1.2 ECO
 .PHONY: signoff signoff-w64
 
 signoff:
@@ -269,6 +274,11 @@ signoff-w64:
 	$(MAKE) signoff-tile
 	$(MAKE) VARIANT=w64 signoff-top
 	$(MAKE) VARIANT=w64 -k checks
+	$(MAKE) signoff-eco
+	$(MAKE) -k checks-eco
 
 # Hand-off views for chip integration
 -include flow/handoff/handoff.mk
+
+# The functional ECO of the derivative, release 1.2
+-include eco/eco.mk

@@ -342,8 +342,103 @@ sign-off run; the table says why.
        used.
      - minor
      - It is the released top's routed cells as the utilization check counts
-       them (27.0%); the derivative's own figure replaces it.
+       them (27.1% in release 1.0.1); the derivative's own figure replaces it.
      - check-utilization
+
+ECO of release 1.2: ECC_ADDR
+============================
+
+The plan of the functional ECO that adds ECC_ADDR to the signed-off
+``wight_array_w64`` (the ECO's own description in ``eco/``) was reviewed before
+the RTL patch, against the requirements, the interface document, the RTL and
+the derivative's signed-off database. The review confirmed that a channel's
+SRAM address holds the failing word in the cycle of its report, for loads,
+strike reloads, rewrites and scrubs, also with BIST or a memory command
+waiting, and that the counters' clear rows hold. It found DR-33 to DR-41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 33 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-33
+     - "The nearest clk_core leaf" can be a gate tap's leaf, two stages early,
+       or a leaf behind a channel's word clock gate, which runs only in
+       S_CAPTURE and S_CORRECT, so a flip-flop there would never capture a
+       report. All 12 could also land on one leaf of 20 sinks.
+     - serious
+     - Only leaves of the flop taps' trees are taken, each with at most 24
+       sinks.
+     - sign-off equiv and clocks, ``make check-clock`` on the ECO
+   * - DR-34
+     - Every clock net of the signed-off database is dont_touch, so the
+       connection of a new clock pin stops with an error.
+     - minor
+     - The stage lifts the flag for the moment of the connection and sets it
+       again.
+     - the layout stage (``make route-eco``)
+   * - DR-35
+     - Every free site of the start database holds fill, so with all start
+       cells locked nothing can be legalized, and fill put back after the
+       route breaks spacing to the wires.
+     - serious
+     - Fill is cleared in windows around the new cells and put back ahead of
+       the detailed route. Sign-off's placement keep leaves fill out, which a
+       first run showed.
+     - sign-off frozen, routing and drc
+   * - DR-36
+     - The derivative's repair locks only unchanged cells, so a resized start
+       cell can move in legalization.
+     - serious
+     - The ECO's repairs run with the start cells dont_touch and locked, and
+       the stage stops if a start cell moved.
+     - sign-off frozen (cells_moved goal)
+   * - DR-37
+     - Sign-off cannot read the database format of the layout tool, and the
+       ECO would overwrite its own start if it wrote to the derivative's
+       folder.
+     - minor
+     - The frozen start is the derivative's ``6_final.def``, and the ECO
+       writes to ``build/eco``.
+     - sign-off frozen
+   * - DR-38
+     - A rewrite skips a bad word and meets it again on its next pass, about
+       every 400 cycles, and scrubbing and load retries repeat reports too.
+       Whether a repeat sets OVERRUN was not stated.
+     - serious
+     - A report of the captured word itself leaves ECC_ADDR as it is, and only
+       another location sets OVERRUN (a row of the contention table).
+     - ``+test=ecc`` of the ECO's bench
+   * - DR-39
+     - No bench plan: the released bench never reads 0x058, so mutants of the
+       new logic would survive, and nothing runs the scan and placement checks
+       on the ECO's netlist.
+     - serious
+     - The bench patch adds the ECC_ADDR runs, and ``make checks-eco`` runs the
+       project's checks on the ECO's layout.
+     - sign-off bench and mutants, ``make checks-eco``
+   * - DR-40
+     - Chains 4 and 5 overlap where the core registers sit, so "the nearest
+       chain" can name either, and neither the scan enable nor the place in
+       the snake order is said.
+     - minor
+     - The chain is the one that holds the counters (chain 4), the new
+       flip-flops go in after the nearest member, and their scan enable is
+       that of the nearest start flip-flop.
+     - ``make sim-scan`` on the ECO
+   * - DR-41
+     - The plan said that ECC_ADDR and the counter take a report on different
+       edges in two places, and gave no row for a core reset or an AHB reset
+       meeting a report.
+     - minor
+     - The interface now names each edge, and the contention table has the
+       reset rows. The reports were later registered for timing, so ECC_ADDR
+       and ECC_UNCORR take a report on the same edge.
+     - ``+test=resets`` of the ECO's bench
 
 Cases not covered
 =================

@@ -495,12 +495,45 @@ What differs for the SoC:
        through them and the views that rest on them are estimates, as in the
        released block
 
+Release 1.2 of the derivative
+-----------------------------
+
+Release 1.2 adds the register ECC_ADDR at 0x058 to ``wight_array_w64``. It holds
+the location of the first uncorrectable context word that a load, rewrite or
+scrub found, with bits 9:0 in the layout of MEM_ADDR, so that software can read
+the word back and repair it. The interface document describes it in the
+derivative's section. The change is a functional ECO on the signed-off layout of
+release 1.1 (``eco/``), and ``make handoff-eco`` builds its views into
+``build/handoff_w64_eco``. For the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 1.2 against release 1.1
+   * - register map
+     - 0x058 answers OKAY and reads ECC_ADDR; in release 1.1 it answered
+       ERROR. Software that never reads 0x058 sees no change.
+   * - ports, pins, outline, bumps, clocks, modes and UPF
+     - unchanged; sign-off's frozen check compares ports, pin shapes, pin
+       order and the outline with release 1.1
+   * - Liberty, SDC and netlists
+     - new views from the ECO's layout. Timing arcs at the ports keep their
+       budgets, but their delays can move by a few picoseconds where the
+       router moved wires, so the SoC must take the new views with the new
+       netlist and parasitics.
+   * - scan
+     - scan chain 4 (``scan_in[4]`` to ``scan_out[4]``) is 25 flip-flops
+       longer. The chain count and ends are unchanged, and a tester pattern
+       must shift for the longer chain.
+
 What is not signed off
 ======================
 
 The block counts as signed off only when one ``make signoff`` run passes at
 both levels. The tile passes. The top is open on its outline goal (106,872 um2
 against 92,500), and the project's utilization check misses the top's 52% target
-(27.0%), both because the SRAMs stand upright in a strip 92 um tall (the
+(27.1%), both because the SRAMs stand upright in a strip 92 um tall (the
 specification, Floorplan). The README's table gives the current state of each
 target, and ``signoff/pending`` lists every miss with its figure.
