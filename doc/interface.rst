@@ -1306,6 +1306,13 @@ While BIST runs, every access to MEM_CMD, reads included, answers ERROR and
 makes no SRAM access. Raw writes are how the
 testbench plants single- and double-bit errors.
 
+The SRAMs power up with undefined contents, and a core reset keeps whatever they
+hold. The LOAD state loads every context, written or not, and the scrubber reads
+every word, so software must run BIST, or write all 256 words of each SRAM,
+before the first SET_MEM_VALID after power-up. Without that, a load meets
+uncorrectable words in the contexts that were never written and stops in LOAD,
+and the scrubber counts and rewrites words that no context uses.
+
 Interrupts
 ----------
 
