@@ -150,7 +150,26 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        repeat (24) @(negedge bus.clk_core);
        bus.rst_core_n = 1'b1;
        @(negedge bus.hclk);
-@@ -1522,20 +1585,50 @@
+@@ -866,7 +929,8 @@
+ 
+     // Contexts that the bench never writes are still loaded, so every context word must be a
+     // codeword. A memory that starts at all zeros or all ones holds only codewords. Any other
+-    // start (a gate-level run from random values) is cleared by BIST.
++    // start (a gate-level run from random values, or unknown words in a four-state
++    // simulator) is cleared by BIST.
+     task clear_memory();
+       logic [31:0] low;
+       logic [31:0] high;
+@@ -877,7 +941,7 @@
+         reg_write(ADDR_MEM_CMD, MEM_READ | MEM_RAW);
+         reg_read(ADDR_MEM_DATA0, low);
+         reg_read(ADDR_MEM_DATA0 + 16'hC, high);
+-        if (!((low == '0 && high == '0) || (low == '1 && high == '1))) blank = 0;
++        if (!((low === '0 && high === '0) || (low === '1 && high === '1))) blank = 0;
+       end
+       if (!blank) run_bist("BIST before loading");
+       clear_sram_mirror();
+@@ -1522,20 +1586,50 @@
        wait_quiet(20000, 200, "stream after corrected loads");
  
        // uncorrectable word in a load
@@ -202,7 +221,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        mem_write(0, 5, secded_encode(sram_mirror[0][1][1]) ^ (128'h1 << 100), 1'b1);
        mem_write(1, 38, secded_encode(sram_mirror[3][1][2]) ^ (128'h1 << 3), 1'b1);
        mem_write(2, 7, 128'h3, 1'b1);
-@@ -1543,6 +1636,8 @@
+@@ -1543,6 +1637,8 @@
        reg_write(ADDR_CTRL, CTRL_RUN | CTRL_SCRUB);
        send_random_packets(4, 20, 60);
        wait_ecc_counts(5, 1, 24000, "scrubber sweep");
@@ -211,7 +230,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
  
        // DR-05: AHB writes timed against the scrubber of SRAM 1, which has just passed word 38
        // and reads the next word about every 64 cycles. A planted word holds the data of N with
-@@ -1622,10 +1717,15 @@
+@@ -1622,10 +1718,15 @@
        expect_raw_word(0, 0, secded_encode(sram_mirror[0][0][0]), "scrubber wrote back word 0");
        expect_raw_word(1, 33, secded_encode(sram_mirror[3][0][1]), "scrubber wrote back word 33");
        expect_raw_word(2, 34, secded_encode(sram_mirror[5][0][2]), "scrubber wrote back word 34");
@@ -227,7 +246,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        mem_write(2, 5, secded_encode(sram_mirror[4][1][1]) ^ (128'h1 << 60), 1'b1);
        mem_read(2, 5, 1'b0, data, status);
        if (status[1:0] != 2'b01 || data[119:0] != sram_mirror[4][1][1])
-@@ -1815,6 +1915,7 @@
+@@ -1815,6 +1916,7 @@
        bit aborted;
        longint outputs_before;
        longint release_cycle;
@@ -235,7 +254,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
  
        bottom = random_coefs(6);
        top = random_coefs(6);
-@@ -1827,6 +1928,18 @@
+@@ -1827,6 +1929,18 @@
        send_random_packets(30, 20, 50);
        wait_cycles(400);
  
@@ -254,7 +273,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        // hresetn alone in mid-traffic
        reg_write(ADDR_THRESHOLD, 32'h5);
        for (int trial = 0; trial < 3; trial++) begin
-@@ -1892,6 +2005,7 @@
+@@ -1892,6 +2006,7 @@
        if (value[2:0] != 3'(CTRL_RUN | CTRL_SCRUB) && value[2:0] != 3'(CTRL_RUN))
          fail($sformatf("CTRL reads %h after a write cut by hresetn, neither old nor new", value));
        reg_write(ADDR_CTRL, CTRL_RUN | CTRL_SCRUB);
@@ -262,7 +281,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        wait_cycles(300);
  
        // DR-12: rst_core_n just before an edge with the input ready
-@@ -1911,8 +2025,10 @@
+@@ -1911,8 +2026,10 @@
        bus.rst_core_n = 1'b1;
        release_cycle = bus.cycle;
        @(negedge bus.hclk);
@@ -274,7 +293,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        first_access(1'b0, ADDR_ID, 32'h0, value, error);
        if (error || value != ID_VALUE) fail("ID not readable right after rst_core_n");
        wait_core_ready(400, "after rst_core_n");
-@@ -1920,6 +2036,8 @@
+@@ -1920,6 +2037,8 @@
          fail($sformatf("core_ready seen %0d cycles after the core reset",
                         bus.cycle - release_cycle));
        forget_staging();
@@ -283,7 +302,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
  
        // SRAMs kept across the core reset
        reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
-@@ -1941,11 +2059,215 @@
+@@ -1941,11 +2060,215 @@
        send_random_packets(5, 10, 40);
        wait_quiet(20000, 200, "stream after the core reset");
        expect_reg(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "nothing dropped after the core reset");
@@ -500,7 +519,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
      task run_bist_power();
        sample_queue_t bottom;
        sample_queue_t top;
-@@ -1959,6 +2281,7 @@
+@@ -1959,6 +2282,7 @@
        top = random_coefs(6);
        power_on_reset();
        clear_memory();
@@ -508,7 +527,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        command(CMD_SET_MEM_VALID);
        expect_reg(ADDR_STATUS, 32'h1 << STATUS_MEM_VALID, 32'h1 << STATUS_MEM_VALID,
                   "MEM_VALID set");
-@@ -1966,6 +2289,7 @@
+@@ -1966,6 +2290,7 @@
        // BIST with the array off
        run_bist("BIST with the array off", 1);
        expect_raw_word(0, 0, 128'h0, "BIST leaves zero words");
@@ -516,7 +535,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
  
        // DR-14: LOAD waits for MEM_VALID
        irq_mark();
-@@ -2046,6 +2370,8 @@
+@@ -2046,6 +2371,8 @@
        // uncorrectable word in the LOAD state, then LOAD_RETRY
        power.power_down(released);
        if (!released) fail("on_ack never fell");
@@ -525,7 +544,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        mem_write(1, 34, secded_encode(sram_mirror[3][0][2]) ^ (128'h1 << 9) ^ (128'h1 << 90), 1'b1);
        irq_mark();
        power.supply_on();
-@@ -2053,6 +2379,8 @@
+@@ -2053,6 +2380,8 @@
        expect_irq(IRQ_ECC_UNCORR, 2000, "uncorrectable word in LOAD");
        wait_cycles(100);
        expect_reg(ADDR_STATUS, 32'h7, 32'(STATE_LOAD), "LOAD stopped on an uncorrectable word");
@@ -534,7 +553,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        if (bus.pm_arr_on_ack) fail("on_ack high after a failed LOAD");
        write_part(3, 0, 2, sram_mirror[3][0][2]);
        command(CMD_LOAD_RETRY);
-@@ -2061,6 +2389,7 @@
+@@ -2061,6 +2390,7 @@
        load_all_mirror();
        send_random_packets(2, 20, 40);
        wait_quiet(20000, 200, "stream after LOAD_RETRY");
@@ -542,7 +561,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        irq_allowed = (32'h1 << IRQ_BIST_DONE) | (32'h1 << IRQ_LOAD_WAIT) | (32'h1 << IRQ_CUT) |
                      (32'h1 << IRQ_ECC_UNCORR) | (32'h1 << IRQ_DRAIN_DONE);
      endtask
-@@ -2356,6 +2685,7 @@
+@@ -2356,6 +2686,7 @@
      endtask
  
      task expect_repair_registers(logic [31:0] health, logic [31:0] uncorrectable, string label);
@@ -550,7 +569,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        expect_reg(ADDR_STRIKES0, 32'hFFFF_FFFF, 32'h10, {label, ": STRIKES0"});
        expect_reg(ADDR_STRIKES1, 32'h0000_FFFF, 32'h0, {label, ": STRIKES1"});
        expect_reg(ADDR_HEALTH0, 32'hFFFF_FFFF, health, {label, ": HEALTH0"});
-@@ -2411,10 +2741,18 @@
+@@ -2411,10 +2742,18 @@
        mem_write(0, address, secded_encode(sram_mirror[0][1][0]) ^ (128'h1 << 9) ^ (128'h1 << 70),
                  1'b1);
        irq_mark();
@@ -569,7 +588,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        switch_context(1, "switch to the upset context");
        expect_dirty(0, "ACTIVE_DIRTY after the stopped load");
  
-@@ -2426,9 +2764,11 @@
+@@ -2426,9 +2765,11 @@
        first_cycle = bus.cycle;
        wait_accepted(sb.accepted_beats + 100, 1000, "beats before the rewrite");
        reg_write(ADDR_CTRL, CTRL_RUN | CTRL_REWRITE);
@@ -583,7 +602,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        reg_write(ADDR_CTRL, CTRL_RUN);
  
        // The TRACKER_CLEAR of HEALTH_CLEAR names all six elements and repairs none, so E4 is
-@@ -2454,7 +2794,7 @@
+@@ -2454,7 +2795,7 @@
                         count_before, count_after));
        read_irqs(status);
        if (status[IRQ_DEMOTED]) fail("DEMOTED raised for the repaired upset");
@@ -592,7 +611,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
        clear_irqs(IRQ_ALL);
  
        // a coefficient that the reload brings back is still demoted at the second strike
-@@ -2482,7 +2822,7 @@
+@@ -2482,7 +2823,7 @@
        if (count_before < 1 || count_after < 1)
          fail($sformatf("model replay of the lasting fault gives counts %0d and %0d at the strike",
                         count_before, count_after));
@@ -601,7 +620,7 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
  
        // the set runs on as a compared pair
        demotion = 48'h10;
-@@ -2492,7 +2832,7 @@
+@@ -2492,7 +2833,7 @@
        wait_quiet(20000, 200, "compared pair after the demotion");
        if (sb.expectation(sb.packets[packet_index], current_config).outvotes[4] != 0)
          fail("model still outvotes the demoted E4");
