@@ -217,7 +217,7 @@ gate-selftest: $(TILE)/3_place.def
 # The checks that run on every landing (the README's test command)
 # Make starts the prerequisites of ci in the order listed, so the four function checks,
 # the longest jobs, take the four slots at once, and the tile's flow, the top's early
-# check, the model's self-test and the sequencer proof follow each other in the first slot
+# check, the model's self-test and the two mutant proofs follow each other in the first slot
 # that frees. No slot runs more than four threads, so CI asks for sixteen threads on the
 # fifteen cores.
 CI := $(BUILD)/ci
@@ -225,7 +225,8 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top
 
-ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant
+ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant \
+    prove-tile-mask-mutant
 	@echo "ci: every check passed"
 
 ci-function-array:

@@ -101,3 +101,57 @@ Weaknesses
 - The sequencer bench times ``pm_arr_on_req`` and ``pm_arr_pgood`` through one
   synchronizer in zero-delay simulation, so the edges are exact there but not
   for a real metastable sample.
+
+Follow-up: a proof for the mask and the simulator difference
+------------------------------------------------------------
+
+Both open points above were closed later the same day.
+
+The tile's ``dem_mask_q`` survivor is proved equivalent by ``make
+prove-tile-mask-mutant`` (``tests/cases/tile_mask_mutant``), which took 2 min 5 s
+on one thread::
+
+    successful proof by k-induction.           (97 s)
+    dem_mask_q[0] reset branch, proof: PASS
+    failed assertion ... at step 4             (27 s)
+    dem_mask_q[0] load branch, control: FAIL
+
+It is a k-induction of depth 3 on a miter of two tiles with shared inputs, from
+a start of zeros, in which every register but the mask and the switch's set
+registers is also compared. The context records and the multipliers' products
+are cut to free inputs shared by both copies, after the script has checked that
+neither depends on the mask; ``miter.sby`` states each assumption. The control
+inverts the same bit where the register loads ``ctl_dem_mask`` and fails at an
+output (``st_set_lost``) at step 4. Sign-off's own proof still gives up within
+its minute, so its draw keeps the mutant as a survivor, now proved equivalent.
+
+The simulator difference lay in the tile bench. It declared no time unit, and
+its clock waits ``#(low_ps * 1ps)``. Sign-off builds with 1ns/1ps, but the other
+simulator's default unit is 1 ns, so the waits rounded to zero, the clock
+toggled at time 0 for ever, non-blocking assignments never took effect, and
+every register stayed unknown. The judge compared with ``!=``, which is never
+true against an unknown, so every run passed, the self-tests included. The
+bench now declares 1ns/1ps and judges with ``!==``. That exposed one wrong
+expectation: the context store has no reset, so ``st_unchecked`` is unknown
+until the active context is written, and the bench's model now judges
+``st_set_lost`` and ``st_unchecked`` only once every record in use is written.
+Both simulators then give the same verdict on every run tried: the real RTL
+passes ``reset``, ``repair`` and ``random`` (seeds 1 and 2), ``+selftest=donor``
+and ``+selftest=reset`` fail, and the donor mutant fails ``repair`` and both
+random seeds. ``signoff run signoff/wight_tile.toml --only
+design,mutants,coverage`` with the fixed bench gave 29 of 30 mutants, 20 of 20
+control, 99.6% of lines and 99.1% of branches.
+
+A four-state run of the top's bench showed a related weakness in the locked
+top-level bench: its test for a blank SRAM compares with ``==``, so unknown
+words count as blank and the bench skips BIST, and the LOAD state's load then
+reads unknown words from contexts that the bench never wrote. ECC_CORR then
+reads unknown in the ``workload``, ``duplex``, ``triplex`` and ``ecc`` runs.
+Sign-off's simulator starts the SRAM models at zero, which are codewords, so
+its runs are not affected. The bench is locked and stays as it is; the ECO's
+bench patch compares with ``===``, and the interface now says that software
+must run BIST or write every word before the first SET_MEM_VALID. The same
+probe saw two of twenty random starts of the RTL stop at time 0 on an assertion
+of ``wight_stream_out``, which is guarded by the synchronized reset alone and
+fires on random state before the reset has acted; that was not investigated
+further.

@@ -1,4 +1,5 @@
 // Tile testbench at the tile's own ports, judged every cycle against a model of the interface
+`timescale 1ns/1ps
 module wight_tile_ports_tb;
 
   // formats
@@ -128,7 +129,9 @@ module wight_tile_ports_tb;
 
   // model: contexts and the records in use
   logic [119:0] store [NUM_CONTEXTS][3];
+  logic [3:0]   beats_written [NUM_CONTEXTS][3];
   logic [119:0] active [3];
+  bit           active_written;
   longint       status_quiet_until = 0;
 
   // model: data path
@@ -155,6 +158,7 @@ module wight_tile_ports_tb;
   logic [2:0]  pair_alarm;
   bit          set_lost;
   bit          unchecked;
+  bit          set_state_known;
   int          repair_left [6];
   bit          reset_seen;
   int          unjudged_cycles = 2;
@@ -360,6 +364,7 @@ module wight_tile_ports_tb;
     pair_alarm = '0;
     set_lost = 0;
     unchecked = 0;
+    set_state_known = 1;
   endtask
 
   // set state of the records in use under a mask
@@ -409,12 +414,16 @@ module wight_tile_ports_tb;
     bit            lost;
     bit            single;
     logic [119:0]  next_active [3];
+    bit            next_active_written;
 
     // the records in use follow the store one cycle later, reset or not
     for (int p = 0; p < 3; p++) next_active[p] = store[model_context][p];
+    next_active_written = (&beats_written[model_context][0]) && (&beats_written[model_context][1]) &&
+                          beats_written[model_context][2][0];
     if (beat_valid && beat_addr[3:2] != PART_COMMAND) begin
       if (beat_addr[1:0] == 2'd3) store[beat_addr[6:4]][beat_addr[3:2]][119:96] = beat_data[23:0];
       else store[beat_addr[6:4]][beat_addr[3:2]][32 * beat_addr[1:0] +: 32] = beat_data;
+      beats_written[beat_addr[6:4]][beat_addr[3:2]][beat_addr[1:0]] = 1'b1;
     end
 
     if (!rst_n) begin
@@ -424,6 +433,7 @@ module wight_tile_ports_tb;
       reset_seen = 1;
       model_reset();
       for (int p = 0; p < 3; p++) active[p] = next_active[p];
+      active_written = next_active_written;
       return;
     end
     reset_seen = 0;
@@ -543,6 +553,7 @@ module wight_tile_ports_tb;
     set_state(model_mask, lost, single);
     set_lost = lost;
     unchecked = single;
+    set_state_known = active_written;
 
     // input registers
     model_adv = ctl_adv;
@@ -553,10 +564,14 @@ module wight_tile_ports_tb;
     beat_addr = cfg_addr;
     beat_data = cfg_data;
     for (int p = 0; p < 3; p++) active[p] = next_active[p];
+    active_written = next_active_written;
   endtask
 
   // Link words are compared in full where the model knows them, else only the valid bit,
-  // because the interface gives no data for a MULACC result of an invalid slot.
+  // because the interface gives no data for a MULACC result of an invalid slot. The
+  // comparisons are case equalities, so an unknown output bit fails rather than passing.
+  // The context store has no reset, so the set state is judged only once every record in
+  // use has been written.
   task automatic judge();
     string       port_name = "NESW";
     logic [16:0] actual [4];
@@ -570,18 +585,18 @@ module wight_tile_ports_tb;
     end
     judged_cycles++;
     for (int p = 0; p < 4; p++) begin
-      if (actual[p][16] != port_word[p][16] || (port_known[p] && actual[p] != port_word[p])) begin
+      if (actual[p][16] !== port_word[p][16] || (port_known[p] && actual[p] !== port_word[p])) begin
         fail($sformatf("port %0s output %05h, expected %05h%0s", port_name.substr(p, p), actual[p],
                        port_word[p], port_known[p] ? "" : " (valid bit only)"));
       end
     end
-    if (st_outvote != outvote_pulse) fail($sformatf("st_outvote %06b, expected %06b", st_outvote, outvote_pulse));
-    if (st_dup_mismatch != mismatch_pulse) fail($sformatf("st_dup_mismatch %0b, expected %0b", st_dup_mismatch, mismatch_pulse));
-    if (st_demote_req != demote_request) fail($sformatf("st_demote_req %06b, expected %06b", st_demote_req, demote_request));
-    if (st_pair_alarm != pair_alarm) fail($sformatf("st_pair_alarm %03b, expected %03b", st_pair_alarm, pair_alarm));
-    if (cycle >= status_quiet_until) begin
-      if (st_set_lost != set_lost) fail($sformatf("st_set_lost %0b, expected %0b", st_set_lost, set_lost));
-      if (st_unchecked != unchecked) fail($sformatf("st_unchecked %0b, expected %0b", st_unchecked, unchecked));
+    if (st_outvote !== outvote_pulse) fail($sformatf("st_outvote %06b, expected %06b", st_outvote, outvote_pulse));
+    if (st_dup_mismatch !== mismatch_pulse) fail($sformatf("st_dup_mismatch %0b, expected %0b", st_dup_mismatch, mismatch_pulse));
+    if (st_demote_req !== demote_request) fail($sformatf("st_demote_req %06b, expected %06b", st_demote_req, demote_request));
+    if (st_pair_alarm !== pair_alarm) fail($sformatf("st_pair_alarm %03b, expected %03b", st_pair_alarm, pair_alarm));
+    if (cycle >= status_quiet_until && set_state_known) begin
+      if (st_set_lost !== set_lost) fail($sformatf("st_set_lost %0b, expected %0b", st_set_lost, set_lost));
+      if (st_unchecked !== unchecked) fail($sformatf("st_unchecked %0b, expected %0b", st_unchecked, unchecked));
     end
   endtask
 
@@ -926,9 +941,13 @@ module wight_tile_ports_tb;
     $display("[%0s] clk_core period %0.3f ns%0s", test_name, period_ns,
              (selftest != "") ? $sformatf(", self-test %0s", selftest) : "");
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      for (int p = 0; p < 3; p++) store[c][p] = '0;
+      for (int p = 0; p < 3; p++) begin
+        store[c][p] = '0;
+        beats_written[c][p] = '0;
+      end
     end
     for (int p = 0; p < 3; p++) active[p] = '0;
+    active_written = 0;
     model_reset();
     reset_seen = 1;
     fork
