@@ -146,7 +146,9 @@ A four-state run of the top's bench showed a related weakness in the locked
 top-level bench: its test for a blank SRAM compares with ``==``, so unknown
 words count as blank and the bench skips BIST, and the LOAD state's load then
 reads unknown words from contexts that the bench never wrote. ECC_CORR then
-reads unknown in the ``workload``, ``duplex``, ``triplex`` and ``ecc`` runs.
+reads unknown in the ``workload``, ``duplex``, ``triplex`` and ``ecc`` runs
+(``tests/cases/four_state_ecc_corr`` holds the probe that traced it, a second top
+beside the bench).
 Sign-off's simulator starts the SRAM models at zero, which are codewords, so
 its runs are not affected. The bench is locked and stays as it is; the ECO's
 bench patch compares with ``===``, and the interface now says that software
