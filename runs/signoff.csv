@@ -37,6 +37,25 @@ wight_array_w64,setup_slack_ns,0.057916
 wight_array_w64,synth_cells,19419
 wight_array_w64,timed_endpoints,35120
 wight_array_w64,wire_length_um,372837
+wight_array_w64-eco,bench_cycles,6005
+wight_array_w64-eco,bench_duplex_macs_per_cycle,24
+wight_array_w64-eco,bench_macs_per_cycle,48
+wight_array_w64-eco,bench_steady_end_ns,5146
+wight_array_w64-eco,bench_steady_start_ns,2801
+wight_array_w64-eco,bench_triplex_macs_per_cycle,16
+wight_array_w64-eco,cell_area_um2,3854.28
+wight_array_w64-eco,core_area_um2,89244.5
+wight_array_w64-eco,die_area_um2,90691.2
+wight_array_w64-eco,excepted_endpoints,3572
+wight_array_w64-eco,exceptions,16
+wight_array_w64-eco,hold_slack_ns,0.005313
+wight_array_w64-eco,max_delays_ns,13.443
+wight_array_w64-eco,period_ns,0.943
+wight_array_w64-eco,power_mw,147.99
+wight_array_w64-eco,setup_slack_ns,0.007214
+wight_array_w64-eco,synth_cells,19558
+wight_array_w64-eco,timed_endpoints,35270
+wight_array_w64-eco,wire_length_um,380804
 wight_tile,bench_cycles,6005
 wight_tile,bench_duplex_macs_per_cycle,24
 wight_tile,bench_macs_per_cycle,48
