@@ -17,9 +17,11 @@ ECO_SDC := constraints/wight_array/func.sdc
 ECO_SDCS := $(wildcard constraints/wight_array/*.sdc)
 ECO_PICTURE := doc/pictures/wight_array_w64_eco.png
 
-# the patched copy of the sources, benches, model and documents
-ECO_TREES := rtl tb model doc
-ECO_TREE_FILES := $(filter-out doc/pictures/%,$(sort $(foreach tree,$(ECO_TREES),$(shell find $(tree) -type f -not -name "*.png" 2>/dev/null))))
+# the patched copy of the sources, benches, model and the two documents that the design names
+# or the patch changes
+ECO_TREES := rtl tb model
+ECO_DOCS := doc/spec.rst doc/interface.rst
+ECO_TREE_FILES := $(sort $(foreach tree,$(ECO_TREES),$(shell find $(tree) -type f 2>/dev/null)) $(ECO_DOCS))
 ECO_TOP_RTL := rtl/wight_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(ECO_TOP_RTL))
 
@@ -29,9 +31,10 @@ $(ECO)/src.stamp: $(ECO_TREE_FILES) $(ECO_PATCHES) FORCE
 	$(call stamp,)
 
 $(ECO_SRC)/patched: $(ECO)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/ && rm -rf $(ECO_SRC)/doc/pictures
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/doc
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	cp $(ECO_DOCS) $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	cp $< $@
 
 # The patched files change with the stamp, which names the content of the originals and
