@@ -166,6 +166,7 @@ ECO_CHECK_TARGETS := check-flat-timing check-clock check-utilization check-slvt 
   sim-bist-halves
 ECO_CHECKS := $(BUILD)/checks_w64_eco
 ECO_OVERRIDES := VARIANT=w64 TOP_SIGNOFF=$(ECO_SIGNOFF) CHECKS=$(ECO_CHECKS) TOP_RTL="$(ECO_RTL)" \
+  TILE_RTL="$(addprefix $(ECO_SRC)/,$(TILE_RTL))" \
   HANDOFF=$(BUILD)/handoff_w64_eco HANDOFF_TOP_GDS=$(ECO)/6_final.gds -o $(ECO_SIGNOFF)/report.json
 
 checks-eco: $(ECO_SIGNOFF)/report.json
