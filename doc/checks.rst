@@ -26,6 +26,16 @@ checks`` runs both levels' whole sign-off first where it is missing or out of
 date; a check run alone reads what is there. With ``VARIANT=w64`` the checks
 judge the derivative ``wight_array_w64`` from ``build/top_w64/signoff_full``
 and write to ``build/checks_w64``.
+``make checks-eco`` runs the same checks, with the derivative's settings, on
+the release 1.2 ECO's layout from ``build/eco/signoff_full``, with the patched
+RTL where a check simulates the RTL, and writes to ``build/checks_w64_eco``. It
+makes the ECO's whole sign-off run first and then holds it as it is. Two checks
+belong to the ECO alone: ``make check-eco-except`` holds the configuration's
+frozen exceptions to the patch's report, and ``make check-eco-patch`` compares
+the final layout's netlist with the new synthesis at every register, clock gate
+enable, macro input and output over the patch's random patterns, and shows that
+the unpatched layout differs. Each is seen to fail on a bad input
+(``tests/cases/eco_except`` and the unpatched layout).
 
 Checks
 ======

@@ -14,7 +14,45 @@ release       commit      what it holds
                           the array's registers, tests for the surviving
                           mutants, corrected documents
 1.1           8166123     the derivative ``wight_array_w64``, signed off
+1.2           RELEASE     ECC_ADDR on ``wight_array_w64``, a functional ECO
+                          of the signed-off layout of 1.1
 ============  ==========  ==================================================
+
+Release 1.2
+===========
+
+Release 1.2 is commit RELEASE. It adds the register ECC_ADDR (0x058) to
+``wight_array_w64``: the SRAM and word of the first uncorrectable context word
+that a load, rewrite or scrub found, with VALID and OVERRUN, so that software
+can read the word back through MEM_CMD and repair it. The interface document's
+derivative section specifies it. A user checks out RELEASE and runs ``make
+signoff-w64``, which builds the tile, release 1.1 of the derivative and then the
+ECO, runs the whole sign-off of each and the project's checks on both the
+derivative's and the ECO's layout; ``make handoff-eco`` builds the ECO's views.
+
+The change is a functional ECO on the signed-off layout of release 1.1, kept in
+``eco/``: patches of the RTL, the interface and the bench with its model, a
+synthesis of the patched RTL, and a layout stage that imports the cones of the
+changed registers into the routed database. The released ``wight_array`` and
+release 1.1 of the derivative build as before from their own sources. The ECO
+keeps the ports, pins, pin order, outline and bumps, and every start cell in its
+place; it adds 348 cells, removes 141 and reroutes 2,865 nets, and lengthens
+scan chain 4 by 25 flip-flops.
+
+Verdicts: ``wight_array_w64-eco`` SIGNOFF PASS with 30 checks passed, frozen,
+equiv, rtl, levels and goals among them, setup +7.2 ps at SS and hold +5.3 ps at
+FF (``runs/2026-12-22-eco-ecc-addr.rst``). ``signoff run --release`` of the
+ECO's configuration also ended SIGNOFF PASS, and ``runs/signoff.csv`` holds its
+figures. ``make signoff-w64`` on a clean clone of 5e16edd gave the same verdicts
+and figures, and every project check passed there except the array-off cut runs
+on RTL, which failed on a fault of the ECO's check rule that commit 0f10b4a
+mends; the runs then passed on that build. ``make handoff-eco`` built and read
+back the ECO's views from the clean build.
+
+Open for release 1.2: setup keeps 7.2 ps at SS on the priority select of the
+channels' addresses, against 57.9 ps in release 1.1; the CI time with the ECO's
+function checks and the tile's mask proof was not measured again; paths
+through the SRAM halves remain estimates.
 
 Release 1.1
 ===========

@@ -207,3 +207,30 @@ capacity; the detailed router then ended with no violation.
      -
      - 0
      - 3,827 um², 50.8%
+   * - `2026-12-22-make-signoff-after-derivative <2026-12-22-make-signoff-after-derivative.rst>`_
+       (release 1.0.1's design from a clean clone of e989308)
+     - ECO, signed-off timing
+     - +91.8
+     - 0
+     - +5.1
+     -
+     - 0
+     - 3,763 um², 27.1%
+   * - `2026-12-22-eco-ecc-addr <2026-12-22-eco-ecc-addr.rst>`_
+       (release 1.2, run 1: cones matched on values alone)
+     - patched layout, sign-off parasitics
+     - -348.5
+     -
+     -
+     -
+     -
+     -
+   * - `2026-12-22-eco-ecc-addr <2026-12-22-eco-ecc-addr.rst>`_
+       (release 1.2, run 5: SIGNOFF PASS)
+     - ECO, signed-off timing
+     - +7.2
+     - 0
+     - +5.3
+     -
+     - 0
+     - 3,854 um², 51.0%

@@ -28,7 +28,9 @@ empty `build/`: both levels to GDS, their whole sign-off runs and `make -k check
 (`runs/2026-12-21-rtl-freeze.rst`).
 
 The derivative `wight_array_w64`, whose context memories are each two 256x64 halves, is
-signed off (release 1.1, described below and built by `make signoff-w64`).
+signed off (release 1.1, described below and built by `make signoff-w64`). Release 1.2
+adds the register ECC_ADDR to the derivative as a functional ECO on its signed-off layout,
+also signed off (described below).
 
 ## Targets and results
 
@@ -106,6 +108,56 @@ that run's.
 | mutants caught | sign-off's draw | 29 of 30 (control 20 of 20); the survivor is the released top's, proved equivalent | sign-off mutants |
 | top cells | about 17,000 | 19,419 synthesized, 24,888 placed | sign-off |
 
+## Release 1.2: ECC_ADDR on the derivative, as a functional ECO
+
+![The derivative's strip after the ECO: start cells grey, SRAM halves and tiles blue, the ECO's added cells red](doc/pictures/wight_array_w64_eco.png)
+
+Release 1.2 adds one register to `wight_array_w64`: ECC_ADDR at 0x058 holds the SRAM and
+word of the first uncorrectable context word that a load, rewrite or scrub found, with
+VALID and OVERRUN (`doc/interface.rst`, derivative section). The derivative's base is
+frozen, so the change is a functional ECO on its signed-off routed database (`eco/`, which
+also describes it): patches of the RTL, the interface and the bench with the model, a
+synthesis of the patched RTL, and a scripted stage that imports the changed registers' cones
+into the routed layout, places the new cells with every start cell locked, stitches the new
+flip-flops into strip scan chain 4, hangs them on flop-tap clock leaves, routes
+incrementally, repairs only what sign-off's extraction misses, fills and streams out.
+`wight_array` and release 1.1 keep their sources and verdicts, and `make signoff-w64` builds
+the tile, release 1.1 and then the ECO.
+
+The ECO's configuration `signoff/wight_array_w64_eco.toml` (name `wight_array_w64-eco`)
+includes the derivative's locked limits unchanged and keeps ports, pins, pin order, outline,
+placement and the clock tree frozen against the derivative's `6_final`, with exceptions only
+for the 141 gates that the patch replaces and its 25 new flip-flops (`make check-eco-except`
+holds them to the patch). Its sign-off run ends SIGNOFF PASS with 30 checks passed, frozen,
+equiv, rtl, levels and goals among them (`runs/2026-12-22-eco-ecc-addr.rst`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| ECO cells added (`cells_added`) | <= 372 (patch 248 and half again for buffers) | 348 | sign-off frozen |
+| start cells moved (`cells_moved`) | 0 | 0 | sign-off frozen |
+| cells removed (`cells_removed`) | <= 141 (the patch's replaced gates) | 141 | sign-off frozen |
+| nets rerouted (`nets_rerouted`) | <= 3,200 (four times the 780 nets with new pins) | 2,865 | sign-off frozen |
+| ports, pins, pin order, outline, clock tree | unchanged but the listed exceptions | unchanged | sign-off frozen |
+| top timing, every mode at SS, TT and FF | slack >= 0 | setup +7.2 ps (through the new report registers), hold +5.3 ps at FF | sign-off |
+| static IR drop | top 2.0% | VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% at 148.0 mW | sign-off ir |
+| mutants caught | sign-off's draw | 29 of 30 (control 20 of 20); the survivor is the sequencer's, proved equivalent | sign-off mutants |
+| coverage | 90% | 98.2% of lines, 96.2% of branches | sign-off coverage |
+| top cells | about 17,000 | 19,558 synthesized, 25,095 placed | sign-off |
+| flat timing across the hierarchy | slack >= 0 | setup +7.1 ps at SS, hold +5.3 ps at FF | `make checks-eco` |
+| clk_core skew and insertion | <= 100 ps; 600 ps | 56.7 ps, 3.5 ps between neighbouring tiles; 596.7 ps | `make checks-eco` |
+| top utilization over the strip | 52% | 51.0% | `make checks-eco` |
+| SLVT share | <= 32% | 9.9% (top 9.1%) | `make checks-eco` |
+| every tile-to-top net clamped | all 196 | 196 of 196 | `make checks-eco` |
+| scan chains | every chain shifts | 12 of 12, chain 4 of the strip 1,724 flip-flops (was 1,699) | `make checks-eco` |
+| memory BIST | a stuck cell found in each half | each of the eight halves, on the patched RTL and the final netlist | `make checks-eco` |
+| array off and cuts | nothing unknown | 0 outputs, 0 registers, 0 control outputs, after a cut in each of the seven sequencer states, on the final netlist and the patched RTL | `make checks-eco` |
+| hand-off views | each read back | GDS, LEF, Liberty, netlists, SPEF, SDC and UPF of both levels, no read-back miss | `make handoff-eco` |
+
+`make signoff-w64` on a clean clone of commit 5e16edd gave the same three verdicts and
+figures in 104 min, with every check passing except the array-off cut runs on RTL, which
+failed to compile from a package-order fault of the ECO's check rule. Commit 0f10b4a mends
+the rule, and those runs then passed on the same build (`runs/2026-12-22-eco-ecc-addr.rst`).
+
 ## Building and testing
 
 The test command, which CI runs from `.ci/run`, is
@@ -122,8 +174,12 @@ command; each step builds what it reads, and a sign-off run is redone when the c
 of what it reads changes. Besides each design's own testbench, sign-off runs two extra
 benches, a tile-level bench on the tile's ports (`tb/wight_tile_ports_tb.sv`) and the
 sequencer's timing runs (`tb/sequencer_timing_tb.sv`); they count for mutants and
-coverage but not at a release. `make prove-sequencer-mutant` proves the top's surviving
-mutant equivalent.
+coverage but not at a release. `make prove-sequencer-mutant` and `make
+prove-tile-mask-mutant` prove the top's and the tile's surviving mutants equivalent. CI also
+runs the release 1.2 ECO's function checks on its patched sources, bench and model.
+`make signoff-w64` builds the tile, the derivative and its ECO and signs off each, with the
+project's checks on both layouts (`make checks-eco` for the ECO's), and `make handoff-eco`
+builds and reads back the ECO's hand-off views.
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) under `build/handoff/` and reads each one back (the integration
 notes list them).
@@ -144,6 +200,7 @@ link to a folder under /var/cache.
 | `tb/` | the top-level testbench (`tb/run.sh` runs it alone) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts |
+| `eco/` | the release 1.2 functional ECO of `wight_array_w64`: patches, make rules, patch and layout scripts |
 | `upf/` | power intent of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks |
