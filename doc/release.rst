@@ -14,18 +14,18 @@ release       commit      what it holds
                           the array's registers, tests for the surviving
                           mutants, corrected documents
 1.1           8166123     the derivative ``wight_array_w64``, signed off
-1.2           RELEASE     ECC_ADDR on ``wight_array_w64``, a functional ECO
+1.2           383f048     ECC_ADDR on ``wight_array_w64``, a functional ECO
                           of the signed-off layout of 1.1
 ============  ==========  ==================================================
 
 Release 1.2
 ===========
 
-Release 1.2 is commit RELEASE. It adds the register ECC_ADDR (0x058) to
+Release 1.2 is commit 383f048. It adds the register ECC_ADDR (0x058) to
 ``wight_array_w64``: the SRAM and word of the first uncorrectable context word
 that a load, rewrite or scrub found, with VALID and OVERRUN, so that software
 can read the word back through MEM_CMD and repair it. The interface document's
-derivative section specifies it. A user checks out RELEASE and runs ``make
+derivative section specifies it. A user checks out 383f048 and runs ``make
 signoff-w64``, which builds the tile, release 1.1 of the derivative and then the
 ECO, runs the whole sign-off of each and the project's checks on both the
 derivative's and the ECO's layout; ``make handoff-eco`` builds the ECO's views.

@@ -122,7 +122,7 @@ into the routed layout, places the new cells with every start cell locked, stitc
 flip-flops into strip scan chain 4, hangs them on flop-tap clock leaves, routes
 incrementally, repairs only what sign-off's extraction misses, fills and streams out.
 `wight_array` and release 1.1 keep their sources and verdicts, and `make signoff-w64` builds
-the tile, release 1.1 and then the ECO.
+the tile, release 1.1 and then the ECO. Release 1.2 is commit 383f048 (`doc/release.rst`).
 
 The ECO's configuration `signoff/wight_array_w64_eco.toml` (name `wight_array_w64-eco`)
 includes the derivative's locked limits unchanged and keeps ports, pins, pin order, outline,
