@@ -50,9 +50,9 @@ mends; the runs then passed on that build. ``make handoff-eco`` built and read
 back the ECO's views from the clean build.
 
 Open for release 1.2: setup keeps 7.2 ps at SS on the priority select of the
-channels' addresses, against 57.9 ps in release 1.1; the CI time with the ECO's
-function checks and the tile's mask proof was not measured again; paths
-through the SRAM halves remain estimates.
+channels' addresses, against 57.9 ps in release 1.1; paths through the SRAM
+halves remain estimates. CI with the ECO's function checks and the tile's mask
+proof took 13 min on a clean clone of 0f10b4a.
 
 Release 1.1
 ===========

@@ -36,6 +36,8 @@ This folder holds the whole change:
      - the layout stages
    * - ``check_except.py``
      - the frozen exceptions against the patch
+   * - ``picture.py``
+     - the picture of the strip with the ECO's cells
 
 The sign-off configuration is ``signoff/wight_array_w64_eco.toml``. It includes
 the derivative's locked limits unchanged, under the name

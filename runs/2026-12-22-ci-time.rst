@@ -15,3 +15,18 @@ early check, the model's self-test and the sequencer proof.
 The run shared the machine with two whole sign-off runs of the derivative
 (eight threads between them), so it was slower than it would be alone. Release
 1.0's CI took 12 min 22 s with three slots.
+
+With the release 1.2 ECO's function checks and the tile's mask proof
+---------------------------------------------------------------------
+
+CI now also runs the ECO's lock, design, bench, mutant and coverage checks on
+its patched copy (``ci-function-eco``, after ``make eco-sources``) and ``make
+prove-tile-mask-mutant``. ``.ci/run`` ran on a clean clone of commit 0f10b4a,
+``build/`` linked to an empty folder under /var/cache, with an empty
+environment but PATH and HOME unset, on an otherwise idle machine::
+
+    ci: every check passed
+    real    13m0.420s
+
+The four function checks take the four slots, and the flow checks and the two
+proofs follow in the first slot that frees.
