@@ -22,8 +22,8 @@ With the release 1.2 ECO's function checks and the tile's mask proof
 CI now also runs the ECO's lock, design, bench, mutant and coverage checks on
 its patched copy (``ci-function-eco``, after ``make eco-sources``) and ``make
 prove-tile-mask-mutant``. ``.ci/run`` ran on a clean clone of commit 0f10b4a,
-``build/`` linked to an empty folder under /var/cache, with an empty
-environment but PATH and HOME unset, on an otherwise idle machine::
+``build/`` linked to an empty folder under /var/cache, in an environment
+that held only PATH, with HOME empty, on an otherwise idle machine::
 
     ci: every check passed
     real    13m0.420s
