@@ -13,3 +13,10 @@ $(SIM_TOOL) sim $(foreach top,$(1),--top $(top)) $(foreach parameter,$(5),-G $(p
   --threads $(THREADS) --build-threads $(THREADS) -nospecify \
   $(3) $(foreach library,$(4),-v $(library)) $(6) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
+
+# The top's bench gives no time unit, so its runs take sign-off's.
+SIM_TIMESCALE := --timescale 1ns/1ps
+
+# A start from random register values in every instance of one module, one draw for each seed
+# $(call sim_random_start,module,seed)
+sim_random_start = --two-state=random:$(2) --two-state-module $(1)
