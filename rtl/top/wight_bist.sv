@@ -185,10 +185,18 @@ module wight_bist (
   end
 `endif
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(start && busy));
     end
   end
+`endif
 
 endmodule

@@ -440,12 +440,20 @@ module wight_ctx_channel (
     end
   end
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(job_start && job_active));
       assert (!(mem_start && mem_pending));
       assert (!(hold_q && !bist_hold && (state != S_IDLE)));
     end
   end
+`endif
 
 endmodule

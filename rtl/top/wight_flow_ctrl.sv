@@ -466,13 +466,21 @@ module wight_flow_ctrl #(
     end
   end
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(commit && flush_step));
       assert (!((mode == M_CLEAR) && (adv_q != 4'd0)));
       assert (!(closing_pending && (commit || flush_step)));
       assert (!(flush_close && commit));
     end
   end
+`endif
 
 endmodule

@@ -187,10 +187,18 @@ module wight_load_ctrl #(
     end
   end
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(job_start && (channel_busy != 4'd0)));
     end
   end
+`endif
 
 endmodule

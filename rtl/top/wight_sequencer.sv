@@ -223,11 +223,19 @@ module wight_sequencer (
   assign load_pending = (state == SEQ_LOAD) && !load_failed;
   assign drain_left = (state == SEQ_DRAIN) && (state_next != SEQ_DRAIN);
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!clamp_release || (state == SEQ_RUN) || (state == SEQ_DRAIN));
       assert (!arr_alive || (state != SEQ_OFF));
     end
   end
+`endif
 
 endmodule

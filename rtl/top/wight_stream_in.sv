@@ -151,11 +151,19 @@ module wight_stream_in (
 
   assign commit_word = pipe_q[3];
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(capture_valid && !pop && count == 3'd4));
       assert (!(commit && (!head_valid || discarding)));
     end
   end
+`endif
 
 endmodule

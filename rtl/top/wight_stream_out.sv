@@ -269,13 +269,23 @@ module wight_stream_out (
     end
   end
 
+  // The checks wait for a first reset. In a run from random register values the synchronized
+  // reset can still be high on the first edge, because a reset input held low from time 0 gives
+  // the synchronizer no falling edge.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!((tlast_push || tlast_push_q) && closing_pending));
       assert (!((|lane_push) && closing_pending));
       assert (!(m_axis_tvalid && !m_axis_tready && skid_valid && pop));
       assert (!(truncate && !hold_output));
     end
   end
+`endif
 
 endmodule

@@ -48,12 +48,20 @@ module wight_tlast_fifo (
     end
   end
 
+  // checks from the first reset on, as in wight_stream_out
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 8'd128));
       assert (!(pop && count == 8'd0));
       assert (!(truncate && (push || pop || drop_count > count)));
     end
   end
+`endif
 
 endmodule
