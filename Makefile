@@ -193,6 +193,7 @@ clean-tile:
 # The project's own checks across levels, and formal proofs on the RTL
 -include scripts/checks.mk
 -include scripts/proofs.mk
+-include scripts/spares.mk
 
 # Gates on a placed level: no constraint that matches nothing, every supply pin on its net,
 # every macro legal
