@@ -224,10 +224,10 @@ gate-selftest: $(TILE)/3_place.def
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top ci-spares
 
 ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant \
-    prove-tile-mask-mutant
+    prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest check-spares-selftest
 	@echo "ci: every check passed"
 
 ci-function-array:
@@ -242,6 +242,13 @@ ci-function-w64:
 # the release 1.2 ECO's patched sources, bench and model
 ci-function-eco: eco-sources
 	signoff run signoff/wight_array_w64_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_eco
+
+# The release 1.3 spare configurations read the same sources as the tile's and the ECO's,
+# whose benches, mutants and coverage run above, so here they are read and their design
+# checked.
+ci-spares: eco-sources
+	signoff run signoff/wight_tile_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile_spares
+	signoff run signoff/wight_array_w64_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/signoff_strip_spares
 
 # the tile through placement with its gates, checks and proof
 ci-flow: early-tile equiv-tile gate-tile gate-selftest check-tile
@@ -264,7 +271,7 @@ ci-model:
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks,
 # for the released top, and for the derivative wight_array_w64 on the same tile with its
-# release 1.2 ECO
+# release 1.2 ECO and the release 1.3 spares
 .PHONY: signoff signoff-w64
 
 signoff:
@@ -278,9 +285,14 @@ signoff-w64:
 	$(MAKE) VARIANT=w64 -k checks
 	$(MAKE) signoff-eco
 	$(MAKE) -k checks-eco
+	$(MAKE) signoff-spares
+	$(MAKE) -k checks-spares
 
 # Hand-off views for chip integration
 -include flow/handoff/handoff.mk
 
 # The functional ECO of the derivative, release 1.2
 -include eco/eco.mk
+
+# Spare cells on the tile and the strip, release 1.3
+-include spares/spares.mk

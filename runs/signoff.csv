@@ -74,3 +74,21 @@ wight_tile,setup_slack_ns,0.023165
 wight_tile,synth_cells,23177
 wight_tile,timed_endpoints,14468
 wight_tile,wire_length_um,178978
+wight_tile_spares,bench_cycles,6005
+wight_tile_spares,bench_duplex_macs_per_cycle,24
+wight_tile_spares,bench_macs_per_cycle,48
+wight_tile_spares,bench_steady_end_ns,5146
+wight_tile_spares,bench_steady_start_ns,2801
+wight_tile_spares,bench_triplex_macs_per_cycle,16
+wight_tile_spares,cell_area_um2,3999.85
+wight_tile_spares,core_area_um2,7005.69
+wight_tile_spares,die_area_um2,7371.94
+wight_tile_spares,excepted_endpoints,0
+wight_tile_spares,exceptions,4
+wight_tile_spares,hold_slack_ns,0.008583
+wight_tile_spares,period_ns,0.943
+wight_tile_spares,power_mw,11.0436
+wight_tile_spares,setup_slack_ns,0.023164
+wight_tile_spares,synth_cells,23177
+wight_tile_spares,timed_endpoints,14468
+wight_tile_spares,wire_length_um,179181

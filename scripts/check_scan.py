@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(R|L|SL)\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)", re.M)
 
 
 def read(path):
@@ -26,8 +26,14 @@ def chains(log, count):
 
 
 tile_log, top_log, tile_netlist, top_netlist, figures_file = sys.argv[1:6]
-tile_flops = len(SCAN_FLOP.findall(read(tile_netlist)))
-top_flops = len(SCAN_FLOP.findall(read(top_netlist)))
+# Spare flip-flops have every input tied and stand on no chain, so they are counted apart.
+tile_names = SCAN_FLOP.findall(read(tile_netlist))
+top_names = SCAN_FLOP.findall(read(top_netlist))
+tile_spares = sum(name.lstrip("\\").startswith("spare_") for name in tile_names)
+top_spares = sum(name.lstrip("\\").startswith("spare_") for name in top_names)
+tile_flops = len(tile_names) - tile_spares
+top_flops = len(top_names) - top_spares
+print(f"spare flip-flops, on no chain: {tile_spares} a tile, {top_spares} in the top")
 tile = chains(tile_log, 4)
 top = chains(top_log, 8)
 
@@ -56,6 +62,7 @@ figures = {
     "scan_chain_lengths": ",".join(str(length) for length, _, _ in tile + top),
     "scan_chain_inversions": ",".join(str(inverted) for _, inverted, _ in tile + top),
     "scan_flops_unchained": unchained,
+    "scan_spare_flops": 8 * tile_spares + top_spares,
     "scan_misses": len(misses),
 }
 Path(figures_file).write_text("".join(f"{key} {value}\n" for key, value in figures.items()))
