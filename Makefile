@@ -227,7 +227,8 @@ SIGNOFF_CORES ?= 4
 .PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top ci-spares
 
 ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant \
-    prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest check-spares-selftest
+    prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest check-spares-selftest \
+    check-scan-spares-selftest
 	@echo "ci: every check passed"
 
 ci-function-array:

@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\(([^;]*)\);", re.M)
+SPARE = re.compile(r"^spare_(\d+)_")
 
 
 def read(path):
@@ -25,14 +26,26 @@ def chains(log, count):
     return [found[chain] for chain in range(count)]
 
 
+# A spare flip-flop has its clock, data, scan enable and scan input on its own site's tie
+# net and stands on no chain, so it is counted apart. One that a fix has put to use counts as
+# a scan flip-flop again.
+def scan_flops(netlist):
+    flops = 0
+    spares = 0
+    for name, pins in SCAN_FLOP.findall(read(netlist)):
+        site = SPARE.match(name.lstrip("\\"))
+        connections = dict(re.findall(r"\.(\w+)\(\s*([^\s()]+)\s*\)", pins))
+        tie = f"spare_{site.group(1)}_tie_lo" if site else None
+        if site and all(connections.get(pin) == tie for pin in ("CLK", "D", "SE", "SI")):
+            spares += 1
+        else:
+            flops += 1
+    return flops, spares
+
+
 tile_log, top_log, tile_netlist, top_netlist, figures_file = sys.argv[1:6]
-# Spare flip-flops have every input tied and stand on no chain, so they are counted apart.
-tile_names = SCAN_FLOP.findall(read(tile_netlist))
-top_names = SCAN_FLOP.findall(read(top_netlist))
-tile_spares = sum(name.lstrip("\\").startswith("spare_") for name in tile_names)
-top_spares = sum(name.lstrip("\\").startswith("spare_") for name in top_names)
-tile_flops = len(tile_names) - tile_spares
-top_flops = len(top_names) - top_spares
+tile_flops, tile_spares = scan_flops(tile_netlist)
+top_flops, top_spares = scan_flops(top_netlist)
 print(f"spare flip-flops, on no chain: {tile_spares} a tile, {top_spares} in the top")
 tile = chains(tile_log, 4)
 top = chains(top_log, 8)

@@ -155,7 +155,7 @@ sources.VSS = [["M9", 14.420, 62.260], ["M9", 14.420, 66.260], ["M9", 14.420, 70
 sources.VDD_ARR = [["M9", 9.628, 112.260], ["M9", 9.628, 116.260], ["M9", 9.628, 120.260], ["M9", 9.628, 124.260], ["M9", 19.213, 112.260], ["M9", 19.213, 116.260], ["M9", 19.213, 120.260], ["M9", 19.213, 124.260], ["M9", 9.628, 212.260], ["M9", 9.628, 216.260], ["M9", 9.628, 220.260], ["M9", 9.628, 224.260], ["M9", 19.213, 212.260], ["M9", 19.213, 216.260], ["M9", 19.213, 220.260], ["M9", 19.213, 224.260], ["M9", 57.556, 62.260], ["M9", 57.556, 66.260], ["M9", 57.556, 70.260], ["M9", 57.556, 74.260], ["M9", 67.141, 62.260], ["M9", 67.141, 66.260], ["M9", 67.141, 70.260], ["M9", 67.141, 74.260], ["M9", 57.556, 162.260], ["M9", 57.556, 166.260], ["M9", 57.556, 170.260], ["M9", 57.556, 174.260], ["M9", 67.141, 162.260], ["M9", 67.141, 166.260], ["M9", 67.141, 170.260], ["M9", 67.141, 174.260], ["M9", 105.484, 112.260], ["M9", 105.484, 116.260], ["M9", 105.484, 120.260], ["M9", 105.484, 124.260], ["M9", 115.069, 112.260], ["M9", 115.069, 116.260], ["M9", 115.069, 120.260], ["M9", 115.069, 124.260], ["M9", 105.484, 212.260], ["M9", 105.484, 216.260], ["M9", 105.484, 220.260], ["M9", 105.484, 224.260], ["M9", 115.069, 212.260], ["M9", 115.069, 216.260], ["M9", 115.069, 220.260], ["M9", 115.069, 224.260], ["M9", 162.997, 62.260], ["M9", 162.997, 66.260], ["M9", 162.997, 70.260], ["M9", 162.997, 74.260], ["M9", 162.997, 162.260], ["M9", 162.997, 166.260], ["M9", 162.997, 170.260], ["M9", 162.997, 174.260], ["M9", 210.925, 112.260], ["M9", 210.925, 116.260], ["M9", 210.925, 120.260], ["M9", 210.925, 124.260], ["M9", 210.925, 212.260], ["M9", 210.925, 216.260], ["M9", 210.925, 220.260], ["M9", 210.925, 224.260], ["M9", 258.853, 62.260], ["M9", 258.853, 66.260], ["M9", 258.853, 70.260], ["M9", 258.853, 74.260], ["M9", 268.439, 62.260], ["M9", 268.439, 66.260], ["M9", 268.439, 70.260], ["M9", 268.439, 74.260], ["M9", 258.853, 162.260], ["M9", 258.853, 166.260], ["M9", 258.853, 170.260], ["M9", 258.853, 174.260], ["M9", 268.439, 162.260], ["M9", 268.439, 166.260], ["M9", 268.439, 170.260], ["M9", 268.439, 174.260], ["M9", 306.781, 112.260], ["M9", 306.781, 116.260], ["M9", 306.781, 120.260], ["M9", 306.781, 124.260], ["M9", 316.367, 112.260], ["M9", 316.367, 116.260], ["M9", 316.367, 120.260], ["M9", 316.367, 124.260], ["M9", 306.781, 212.260], ["M9", 306.781, 216.260], ["M9", 306.781, 220.260], ["M9", 306.781, 224.260], ["M9", 316.367, 212.260], ["M9", 316.367, 216.260], ["M9", 316.367, 220.260], ["M9", 316.367, 224.260], ["M9", 354.709, 62.260], ["M9", 354.709, 66.260], ["M9", 354.709, 70.260], ["M9", 354.709, 74.260], ["M9", 364.295, 62.260], ["M9", 364.295, 66.260], ["M9", 364.295, 70.260], ["M9", 364.295, 74.260], ["M9", 354.709, 162.260], ["M9", 354.709, 166.260], ["M9", 354.709, 170.260], ["M9", 354.709, 174.260], ["M9", 364.295, 162.260], ["M9", 364.295, 166.260], ["M9", 364.295, 170.260], ["M9", 364.295, 174.260]]
 
 # The spares against the signed-off strip of release 1.2
-# The exceptions are the spare clusters alone: small clusters of 12 cells, each with its own
+# The exceptions are the spare clusters alone: small clusters of 13 cells, each with its own
 # TIELO cell, whose net ties every spare input of the cluster. The tiles are the spare tile,
 # whose ports, pins and outline are the tile's.
 [frozen]
@@ -164,12 +164,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 reason = "the spare clusters are new cells with tied inputs and open outputs, on no clock tree and no scan chain, in space that the fill gives up"
 except = ["spare_*"]
 
-# Targets from the plan (spares/README.rst): 33 sites of 12 cells, no start cell removed or
-# moved, and per site the tie net with about ten neighbouring nets that the new pins push
-# aside in the cleared window.
+# Targets from the plan (spares/README.rst): 33 sites of 13 cells, of which sign-off counts all
+# but one a site (its first run on the tile gave 256 for 16 sites of 17), up to 8 buffers of
+# a repair round, no start cell removed or moved, and per site the tie net with about ten
+# neighbouring nets that the new pins push aside in the cleared window.
 [[goal]]
 figure = "cells_added"
-max = 400
+min = 396
+max = 404
 
 [[goal]]
 figure = "cells_removed"

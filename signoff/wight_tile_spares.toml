@@ -78,7 +78,7 @@ files = ["tb/wight_tile_ports_tb.sv"]
 plusargs = ["+test=reset", "+test=repair", "+test=random +seed=1", "+test=random +seed=2"]
 
 # The spares against the signed-off tile
-# The exceptions are the spare clusters alone: 16 clusters of 17 cells, each with its own
+# The exceptions are the spare clusters alone: 16 clusters of 18 cells, each with its own
 # TIELO cell, whose net ties every spare input of the cluster.
 [frozen]
 start = "build/tile/6_final.def"
@@ -86,11 +86,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 reason = "the spare clusters are new cells with tied inputs and open outputs, on no clock tree and no scan chain, in space that the fill gives up"
 except = ["spare_*"]
 
-# Targets from the plan (spares/README.rst): 16 sites of 17 cells, no start cell removed or
-# moved, and per site the tie net with about ten neighbouring nets that the new pins push
-# aside in the cleared window.
+# Targets from the plan (spares/README.rst): 16 sites of 18 cells, of which sign-off counts all
+# but one a site (its first run on the tile gave 256 for 16 sites of 17), up to 8 buffers of
+# a repair round, no start cell removed or moved, and per site the tie net with about ten
+# neighbouring nets that the new pins push aside in the cleared window.
 [[goal]]
 figure = "cells_added"
+min = 272
 max = 280
 
 [[goal]]

@@ -17,6 +17,7 @@ if {$::env(LEVEL) eq "tile"} {
 }
 set out_dir $::env(OUT_DIR)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # sign-off parasitics of the layout with spares
 foreach {corner name} {slow SS fast FF} {
@@ -64,6 +65,13 @@ proc net_pins {} {
 }
 
 if {$setup < 0 || $hold < $hold_margin || $slews + $loads + $fanouts > 0} {
+  set start_fill {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      lappend start_fill [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
   remove_fillers
   set places_before [cell_places]
   set pins_before [net_pins]
@@ -121,6 +129,37 @@ if {$setup < 0 || $hold < $hold_margin || $slews + $loads + $fanouts > 0} {
   if {$moved > 0} {
     error "spares: the repair moved or resized $moved cells"
   }
+
+  # The start fill goes back, by name and place, wherever no added cell now stands, so that
+  # the repair changes the fill only around its own cells.
+  set added_boxes {}
+  foreach name [dict keys $changed] {
+    set bbox [[$block findInst $name] getBBox]
+    lappend added_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  set restored 0
+  foreach entry $start_fill {
+    lassign $entry name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set free 1
+    foreach box $added_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x < $x1 && $x_end > $x0 && $y < $y1 && $y_end > $y0} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set fill [odb::dbInst_create $block $master $name]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  puts "spares repair: [llength $start_fill] fill cells removed, $restored put back in their places"
   set rerouted 0
   dict for {name pins} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {

@@ -18,7 +18,7 @@ TILE_SPARES_PICTURE := doc/pictures/wight_tile_spares.png
 $(TILE_SPARES)/sites.txt: $(TILE)/6_final.def spares/sites.py
 	@mkdir -p $(@D)
 	$(PYTHON) spares/sites.py --def $< $(SPARE_LEFS) --pitch 21.5 21.5 --dense 100 --radius 24 --room 20 --flops 2 \
-	  --lattice-cluster full --mended-cluster small --out $@
+	  --lattice-cluster full --mended-cluster full --out $@
 
 sites-tile-spares: $(TILE_SPARES)/sites.txt
 
