@@ -56,6 +56,25 @@ wight_array_w64-eco,setup_slack_ns,0.007214
 wight_array_w64-eco,synth_cells,19558
 wight_array_w64-eco,timed_endpoints,35270
 wight_array_w64-eco,wire_length_um,380804
+wight_array_w64-spares,bench_cycles,6005
+wight_array_w64-spares,bench_duplex_macs_per_cycle,24
+wight_array_w64-spares,bench_macs_per_cycle,48
+wight_array_w64-spares,bench_steady_end_ns,5146
+wight_array_w64-spares,bench_steady_start_ns,2801
+wight_array_w64-spares,bench_triplex_macs_per_cycle,16
+wight_array_w64-spares,cell_area_um2,3908.72
+wight_array_w64-spares,core_area_um2,89244.5
+wight_array_w64-spares,die_area_um2,90691.2
+wight_array_w64-spares,excepted_endpoints,3572
+wight_array_w64-spares,exceptions,16
+wight_array_w64-spares,hold_slack_ns,0.005407
+wight_array_w64-spares,max_delays_ns,13.443
+wight_array_w64-spares,period_ns,0.943
+wight_array_w64-spares,power_mw,147.999
+wight_array_w64-spares,setup_slack_ns,0.007345
+wight_array_w64-spares,synth_cells,19558
+wight_array_w64-spares,timed_endpoints,35270
+wight_array_w64-spares,wire_length_um,380997
 wight_tile,bench_cycles,6005
 wight_tile,bench_duplex_macs_per_cycle,24
 wight_tile,bench_macs_per_cycle,48
