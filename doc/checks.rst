@@ -37,6 +37,23 @@ enable, macro input and output over the patch's random patterns, and shows that
 the unpatched layout differs. Each is seen to fail on a bad input
 (``tests/cases/eco_except`` and the unpatched layout).
 
+``make checks-spares`` runs them on the release 1.3 layouts with spares, the
+spare tile's from ``build/tile_spares/signoff_full`` and the strip's from
+``build/strip_spares/signoff_full``, with the ECO's patched RTL, and writes to
+``build/checks_w64_spares``. With them runs ``make check-spares-layouts``,
+which measures the spares of each level (``scripts/check_spares.py``): the
+count by kind, the largest Manhattan distance from any standard cell to the
+nearest spare of each kind (at most 30 um, in the tile and in the strip below
+the tiles), each cluster's cells against the mix, and that every spare input is
+on its own cluster's tie net and every spare output open. The scan check counts
+a spare flip-flop apart from the chains only while its clock, data, scan
+enable and scan input are on that tie net. ``make check-spares-selftest`` and
+``make check-scan-spares-selftest`` run both on test layouts and netlists in
+``tests/cases/spares`` and ``tests/cases/scan_spare`` that must pass or fail.
+``make sim-random-start`` runs the top's bench on the RTL from 20 random
+register states and needs every run to pass; ``make sim-random-start-selftest``
+shows it failing without the assertions' first-reset qualification.
+
 Checks
 ======
 

@@ -440,6 +440,107 @@ waiting, and that the counters' clear rows hold. It found DR-33 to DR-41.
        and ECC_UNCORR take a report on the same edge.
      - ``+test=resets`` of the ECO's bench
 
+Spare cells of release 1.3
+==========================
+
+The spare plan (``spares/``) was reviewed against the requirements, the plan's
+own scripts and configurations, the project's checks and the first trial
+layouts of both levels with spares. The review came after those trial layouts,
+not before them, and its fixes went into the layouts that are signed off. It
+confirmed the coverage figures, the tie-offs, dont_touch on every spare and tie
+net in both databases, the frozen figures, the spare tile's abstract and clock
+latency, and that flat timing, the clock check and the array-off comparison
+leave the spare flip-flops out. It found DR-42 to DR-51. A finding is serious
+here when a spare would be unusable or a check would pass a fault, and minor
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 33 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-42
+     - The top's 465 cells outside the strip get no spares: their nearest spare
+       lies 100 to 207 um away, and among them are the 64 clamp gates of the upper
+       row of tiles and the tiles' clock gate. The plan called them buffers,
+       inverters and tie cells only.
+     - minor
+     - None in the layout: the coverage limit is set for the tile and the strip,
+       and a fix in the channels would use the strip's spares over a long wire.
+       The plan now names those cells and the distance.
+     - ``make check-spares-layouts`` (judges the strip, counts the rest)
+   * - DR-43
+     - The scan check exempted every flip-flop named ``spare_*``, so a spare put
+       to use by a fix and left off the chains passed.
+     - serious
+     - A spare counts apart only while its clock, data, scan enable and scan
+       input are on its site's tie net.
+     - ``make check-scan-spares-selftest``, ``make sim-scan`` on the spares
+   * - DR-44
+     - The mix was built around AO22, OA22, AOI22 and OAI22, which the levels
+       hardly use, and the small cluster had no three-term cell and one
+       inverter, though SDFHx1 has only QN.
+     - serious
+     - The mix follows the netlists' own counts: AO32, AO221, OA211 and OA332,
+       AOI21 and OAI21 in the small cluster, and two inverters in every cluster.
+     - ``make check-spares-layouts`` (count by kind)
+   * - DR-45
+     - The plan's metal fix moved a spare pin off the tie net, but the spares are
+       dont_touch, so the tool refuses the change (ODB-0370).
+     - serious
+     - The plan says that a fix clears dont_touch on the spare and its tie net
+       first and sets it again before any repair.
+     - ``make trial-metal-fix``: on a copy of each level, a NAND with one input
+       on TIEHI and an inverter of one cluster go in front of a flip-flop's
+       data pin, with no cell added, moved or resized and a clean route
+   * - DR-46
+     - The repair round removed and refilled all fill, so 274 start fill cells of
+       the strip changed outside every spare window.
+     - minor
+     - The repair puts the start fill back by name and place wherever no added
+       cell stands.
+     - sign-off frozen of the strip with spares (fill outside the windows is not
+       judged by a check)
+   * - DR-47
+     - The goals had no minimum, so a missing cluster passed, and the maximum
+       was derived from a count that sign-off does not use (it counts one cell a
+       site fewer).
+     - minor
+     - Each ``cells_added`` goal has a minimum and a maximum from sign-off's own
+       count.
+     - sign-off goals
+   * - DR-48
+     - The repair's log counted only rerouted nets that still had a wire, and
+       said 0 where one net was rerouted.
+     - minor
+     - It counts every net whose pins changed; the records quote sign-off's
+       ``nets_rerouted``.
+     - sign-off frozen
+   * - DR-49
+     - The plan said that an OAI22 with one input tied high serves as an OAI21,
+       which gives a NOR2, and gave the spare tile's Liberty as within 0.1 ps
+       where it moves by up to 0.25 ps.
+     - minor
+     - Both texts corrected; the plan now gives the low ties that drop a term.
+     - the plan (``spares/README.rst``)
+   * - DR-50
+     - The SoC's netlists gain 289 flip-flops that are never clocked and on no
+       chain, which its scan rule checks would flag, and nothing told the SoC.
+     - minor
+     - The integration notes list them by name and count.
+     - ``make handoff-spares``
+   * - DR-51
+     - The spare check's self-test had no case for ``--under``, on which the
+       strip's figure rests.
+     - minor
+     - Two cases: a cell above the macro that is not judged, and a missing macro
+       that fails.
+     - ``make check-spares-selftest``
+
 Cases not covered
 =================
 

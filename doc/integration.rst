@@ -528,6 +528,40 @@ release 1.1 (``eco/``), and ``make handoff-eco`` builds its views into
        longer. The chain count and ends are unchanged, and a tester pattern
        must shift for the longer chain.
 
+Release 1.3 of the derivative
+-----------------------------
+
+Release 1.3 adds spare cells to the tile and to the strip of release 1.2, so that
+the next functional fix can be made in metal alone (``spares/``). It changes the
+base layers and nothing that the SoC connects to. ``make handoff-spares`` builds
+its views into ``build/handoff_w64_spares``. For the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 1.3 against release 1.2
+   * - ports, pins, outline, bumps, clocks, modes, UPF and register map
+     - unchanged; sign-off's frozen check compares ports, pin shapes, pin order,
+       the outline, placement, the clock tree and the logic with release 1.2
+   * - GDS of the tile and the top
+     - new: 16 spare clusters of 18 cells in each tile and 33 of 13 cells in
+       the strip, with fill cleared only around them
+   * - Liberty of the tile and the top
+     - new views from the layouts with spares. The tile's area grows by 1%, and
+       its arcs move by up to 0.25 ps; the top's move where the router moved
+       wires, so the SoC must take the new views with the new netlists and
+       parasitics.
+   * - netlists
+     - 289 flip-flops named ``spare_*`` (32 in each tile, 33 in the strip) with
+       clock, data, scan enable and scan input tied low by their cluster's
+       TIELO cell, never clocked and on no scan chain, and the spare gates with
+       tied inputs and open outputs. The SoC's scan rule checks should list
+       ``*spare_*`` flip-flops as intentionally unscanned.
+   * - scan
+     - unchanged: the same chains and lengths as release 1.2
+
 What is not signed off
 ======================
 

@@ -30,3 +30,19 @@ that held only PATH, with HOME empty, on an otherwise idle machine::
 
 The four function checks take the four slots, and the flow checks and the two
 proofs follow in the first slot that frees.
+
+With the release 1.3 spare configurations and the random starts
+----------------------------------------------------------------
+
+CI now also reads both spare configurations (``ci-spares``: lock and design),
+runs the top's bench from 20 random register states with its self-test, and the
+self-tests of the spare coverage check and of the scan check's spare rule.
+``.ci/run`` ran on a clean clone of commit 0c93850, ``build/`` linked to an empty
+folder under /var/cache, in an environment that held only PATH, with HOME empty::
+
+    ci: every check passed
+    exit 0 seconds 966
+
+The machine also ran a ``--record`` sign-off of the strip with spares (eight
+threads) and, from its tenth minute, the clean-clone ``make signoff-w64``, so the
+16 min 6 s are longer than CI alone would take.

@@ -212,3 +212,13 @@ clean-tile-spares:
 
 clean-strip-spares:
 	rm -rf $(STRIP_SPARES) $(SPARES_CHECKS) $(SPARE_COVERAGE)
+
+# A trial metal-only fix on a copy of each level with spares: a NAND and an inverter of one
+# cluster go in front of a flip-flop's data pin. Nothing is written back.
+.PHONY: trial-metal-fix
+trial-metal-fix: $(TILE_SPARES)/6_final.def $(STRIP_SPARES)/6_final.def
+	$(call layout,spares/metal_fix_trial.tcl,$(TILE_SPARES)/trial/trial.log,LEVEL=tile OUT_DIR=$(TILE_SPARES)/trial \
+	  BASE_DB=$(TILE_SPARES)/6_final.odb SITE=5 SDC=$(TILE_SDC))
+	$(call layout,spares/metal_fix_trial.tcl,$(STRIP_SPARES)/trial/trial.log,$(STRIP_SPARES_ENV) \
+	  OUT_DIR=$(STRIP_SPARES)/trial BASE_DB=$(STRIP_SPARES)/6_final.odb SITE=10)
+	grep "^trial:" $(TILE_SPARES)/trial/trial.log $(STRIP_SPARES)/trial/trial.log
