@@ -16,7 +16,47 @@ release       commit      what it holds
 1.1           8166123     the derivative ``wight_array_w64``, signed off
 1.2           383f048     ECC_ADDR on ``wight_array_w64``, a functional ECO
                           of the signed-off layout of 1.1
+1.3           RELEASE_13  spare cells on the tile and the strip of 1.2, for
+                          metal-only fixes
 ============  ==========  ==================================================
+
+Release 1.3
+===========
+
+Release 1.3 is commit RELEASE_13. It adds spare cells to the signed-off tile and
+to the strip of release 1.2, so that the next functional fix of
+``wight_array_w64`` can be made in metal alone. Function, ports, pins, outline,
+bumps and the register map are those of release 1.2. A user checks out
+RELEASE_13 and runs ``make signoff-w64``, which builds the tile, release 1.1,
+the release 1.2 ECO and then both spare levels, runs the whole sign-off of each
+and the project's checks on every layout; ``make handoff-spares`` builds the
+views of release 1.3.
+
+Each tile holds 16 clusters of 18 spares (288, 1.09% of its cells) on a 4 by 4
+lattice, and the strip 33 clusters of 13 (429, 1.71%) in two rows and beside
+the SRAM halves: NAND, NOR, AOI, OAI, AO, OA, inverters, buffers, XOR, scan
+flip-flops and tie cells, every one within 21.9 um of each standard cell of the
+tile and 25.4 um of each of the strip's (the limit is 30 um). Every spare input
+is tied low by its cluster's TIELO cell and every output is open; the spare
+flip-flops are on no clock tree and no scan chain. The spares were placed on the
+signed-off databases with no start cell moved or removed, fill cleared only
+around them, and the tie nets routed incrementally; neither level needed a
+repair. The spare tile is a build of its own, so ``wight_array`` and releases
+1.1 and 1.2 build as before.
+
+Verdicts (``runs/2026-12-23-spares.rst``): ``wight_tile_spares`` SIGNOFF PASS
+(29 passed) and ``wight_array_w64-spares`` SIGNOFF PASS (31 passed), frozen,
+equiv, levels and goals among them, with setup and hold as in release 1.2
+(tile +23.2 and +8.6 ps, strip +7.3 and +5.3 ps) and the same power and IR
+drop. ``signoff run --release`` of both configurations ended SIGNOFF PASS, and
+``runs/signoff.csv`` holds their figures. The clean-clone run of ``make
+signoff-w64`` is recorded in ``runs/2026-12-23-make-signoff-w64-clean.rst``.
+
+Also in this release: the top's assertions wait for a first reset, so the top
+bench passes from 20 random register states (``make sim-random-start``), and CI
+takes 16 min. Open: the top's cells outside the strip have no spare within 100
+um; the locked bench package's blank-memory test takes unknown SRAM words as
+blank in a four-state simulator (``signoff/pending``).
 
 Release 1.2
 ===========

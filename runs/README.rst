@@ -234,3 +234,21 @@ capacity; the detailed router then ended with no violation.
      -
      - 0
      - 3,854 um², 51.0%
+   * - `2026-12-23-spares <2026-12-23-spares.rst>`_
+       (release 1.3, tile, run 7: SIGNOFF PASS)
+     - spares, signed-off timing
+     - +23.2
+     - 0
+     - +8.6
+     -
+     - 0
+     - 4,001 um², 57.1%
+   * - `2026-12-23-spares <2026-12-23-spares.rst>`_
+       (release 1.3, strip, run 7: SIGNOFF PASS)
+     - spares, signed-off timing
+     - +7.3
+     - 0
+     - +5.3
+     -
+     - 0
+     - 3,907 um², 51.3%

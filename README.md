@@ -12,27 +12,44 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 
 ![The routed top: eight tiles above the strip with its four upright SRAMs](doc/pictures/wight_array.png)
 
-**The released design is not signed off.** The tile, `wight_tile`, is signed off: its whole
-sign-off run ends SIGNOFF PASS. The top, `wight_array`, ends SIGNOFF OPEN on one item, its
-outline goal (106,872 um2 against 92,500), and every other check passes, timing in every
-mode at SS, TT and FF, DRC, LVS, IR on all three rails, the mutant draw and the levels
-check on the tile's run included. The project's own checks pass except the top's
-utilization (27.1% against 52%), which has the same cause as the outline: the four SRAMs
-stand upright in a strip 92 um tall, because three attempts to turn them failed on their
-M4 pins (`runs/2026-12-21-top-sram-escape.rst`). Both misses stand in `signoff/pending`.
+## Designs and releases
 
-This is release 1.0.1 (`doc/release.rst`), commit ccd5e50. The figures below come
-from `make signoff` run once, as one command, on a clean clone of that commit with an
-empty `build/`: both levels to GDS, their whole sign-off runs and `make -k checks`, in
-112 min (`runs/2026-12-22-make-signoff-clean.rst`). The RTL of the released top is frozen
-(`runs/2026-12-21-rtl-freeze.rst`).
+| design | release | commit | verdict | rebuilt by |
+|---|---|---|---|---|
+| `wight_tile`, the hardened tile | 1.0.1 | ccd5e50 | SIGNOFF PASS | `make signoff-tile` |
+| `wight_array`, the released top | 1.0.1 | ccd5e50 | SIGNOFF OPEN on its outline goal; utilization check missed | `make signoff` |
+| `wight_array_w64`, the derivative with 256x64 SRAM halves | 1.1 | 8166123 | SIGNOFF PASS | `make signoff-w64` |
+| `wight_array_w64-eco`, ECC_ADDR as a functional ECO | 1.2 | 383f048 | SIGNOFF PASS | `make signoff-w64` |
+| `wight_tile_spares` and `wight_array_w64-spares`, spare cells on the tile and the strip | 1.3 | RELEASE_13 | SIGNOFF PASS for both | `make signoff-w64` |
 
-The derivative `wight_array_w64`, whose context memories are each two 256x64 halves, is
-signed off (release 1.1, described below and built by `make signoff-w64`). Release 1.2
-adds the register ECC_ADDR to the derivative as a functional ECO on its signed-off layout,
-also signed off (described below).
+`make signoff-w64` builds, in order, the tile, the derivative, its release 1.2 ECO and
+the release 1.3 spare levels, and runs the whole sign-off of each and the project's
+checks on every layout. `doc/release.rst` describes each release.
 
-## Targets and results
+What is closed: the tile, the derivative and each of its releases are signed off at
+every level and mode, with the project's checks passing. What is open: the released
+`wight_array` misses its outline goal and the top's utilization target, because its
+four SRAMs stand upright (three attempts to turn them failed on their M4 pins,
+`runs/2026-12-21-top-sram-escape.rst`); the top bench's blank-memory test in the
+locked bench package takes unknown SRAM words as blank in a four-state simulator;
+paths through the SRAMs rest on their typical-only model, so they are estimates. Every
+miss stands in `signoff/pending` with its figure.
+
+## The released design
+
+The tile, `wight_tile`, is signed off: its whole sign-off run ends SIGNOFF PASS. The top,
+`wight_array`, ends SIGNOFF OPEN on one item, its outline goal (106,872 um2 against
+92,500), and every other check passes, timing in every mode at SS, TT and FF, DRC, LVS,
+IR on all three rails, the mutant draw and the levels check on the tile's run included.
+The project's own checks pass except the top's utilization (27.1% against 52%), which has
+the same cause as the outline.
+
+The figures below come from `make signoff` run once, as one command, on a clean clone of
+release 1.0.1 (commit ccd5e50) with an empty `build/`: both levels to GDS, their whole
+sign-off runs and `make -k checks`, in 112 min (`runs/2026-12-22-make-signoff-clean.rst`).
+The RTL of the released top is frozen (`runs/2026-12-21-rtl-freeze.rst`).
+
+### Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,7 +76,7 @@ also signed off (described below).
 Figures that rest on the SRAMs' typical-only timing model or on their stated power are
 estimates, as sign-off notes.
 
-## Outlines and areas
+### Outlines and areas
 
 | level | outline | cells placed | cell area |
 |---|---|---|---|
@@ -158,6 +175,38 @@ figures in 104 min, with every check passing except the array-off cut runs on RT
 failed to compile from a package-order fault of the ECO's check rule. Commit 0f10b4a mends
 the rule, and those runs then passed on the same build (`runs/2026-12-22-eco-ecc-addr.rst`).
 
+## Release 1.3: spare cells on the tile and the strip
+
+![The strip of release 1.3: logic grey, SRAM halves and tiles blue, spare clusters red](doc/pictures/wight_array_w64_spares.png)
+
+Release 1.3 adds spare clusters to the signed-off tile (`doc/pictures/wight_tile_spares.png`)
+and to the strip of release 1.2, as a base-layer change, so that the next fix of the
+derivative can be made in metal alone (`spares/`, which gives the plan and its derivation).
+Each spare input is tied low by its cluster's TIELO cell and every output is open; the spare
+flip-flops are on no clock tree and no scan chain. The spares go onto the signed-off
+databases with every start cell in place, fill cleared only around them, and the tie nets
+routed incrementally. Each level has its own configuration (`signoff/wight_tile_spares.toml`,
+`signoff/wight_array_w64_spares.toml`) with the level's locked limits, a `[frozen]` table
+against the level's signed-off layout that keeps ports, pins, pin order, outline, placement,
+clock tree and logic, and goals from the plan. Figures from the working build's run 7
+(`runs/2026-12-23-spares.rst`):
+
+| target | limit | tile | strip | run |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 31 passed | sign-off; also `--release` |
+| spares | about 1% | 288 (1.09%), 16 clusters of 18 | 429 (1.71%), 33 clusters of 13 | `make check-spares-layouts` |
+| each kind within 30 um of every standard cell | <= 30 um | 21.9 um | 25.4 um (cells below the tiles) | `make check-spares-layouts` |
+| cells added, removed, moved | goals | 272, 0, 0 | 396, 0, 0 | sign-off frozen |
+| nets rerouted | <= 200; 400 | 123 | 168 | sign-off frozen |
+| setup at SS, hold at FF | slack >= 0 | +23.2 ps, +8.6 ps (as 1.2) | +7.3 ps, +5.3 ps (1.2: +7.2, +5.3) | sign-off |
+| power, IR drop | 0.4%; 2.0% | 11.04 mW, 0.16% | 148.0 mW, VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% | sign-off |
+| the project's checks | all pass | flat setup +7.1 ps, hold +5.4 ps; skew 56.6 ps; insertion 596.8 ps; utilization 57.1% and 51.3%; SLVT 9.8%; clamps 196 of 196; array off 0 unknown; scan 12 of 12; BIST in every half | | `make checks-spares` |
+| a metal-only fix | possible | two spares before a flip-flop's D, no cell changed, clean route | the same | `make trial-metal-fix` |
+
+The top's 465 cells outside the strip (the clock trunk, repeaters, tie cells, 64 clamp gates
+and the tiles' clock gate) have no spare within 100 um; the coverage target applies to the
+tile and the strip. Release 1.3 is commit RELEASE_13 (`doc/release.rst`).
+
 ## Building and testing
 
 The test command, which CI runs from `.ci/run`, is
@@ -176,10 +225,13 @@ benches, a tile-level bench on the tile's ports (`tb/wight_tile_ports_tb.sv`) an
 sequencer's timing runs (`tb/sequencer_timing_tb.sv`); they count for mutants and
 coverage but not at a release. `make prove-sequencer-mutant` and `make
 prove-tile-mask-mutant` prove the top's and the tile's surviving mutants equivalent. CI also
-runs the release 1.2 ECO's function checks on its patched sources, bench and model.
-`make signoff-w64` builds the tile, the derivative and its ECO and signs off each, with the
-project's checks on both layouts (`make checks-eco` for the ECO's), and `make handoff-eco`
-builds and reads back the ECO's hand-off views.
+runs the release 1.2 ECO's function checks on its patched sources, bench and model, reads
+both spare configurations, runs the top's bench from 20 random register states, and the
+self-tests of the spare and scan checks (16 min, `runs/2026-12-22-ci-time.rst`).
+`make signoff-w64` builds the tile, the derivative, its ECO and the spare levels and signs
+off each, with the project's checks on every layout (`make checks-eco` and `make
+checks-spares`), and `make handoff-eco` and `make handoff-spares` build and read back the
+hand-off views of releases 1.2 and 1.3.
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) under `build/handoff/` and reads each one back (the integration
 notes list them).
@@ -201,6 +253,7 @@ link to a folder under /var/cache.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts |
 | `eco/` | the release 1.2 functional ECO of `wight_array_w64`: patches, make rules, patch and layout scripts |
+| `spares/` | the release 1.3 spare cells: mix, sites, layout scripts, make rules |
 | `upf/` | power intent of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks |
