@@ -119,7 +119,8 @@ $(STRIP_SPARES)/5_route.def: $(STRIP_SPARES)/route.stamp
 route-strip-spares: $(STRIP_SPARES)/5_route.def
 
 STRIP_SPARES_SPEF := $(STRIP_SPARES)/signoff_route/parasitics
-$(STRIP_SPARES_SPEF)/SS.spef: $(STRIP_SPARES)/5_route.def $(STRIP_SPARES_CONFIG) $(STRIP_SPARES_TILE_LEF)
+# The extraction run reads the spare tile's views at every corner.
+$(STRIP_SPARES_SPEF)/SS.spef: $(STRIP_SPARES)/5_route.def $(STRIP_SPARES_CONFIG) $(STRIP_SPARES_TILE_LEF) $(TILE_SPARES_VIEWS)
 	signoff run $(STRIP_SPARES_CONFIG) --only parasitics -D stage=5_route --out $(STRIP_SPARES)/signoff_route -j 4 \
 	  > $(STRIP_SPARES)/logs/signoff_route.log 2>&1 || { tail -20 $(STRIP_SPARES)/logs/signoff_route.log; exit 1; }
 
