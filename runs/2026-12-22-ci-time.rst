@@ -46,3 +46,12 @@ folder under /var/cache, in an environment that held only PATH, with HOME empty:
 The machine also ran a ``--record`` sign-off of the strip with spares (eight
 threads) and, from its tenth minute, the clean-clone ``make signoff-w64``, so the
 16 min 6 s are longer than CI alone would take.
+
+The same ``.ci/run`` on a clean clone of commit dba67ec, the head before the
+release was named, in the same environment, while the clean-clone ``make
+signoff-w64`` of that commit ran its tile and derivative layouts beside it::
+
+    ci: every check passed
+    rc=0 secs=878
+
+14 min 38 s, again with the machine shared.

@@ -227,7 +227,7 @@ coverage but not at a release. `make prove-sequencer-mutant` and `make
 prove-tile-mask-mutant` prove the top's and the tile's surviving mutants equivalent. CI also
 runs the release 1.2 ECO's function checks on its patched sources, bench and model, reads
 both spare configurations, runs the top's bench from 20 random register states, and the
-self-tests of the spare and scan checks (16 min, `runs/2026-12-22-ci-time.rst`).
+self-tests of the spare and scan checks (15 to 16 min, `runs/2026-12-22-ci-time.rst`).
 `make signoff-w64` builds the tile, the derivative, its ECO and the spare levels and signs
 off each, with the project's checks on every layout (`make checks-eco` and `make
 checks-spares`), and `make handoff-eco` and `make handoff-spares` build and read back the
