@@ -48,9 +48,15 @@ Verdicts (``runs/2026-12-23-spares.rst``): ``wight_tile_spares`` SIGNOFF PASS
 (29 passed) and ``wight_array_w64-spares`` SIGNOFF PASS (31 passed), frozen,
 equiv, levels and goals among them, with setup and hold as in release 1.2
 (tile +23.2 and +8.6 ps, strip +7.3 and +5.3 ps) and the same power and IR
-drop. ``signoff run --release`` of both configurations ended SIGNOFF PASS, and
-``runs/signoff.csv`` holds their figures. The clean-clone run of ``make
-signoff-w64`` is recorded in ``runs/2026-12-23-make-signoff-w64-clean.rst``.
+drop. ``runs/signoff.csv`` holds their figures. On a clean clone, ``make
+signoff-w64`` of dba67ec passed every sign-off and check up to the strip's spare
+stage and stopped there, because the strip's extraction rule did not wait for
+the spare tile's typical view; after the fix (252c4fc) the remaining steps ran
+in the same build and passed, with the figures of the working build to the
+last digit. ``signoff run --release`` of both configurations on that build
+ended SIGNOFF PASS (tile 29 passed, strip 31 passed), and
+``make handoff-spares`` built the views of release 1.3 from it and read them
+back: 48 judgements, no miss (``runs/2026-12-23-make-signoff-w64-clean.rst``).
 
 Also in this release: the top's assertions wait for a first reset, so the top
 bench passes from 20 random register states (``make sim-random-start``), and CI

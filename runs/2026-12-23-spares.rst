@@ -88,8 +88,9 @@ the tiles)::
      - SIGNOFF PASS, 31 passed
      -
    * - ``signoff run --release``
-     - SIGNOFF PASS
-     - see the release section below
+     - SIGNOFF PASS, in the working build and on the clean build
+     - SIGNOFF PASS, on the clean build
+       (``runs/2026-12-23-make-signoff-w64-clean.rst``)
      -
    * - cells_added (sign-off's count)
      - 272

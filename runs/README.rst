@@ -252,3 +252,12 @@ capacity; the detailed router then ended with no violation.
      -
      - 0
      - 3,907 um², 51.3%
+   * - `2026-12-23-make-signoff-w64-clean <2026-12-23-make-signoff-w64-clean.rst>`_
+       (release 1.3, ``make signoff-w64`` from a clean clone, strip with spares)
+     - ECO, signed-off timing
+     - +7.3
+     - 0
+     - +5.3
+     -
+     - 0
+     - 3,907 um², 51.3%

@@ -203,6 +203,12 @@ clock tree and logic, and goals from the plan. Figures from the working build's 
 | the project's checks | all pass | flat setup +7.1 ps, hold +5.4 ps; skew 56.6 ps; insertion 596.8 ps; utilization 57.1% and 51.3%; SLVT 9.8%; clamps 196 of 196; array off 0 unknown; scan 12 of 12; BIST in every half | | `make checks-spares` |
 | a metal-only fix | possible | two spares before a flip-flop's D, no cell changed, clean route | the same | `make trial-metal-fix` |
 
+`make signoff-w64` on a clean clone gave the same verdicts and figures to the last digit,
+after one stop on a makefile fault that the working build could not show; `signoff run
+--release` of both spare configurations passed on that build, and `make handoff-spares` built
+the views of release 1.3 from it and read them back with no miss
+(`runs/2026-12-23-make-signoff-w64-clean.rst`).
+
 The top's 465 cells outside the strip (the clock trunk, repeaters, tie cells, 64 clamp gates
 and the tiles' clock gate) have no spare within 100 um; the coverage target applies to the
 tile and the strip. Release 1.3 is commit RELEASE_13 (`doc/release.rst`).
