@@ -48,19 +48,23 @@ Verdicts (``runs/2026-12-23-spares.rst``): ``wight_tile_spares`` SIGNOFF PASS
 (29 passed) and ``wight_array_w64-spares`` SIGNOFF PASS (31 passed), frozen,
 equiv, levels and goals among them, with setup and hold as in release 1.2
 (tile +23.2 and +8.6 ps, strip +7.3 and +5.3 ps) and the same power and IR
-drop. ``runs/signoff.csv`` holds their figures. On a clean clone, ``make
-signoff-w64`` of dba67ec passed every sign-off and check up to the strip's spare
-stage and stopped there, because the strip's extraction rule did not wait for
-the spare tile's typical view; after the fix (252c4fc) the remaining steps ran
-in the same build and passed, with the figures of the working build to the
-last digit. ``signoff run --release`` of both configurations on that build
-ended SIGNOFF PASS (tile 29 passed, strip 31 passed), and
-``make handoff-spares`` built the views of release 1.3 from it and read them
-back: 48 judgements, no miss (``runs/2026-12-23-make-signoff-w64-clean.rst``).
+drop. ``runs/signoff.csv`` holds their figures.
+
+A fresh clean clone of 5b9105e ran ``make signoff-w64`` as one command to the
+end in 2 h 56 min, exit 0: SIGNOFF PASS for all five configurations and 477
+check judgements passed, with the figures of the working build to the last
+digit. An earlier clean clone, of dba67ec, had stopped at the strip's spare
+stage, because the strip's extraction rule did not wait for the spare tile's
+typical view; after the fix (252c4fc) its remaining steps ran in the same build
+and passed. On that first clean build, ``signoff run --release`` of both spare
+configurations ended SIGNOFF PASS (tile 29 passed, strip 31 passed, lock and
+record included), and ``make handoff-spares`` built the views of release 1.3
+and read them back: 48 judgements, no miss
+(``runs/2026-12-23-make-signoff-w64-clean.rst``).
 
 Also in this release: the top's assertions wait for a first reset, so the top
 bench passes from 20 random register states (``make sim-random-start``), and CI
-takes 16 min. Open: the top's cells outside the strip have no spare within 100
+takes 15 to 16 min. Open: the top's cells outside the strip have no spare within 100
 um; the locked bench package's blank-memory test takes unknown SRAM words as
 blank in a four-state simulator (``signoff/pending``).
 

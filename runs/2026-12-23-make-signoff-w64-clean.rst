@@ -87,11 +87,35 @@ spare tile's and the array's with the spare tile and the strip with spares, and
 read them back in 77 s: 48 judgements, no miss (``build/checks_w64_spares/
 handoff_*.txt``).
 
+One command: commit 5b9105e, a fresh clone
+------------------------------------------
+
+A second clean clone, of 5b9105e with an empty ``build/``, ran the whole
+command as one, started at 04:57 UTC beside the runs above::
+
+    /usr/bin/time -v make signoff-w64
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:55:44
+    Maximum resident set size (kbytes): 7349916
+    (exit status 0)
+
+::
+
+    SIGNOFF PASS wight_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wight_array_w64: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS wight_array_w64-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS wight_tile_spares: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wight_array_w64-spares: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The project's checks on the derivative, the ECO and the spare layouts gave 477
+judgements, all passed (159 each). The strip's final DEF and both coverage
+reports are equal byte for byte to those of the first clean build, and every
+sign-off figure below is the same in both.
+
 Figures against the records of the working build
 ------------------------------------------------
 
 =====================================  ==================  ==================
-figure                                 recorded before     this build
+figure                                 recorded before     both clean builds
 =====================================  ==================  ==================
 tile setup at SS / hold at FF          +23.2 / +8.6 ps     +23.2 / +8.6 ps
 derivative setup / hold                +57.9 / +5.2 ps     +57.9 / +5.2 ps
@@ -117,12 +141,12 @@ SLVT share                             9.8%                9.8%
 Not run or open
 ---------------
 
-- The command did not run to its end as one command on one commit: the first
-  run stopped on the makefile fault above, and the rest ran after the fix in the
-  same build. A second clean clone, of 5b9105e with an empty ``build/``, was
-  started on the whole command as one at 04:57 UTC; when this record was
-  written it had passed the tile's sign-off (27 passed) and the derivative's
-  (29 passed), and the rest had not run.
+- The first clone's command did not run to its end as one: it stopped on the
+  makefile fault above, and the rest ran after the fix in the same build. The
+  fresh clone of 5b9105e ran it as one command to the end.
 - The machine was shared: CI of dba67ec ran beside the first run's tile and
-  derivative stages, and the release runs beside the second run, so the times
-  are longer than the command alone would take.
+  derivative stages, and the second run, the release runs and the fresh clone's
+  command shared it from 04:57 to about 06:15, so the times are longer than the
+  command alone would take.
+- The hand-off views and the ``--release`` runs were made on the first clean
+  build, not on the fresh one.

@@ -203,10 +203,12 @@ clock tree and logic, and goals from the plan. Figures from the working build's 
 | the project's checks | all pass | flat setup +7.1 ps, hold +5.4 ps; skew 56.6 ps; insertion 596.8 ps; utilization 57.1% and 51.3%; SLVT 9.8%; clamps 196 of 196; array off 0 unknown; scan 12 of 12; BIST in every half | | `make checks-spares` |
 | a metal-only fix | possible | two spares before a flip-flop's D, no cell changed, clean route | the same | `make trial-metal-fix` |
 
-`make signoff-w64` on a clean clone gave the same verdicts and figures to the last digit,
-after one stop on a makefile fault that the working build could not show; `signoff run
---release` of both spare configurations passed on that build, and `make handoff-spares` built
-the views of release 1.3 from it and read them back with no miss
+`make signoff-w64` on a clean clone of 5b9105e ran as one command in 2 h 56 min, exit 0,
+with the same verdicts and figures to the last digit; an earlier clone of dba67ec had
+stopped on a makefile fault that the working build could not show, and ran to the end after
+the fix. On that first clean build, `signoff run --release` of both spare configurations
+passed, and `make handoff-spares` built the views of release 1.3 and read them back with no
+miss
 (`runs/2026-12-23-make-signoff-w64-clean.rst`).
 
 The top's 465 cells outside the strip (the clock trunk, repeaters, tie cells, 64 clamp gates
