@@ -16,18 +16,18 @@ release       commit      what it holds
 1.1           8166123     the derivative ``wight_array_w64``, signed off
 1.2           383f048     ECC_ADDR on ``wight_array_w64``, a functional ECO
                           of the signed-off layout of 1.1
-1.3           RELEASE_13  spare cells on the tile and the strip of 1.2, for
+1.3           b1f9c7d     spare cells on the tile and the strip of 1.2, for
                           metal-only fixes
 ============  ==========  ==================================================
 
 Release 1.3
 ===========
 
-Release 1.3 is commit RELEASE_13. It adds spare cells to the signed-off tile and
+Release 1.3 is commit b1f9c7d. It adds spare cells to the signed-off tile and
 to the strip of release 1.2, so that the next functional fix of
 ``wight_array_w64`` can be made in metal alone. Function, ports, pins, outline,
 bumps and the register map are those of release 1.2. A user checks out
-RELEASE_13 and runs ``make signoff-w64``, which builds the tile, release 1.1,
+b1f9c7d and runs ``make signoff-w64``, which builds the tile, release 1.1,
 the release 1.2 ECO and then both spare levels, runs the whole sign-off of each
 and the project's checks on every layout; ``make handoff-spares`` builds the
 views of release 1.3.

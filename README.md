@@ -20,7 +20,7 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 | `wight_array`, the released top | 1.0.1 | ccd5e50 | SIGNOFF OPEN on its outline goal; utilization check missed | `make signoff` |
 | `wight_array_w64`, the derivative with 256x64 SRAM halves | 1.1 | 8166123 | SIGNOFF PASS | `make signoff-w64` |
 | `wight_array_w64-eco`, ECC_ADDR as a functional ECO | 1.2 | 383f048 | SIGNOFF PASS | `make signoff-w64` |
-| `wight_tile_spares` and `wight_array_w64-spares`, spare cells on the tile and the strip | 1.3 | RELEASE_13 | SIGNOFF PASS for both | `make signoff-w64` |
+| `wight_tile_spares` and `wight_array_w64-spares`, spare cells on the tile and the strip | 1.3 | b1f9c7d | SIGNOFF PASS for both | `make signoff-w64` |
 
 `make signoff-w64` builds, in order, the tile, the derivative, its release 1.2 ECO and
 the release 1.3 spare levels, and runs the whole sign-off of each and the project's
@@ -213,7 +213,7 @@ miss
 
 The top's 465 cells outside the strip (the clock trunk, repeaters, tie cells, 64 clamp gates
 and the tiles' clock gate) have no spare within 100 um; the coverage target applies to the
-tile and the strip. Release 1.3 is commit RELEASE_13 (`doc/release.rst`).
+tile and the strip. Release 1.3 is commit b1f9c7d (`doc/release.rst`).
 
 ## Building and testing
 
