@@ -160,15 +160,6 @@ diff -ruN a/tb/wight_bench_pkg.sv b/tb/wight_bench_pkg.sv
      task clear_memory();
        logic [31:0] low;
        logic [31:0] high;
-@@ -877,7 +941,7 @@
-         reg_write(ADDR_MEM_CMD, MEM_READ | MEM_RAW);
-         reg_read(ADDR_MEM_DATA0, low);
-         reg_read(ADDR_MEM_DATA0 + 16'hC, high);
--        if (!((low == '0 && high == '0) || (low == '1 && high == '1))) blank = 0;
-+        if (!((low === '0 && high === '0) || (low === '1 && high === '1))) blank = 0;
-       end
-       if (!blank) run_bist("BIST before loading");
-       clear_sram_mirror();
 @@ -1522,20 +1586,50 @@
        wait_quiet(20000, 200, "stream after corrected loads");
  

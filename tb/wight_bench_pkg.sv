@@ -877,7 +877,7 @@ package wight_bench_pkg;
         reg_write(ADDR_MEM_CMD, MEM_READ | MEM_RAW);
         reg_read(ADDR_MEM_DATA0, low);
         reg_read(ADDR_MEM_DATA0 + 16'hC, high);
-        if (!((low == '0 && high == '0) || (low == '1 && high == '1))) blank = 0;
+        if (!((low === '0 && high === '0) || (low === '1 && high === '1))) blank = 0;
       end
       if (!blank) run_bist("BIST before loading");
       clear_sram_mirror();

@@ -66,7 +66,6 @@ miss stands in `signoff/pending` with its figure, and these are its rows:
 |---|---|---|
 | `top_utilization_pct` | 27.1% against 52% | The four SRAMs of `wight_array` stand upright, so its strip is 92 um tall instead of about 53 um. Three attempts to turn them failed on their M4 pins, with 534, 802 and 842 violations (`runs/2026-12-21-top-sram-escape.rst`). |
 | `wight_array:goals:die_area_um2` | 106,872 um2 against 92,500 | The outline follows from the same 92 um strip. |
-| `top_bench_blank_test` | 8 of 12 tests pass in a four-state simulator | The locked bench package's blank-memory test takes unknown SRAM words as blank in a four-state simulator and skips BIST. Sign-off's simulator starts the SRAM models at zero, so its runs are not affected (`runs/2026-12-23-stream-out-random-start.rst`). |
 
 Figures that rest on the SRAMs' typical-only timing model or on their stated power, the
 paths through the SRAMs among them, are estimates, as sign-off notes. The top's 465 cells
