@@ -224,11 +224,12 @@ gate-selftest: $(TILE)/3_place.def
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-flow ci-top ci-spares
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-function-mfix ci-flow ci-top ci-spares
 
-ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-flow ci-top ci-model prove-sequencer-mutant \
-    prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest check-spares-selftest \
-    check-scan-spares-selftest
+ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-function-mfix ci-flow ci-top ci-model \
+    prove-sequencer-mutant prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest \
+    check-spares-selftest check-scan-spares-selftest check-chains-mfix-selftest check-compare-masks-selftest \
+    check-route-diff-selftest
 	@echo "ci: every check passed"
 
 ci-function-array:
@@ -243,6 +244,10 @@ ci-function-w64:
 # the release 1.2 ECO's patched sources, bench and model
 ci-function-eco: eco-sources
 	signoff run signoff/wight_array_w64_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_eco
+
+# the release 1.4 metal fix's patched sources, bench and model
+ci-function-mfix: mfix-sources
+	signoff run signoff/wight_array_w64_mfix.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_mfix
 
 # The release 1.3 spare configurations read the same sources as the tile's and the ECO's,
 # whose benches, mutants and coverage run above, so here they are read and their design
@@ -272,7 +277,7 @@ ci-model:
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks,
 # for the released top, and for the derivative wight_array_w64 on the same tile with its
-# release 1.2 ECO and the release 1.3 spares
+# release 1.2 ECO, the release 1.3 spares and the release 1.4 metal fix
 .PHONY: signoff signoff-w64
 
 signoff:
@@ -288,6 +293,8 @@ signoff-w64:
 	$(MAKE) -k checks-eco
 	$(MAKE) signoff-spares
 	$(MAKE) -k checks-spares
+	$(MAKE) signoff-mfix
+	$(MAKE) -k checks-mfix
 
 # Hand-off views for chip integration
 -include flow/handoff/handoff.mk
@@ -297,3 +304,9 @@ signoff-w64:
 
 # Spare cells on the tile and the strip, release 1.3
 -include spares/spares.mk
+
+# Metal-only fix of the strip from its spares, release 1.4
+-include mfix/mfix.mk
+
+# Mask comparison of two GDS files, for the metal-only fix
+-include scripts/masks.mk

@@ -541,6 +541,70 @@ otherwise.
        that fails.
      - ``make check-spares-selftest``
 
+Metal-only fix of release 1.4
+=============================
+
+The fix plan (``mfix/README.rst``) was reviewed against the requirements, the plan's
+script, the RTL patch, its configuration, the start and fixed netlists and layouts. The
+review read the plan after the first trial routes, not before them. It worked the nets
+found by query, the next state of each changed register in reset, on a W1C that meets an
+event, on IRQ_ENABLE writes, on CMD writes with bits 9:8 at each of their four values and
+on reads, the reset and clock of the two spare flip-flops, the scan chain, the tight path
+and the held layers, and found them right apart from DR-52 to DR-55. DR-56 and DR-57 came
+from the first trial runs of sign-off and of the spare check. A finding is serious here
+when a check would fail or a claim of the release would be wrong, and minor otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 33 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-52
+     - The route changed M7 and V6 on the overrun's D net, which gained two pins
+       and was routed anew, while the plan held M7 and V6.
+     - serious
+     - The rise takes rst_n as its third input, so each overrun net gains one
+       pin. After three routes that tried to keep M7 (``mfix/README.rst``), the
+       plan holds M8, M9 and V7 to V9, and the route stage fails when a held layer
+       changes.
+     - ``mfix/route_diff.py`` in ``make final-mfix``; sign-off frozen
+   * - DR-53
+     - The plan said that the +7.3 ps path to ``report_word[0]`` keeps every net
+       of its cone, but its register's rst_n net gains a pin and is routed anew.
+     - minor
+     - The text says so; the path's slack is measured on the fixed layout.
+     - sign-off slack
+   * - DR-54
+     - An unchanged neighbour gained an M6 wire, where the plan said that
+       neighbours move on M2 to M5 alone.
+     - minor
+     - Nets that may make way are held to M2 to M5 in the route.
+     - ``mfix/route_diff.py``
+   * - DR-55
+     - The plan described the enable's kept term as low on a write; it is high
+       on a write outside reset.
+     - minor
+     - Text corrected.
+     - the plan
+   * - DR-56
+     - A TIEHI spare tied to a used gate counted as an added cell: sign-off's
+       start netlist leaves out a cell with no connection.
+     - serious
+     - No TIEHI is used; an unneeded input repeats another input of its term.
+     - sign-off goals (``cells_added`` 0)
+   * - DR-57
+     - The first choice of spares took the NAND2, AO32, AOI21, flip-flop and both
+       inverters of two neighbouring sites, leaving cells 36 to 44 um from the next
+       spare of those kinds.
+     - minor
+     - Neighbouring sites never give the same kind; the gates were spread over
+       sites 04, 05, 08 and 21.
+     - ``make check-spares-mfix``
+
 Cases not covered
 =================
 

@@ -562,6 +562,52 @@ its views into ``build/handoff_w64_spares``. For the SoC:
    * - scan
      - unchanged: the same chains and lengths as release 1.2
 
+Release 1.4 of the derivative
+-----------------------------
+
+Release 1.4 changes the strip of release 1.3 in metal alone (``mfix/``). CMD bit 9,
+ECC_ADDR_CLEAR, re-arms ECC_ADDR without clearing the counters, and interrupt cause 10,
+ECC_OVERRUN, tells software that OVERRUN has risen. The interface document gives both in
+the derivative's section. Sixteen spare cells of the strip are wired into the logic, and
+no cell is added, removed, moved or resized. The tile is release 1.3's spare tile, with its
+GDS and views. ``make handoff-mfix`` builds the views into ``build/handoff_w64_mfix``.
+For the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 1.4 against release 1.3
+   * - register map
+     - CMD bit 9 is ECC_ADDR_CLEAR; a write with bits 8 and 9 set acts as
+       COUNTERS_CLEAR. IRQ_STATUS and IRQ_ENABLE are 11 bits wide, and bit 10 is
+       ECC_OVERRUN with the rules of the other causes. Software that never sets
+       these bits sees no change, apart from bit 10 of IRQ_STATUS, which can now
+       read 1.
+   * - ``irq``
+     - also rises for ECC_OVERRUN when IRQ_ENABLE bit 10 is set
+   * - ports, pins, outline, bumps, clocks, modes, UPF and the tile
+     - unchanged; sign-off's frozen check compares ports, pin shapes, pin order,
+       the outline, placement, the base layers and the clock tree with release
+       1.3
+   * - masks of the strip
+     - M1 to M7 and V1 to V6 change; every layer below M1 (the base layers),
+       M8, M9 and V7 to V9 are those of release 1.3. The tile's masks do not
+       change.
+   * - the top's netlist and Liberty
+     - new: two spare flip-flops become ``irq_status[10]`` and ``irq_enable[10]``
+       under their spare names (``spare_04_flop_0`` and ``spare_08_flop_0``), and
+       14 spare gates drive logic. Arcs at the ports can move by a few
+       picoseconds where wires moved, so the SoC must take the new views with the
+       new netlist and parasitics.
+   * - scan
+     - the strip chain that holds ``u_core_regs.irq_status[9]`` is two flip-flops
+       longer; the chain count and ends are unchanged
+   * - spares
+     - 16 of the strip's 429 spares are used; 287 spare flip-flops stay unclocked
+       and off the chains (32 in each tile, 31 in the strip)
+
 What is not signed off
 ======================
 

@@ -92,7 +92,7 @@ Weaknesses
 ----------
 
 - The tile-level bench catches the donor mutant under Verilator, which sign-off
-  uses. Under Poppy, ``+test=repair`` passed on the mutant and also with
+  uses. In the four-state simulator, ``+test=repair`` passed on the mutant and also with
   ``+selftest=donor`` on the real RTL, so in that simulator the run does not
   see the repair at all. The cause was not traced.
 - The bench's cycle model covers NOP and MULACC, simplex and triplex, and

@@ -263,6 +263,11 @@ def check(arguments):
     mix = read_mix(arguments.mix)
     units, components, (net_of_pin, pins_of_net) = read_def(arguments.definition,
                                                             lambda name: name.startswith("spare_"))
+    # Spares that a fix has put to use are no longer spares: they count in their cluster's
+    # contents only, and their pins may hold any net.
+    used = set(read_lines(arguments.used, "used spares")) if arguments.used else set()
+    for name in sorted(used - set(components)):
+        misses.append(f"used {name}: no such cell in the layout")
 
     # masters of the mix
     for name, entry in mix.items():
@@ -331,7 +336,15 @@ def check(arguments):
             if not cells:
                 misses.append(f"cells: no standard cell lies below the lowest {arguments.under}")
 
-    # coverage by kind
+    # coverage by kind, of the spares that remain
+    cluster_cells = dict(spares)
+    for name in used:
+        if name in spares:
+            del spares[name]
+        elif name in components:
+            misses.append(f"used {name}: not a spare of the mix")
+    if used:
+        lines.append(f"used by a fix: {len(used)} spares, left out of coverage and tie-offs")
     kinds = list(dict.fromkeys(entry["kind"] for entry in mix.values()))
     lines.append(f"{'kind':<8}{'spares':>8}{'farthest_um':>13}{'limit_um':>10}  result  farthest cell")
     for kind in kinds:
@@ -353,7 +366,7 @@ def check(arguments):
 
     # cluster contents
     held = defaultdict(Counter)
-    for spare in spares.values():
+    for spare in cluster_cells.values():
         held[spare["site"]][spare["name"]] += 1
     sizes = Counter()
     for site in sorted(held, key=lambda site: (int(site), site)):
@@ -370,7 +383,8 @@ def check(arguments):
                           f"against small [{against['small']}]")
 
     share = 100.0 * len(spares) / level_cells if level_cells else 0.0
-    lines.append(f"standard cells {level_cells}, spares {len(spares)} ({share:.2f} % of the level's cells)")
+    lines.append(f"standard cells {level_cells}, spares {len(spares)} ({share:.2f} % of the level's cells)"
+                 + (f", {len(used)} more used by a fix" if used else ""))
     lines.append(f"sites {len(held)}: {sizes['full']} full, {sizes['small']} small, "
                  f"{len(held) - sizes['full'] - sizes['small']} neither")
 
@@ -378,9 +392,9 @@ def check(arguments):
     tie_nets = {}
     for site in held:
         tie = f"spare_{site}_{TIE_SOURCE}_0"
-        if tie not in spares:
+        if tie not in cluster_cells:
             continue
-        outputs = [pin for pin, entry in spares[tie]["master"]["pins"].items() if entry["direction"] == "OUTPUT"]
+        outputs = [pin for pin, entry in cluster_cells[tie]["master"]["pins"].items() if entry["direction"] == "OUTPUT"]
         if len(outputs) != 1:
             misses.append(f"tie {tie}: {len(outputs)} outputs in the LEF, one expected")
             continue
@@ -417,7 +431,7 @@ def check(arguments):
         for instance, pin in pins_of_net[net]:
             if (instance, pin) == tie_pin:
                 continue
-            spare = spares.get(instance)
+            spare = cluster_cells.get(instance)
             if spare is None or spare["master"]["pins"].get(pin, {}).get("direction") != "INPUT":
                 misses.append(f"tie {source}: net {net} also holds {instance} {pin}, not a spare input")
             elif spare["site"] != site:
@@ -434,6 +448,7 @@ def main():
     parser.add_argument("--max-distance", type=float, required=True)
     parser.add_argument("--report")
     parser.add_argument("--under", help="judge only the cells below the lowest instance of this master")
+    parser.add_argument("--used", help="file of the spares that a fix has put to use, one name a line")
     arguments = parser.parse_args()
 
     try:
