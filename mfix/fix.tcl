@@ -384,6 +384,7 @@ set level_gate [use spare_08_ao32_0]
 set enable_read [use spare_08_nor2_0]
 set read_or [use spare_08_nand2_0]
 set rise_gate [use spare_21_ao32_0]
+set rise_buffer [use spare_21_buf_0]
 
 set status_next [new_net mfix_irq_status_10_next]
 set status_value [new_net mfix_irq_status_10]
@@ -396,6 +397,7 @@ set enable_inverted [new_net mfix_irq_enable_10_inverted]
 set enable_held [new_net mfix_irq_enable_10_held]
 set clear_bits [new_net mfix_ecc_addr_clear_bits]
 set level_new [new_net mfix_irq_level_next]
+set rise_local [new_net mfix_ecc_overrun_rise_local]
 set rise [new_net mfix_ecc_overrun_rise]
 set enable_selected [new_net mfix_irq_enable_10_read]
 set status_selected [new_net mfix_irq_status_select]
@@ -410,11 +412,14 @@ join_pin $clear_gate $clear_pin $clear_bits
 
 # ECC_OVERRUN event: the overrun's next value high while it is low. The third input takes
 # rst_n, which changes nothing, since the next value is low in reset, and keeps each of the
-# overrun's nets to one new pin.
+# overrun's nets to one new pin. The cluster's buffer drives the long wire to site 04, on
+# the path from ECC_ADDR to irq_level.
 join_pin $rise_gate A1 $overrun_next
 join_pin $rise_gate A2 $overrun_inverted
 join_pin $rise_gate A3 [reset_near $rise_gate]
-join_pin $rise_gate Y $rise
+join_pin $rise_gate Y $rise_local
+join_pin $rise_buffer A $rise_local
+join_pin $rise_buffer Y $rise
 
 # IRQ_STATUS[10]: an overrun rise sets it, a write of 1 clears it, reset clears it
 join_pin $wdata_true A [dict get $wdata_inverted 10]
@@ -641,11 +646,16 @@ note "nets held as special wires for the route: $held"
 
 # New nets and those that lost their wires keep to the fix's layers. A net that keeps its
 # wires may use the layers that it already has, since a narrower range has it routed anew.
+# The long new nets on the overrun's path to irq_level take the upper layers that the fix
+# changes anyway, for their lower resistance.
 set low_layer [lindex [split $::env(FIX_LAYERS) -] 0]
 foreach name $changed_nets {
   set net [$block findNet $name]
   set layers $::env(FIX_LAYERS)
-  if {[$net getWire] ne "NULL" && [top_level_of $net] > $top_level} {
+  if {[dict exists $::env(FIX_FAST_NETS) $name]} {
+    set layers [dict get $::env(FIX_FAST_NETS) $name]
+    note "timing-critical, on its own layers: $name ($layers)"
+  } elseif {[$net getWire] ne "NULL" && [top_level_of $net] > $top_level} {
     set layers $low_layer-[[[$block getTech] findRoutingLayer [top_level_of $net]] getName]
     note "keeps its layers: $name ($layers)"
   }

@@ -164,7 +164,7 @@ reason = "the spare flip-flops spare_04_flop_0 and spare_08_flop_0 become clk_co
 except = ["spare_04_flop_0", "spare_08_flop_0"]
 
 # Targets from the plan (mfix/README.rst): a metal-only fix adds, removes, moves and resizes
-# no cell. The plan changes the pins of 40 nets (16 new, 8 that lose a pin, 16 that only gain
+# no cell. The plan changes the pins of 41 nets (17 new, 8 that lose a pin, 16 that only gain
 # one), and the router may move as many again of the neighbouring wires on M2 to M5, since
 # only nets with wires above M5 are held fixed while it routes.
 [[goal]]
@@ -185,4 +185,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 82
