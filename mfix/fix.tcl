@@ -328,10 +328,10 @@ set read_value_inverted [pin_net $value_inverter A]
 note "read data bit 10: [$hold_gate getName] A1, inverted value [$read_value_inverted getName]"
 
 # Spares
-# Four clusters around the register block: 04 holds IRQ_STATUS[10] and a read term, 08
-# IRQ_ENABLE[10], the irq_level term and the rest of the read multiplexer, 05 the report
-# clear's OR and the IRQ_STATUS read select, and 21, near ECC_ADDR.OVERRUN's next-value
-# gate, its rise. No two clusters side by side give the same kind, so the remaining spares
+# Four clusters around the register block: 04 holds IRQ_STATUS[10] and a read term, 21,
+# near ECC_ADDR.OVERRUN's next-value gate, IRQ_STATUS[10]'s next value, 05, between the old
+# irq_level gate and its flip-flop, the new irq_level term with the report clear's OR and
+# the IRQ_STATUS read select, and 08 IRQ_ENABLE[10] with the rest of the read multiplexer. No two clusters side by side give the same kind, so the remaining spares
 # still reach every cell within the plan's distance. Each used input leaves its cluster's
 # tie net. An input that the function does not need repeats another input of its term, as
 # in the design's own gates, or stays on the tie net where a low input drops out of an OR.
@@ -372,19 +372,18 @@ set status_flop [use spare_04_flop_0]
 set status_true [use spare_04_inv_0]
 set wdata_true [use spare_04_inv_1]
 set status_clear [use spare_04_nand2_0]
-set status_next_gate [use spare_04_ao32_0]
 set read_term [use spare_04_aoi21_0]
+set status_next_gate [use spare_21_ao32_0]
+set status_next_buffer [use spare_21_buf_0]
+set level_gate [use spare_05_ao32_0]
 set clear_or [use spare_05_oai21_0]
 set status_select [use spare_05_inv_0]
 set enable_flop [use spare_08_flop_0]
 set enable_true [use spare_08_inv_0]
 set enable_keep [use spare_08_aoi21_0]
 set enable_next_gate [use spare_08_oa211_0]
-set level_gate [use spare_08_ao32_0]
 set enable_read [use spare_08_nor2_0]
 set read_or [use spare_08_nand2_0]
-set rise_gate [use spare_21_ao32_0]
-set rise_buffer [use spare_21_buf_0]
 
 set status_next [new_net mfix_irq_status_10_next]
 set status_value [new_net mfix_irq_status_10]
@@ -397,8 +396,7 @@ set enable_inverted [new_net mfix_irq_enable_10_inverted]
 set enable_held [new_net mfix_irq_enable_10_held]
 set clear_bits [new_net mfix_ecc_addr_clear_bits]
 set level_new [new_net mfix_irq_level_next]
-set rise_local [new_net mfix_ecc_overrun_rise_local]
-set rise [new_net mfix_ecc_overrun_rise]
+set status_next_local [new_net mfix_irq_status_10_next_local]
 set enable_selected [new_net mfix_irq_enable_10_read]
 set status_selected [new_net mfix_irq_status_select]
 set read_ten_inverted [new_net mfix_read_10_inverted]
@@ -410,18 +408,10 @@ join_pin $clear_or B [dict get $wdata_inverted 9]
 join_pin $clear_or Y $clear_bits
 join_pin $clear_gate $clear_pin $clear_bits
 
-# ECC_OVERRUN event: the overrun's next value high while it is low. The third input takes
-# rst_n, which changes nothing, since the next value is low in reset, and keeps each of the
-# overrun's nets to one new pin. The cluster's buffer drives the long wire to site 04, on
-# the path from ECC_ADDR to irq_level.
-join_pin $rise_gate A1 $overrun_next
-join_pin $rise_gate A2 $overrun_inverted
-join_pin $rise_gate A3 [reset_near $rise_gate]
-join_pin $rise_gate Y $rise_local
-join_pin $rise_buffer A $rise_local
-join_pin $rise_buffer Y $rise
-
-# IRQ_STATUS[10]: an overrun rise sets it, a write of 1 clears it, reset clears it
+# IRQ_STATUS[10]: an overrun rise sets it, a write of 1 clears it, reset clears it. The
+# rise is the overrun's next value high while it is low, which is low in reset, so its
+# term needs no reset. The next value is made beside the overrun's next-value gate, and the
+# cluster's buffer drives the long wire to the flip-flop and the irq_level gate.
 join_pin $wdata_true A [dict get $wdata_inverted 10]
 join_pin $wdata_true Y $wdata_ten
 join_pin $status_clear A $status_write
@@ -432,9 +422,11 @@ join_pin $status_true Y $status_value
 join_pin $status_next_gate A1 [reset_near $status_next_gate]
 join_pin $status_next_gate A2 $status_value
 join_pin $status_next_gate A3 $status_kept
-join_pin $status_next_gate B1 $rise
-join_pin $status_next_gate B2 $rise
-join_pin $status_next_gate Y $status_next
+join_pin $status_next_gate B1 $overrun_next
+join_pin $status_next_gate B2 $overrun_inverted
+join_pin $status_next_gate Y $status_next_local
+join_pin $status_next_buffer A $status_next_local
+join_pin $status_next_buffer Y $status_next
 join_pin $status_flop D $status_next
 join_pin $status_flop QN $status_inverted
 

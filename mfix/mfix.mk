@@ -43,7 +43,7 @@ synth-mfix: $(MFIX)/synth/wight_array.v
 MFIX_BASE := $(STRIP_SPARES)
 MFIX_CONFIG := signoff/wight_array_w64_mfix.toml
 MFIX_LAYERS := M2-M5
-MFIX_FAST_NETS := mfix_ecc_overrun_rise M4-M7 mfix_irq_status_10_next M4-M7
+MFIX_FAST_NETS := mfix_irq_status_10_next M4-M7
 MFIX_ENV := LEVEL=top OUT_DIR=$(MFIX) TILE_VIEWS=$(TILE_SPARES) SRAM_MACRO=$(ECO_SRAM) SDC=$(ECO_SDC) \
   BASE_DB=$(MFIX_BASE)/6_final.odb FIX_LAYERS=$(MFIX_LAYERS) FIX_FAST_NETS="$(MFIX_FAST_NETS)"
 .PHONY: edit-mfix route-mfix final-mfix gds-mfix

@@ -56,6 +56,25 @@ wight_array_w64-eco,setup_slack_ns,0.007214
 wight_array_w64-eco,synth_cells,19558
 wight_array_w64-eco,timed_endpoints,35270
 wight_array_w64-eco,wire_length_um,380804
+wight_array_w64-mfix,bench_cycles,6005
+wight_array_w64-mfix,bench_duplex_macs_per_cycle,24
+wight_array_w64-mfix,bench_macs_per_cycle,48
+wight_array_w64-mfix,bench_steady_end_ns,5146
+wight_array_w64-mfix,bench_steady_start_ns,2801
+wight_array_w64-mfix,bench_triplex_macs_per_cycle,16
+wight_array_w64-mfix,cell_area_um2,3907.21
+wight_array_w64-mfix,core_area_um2,89244.5
+wight_array_w64-mfix,die_area_um2,90691.2
+wight_array_w64-mfix,excepted_endpoints,3584
+wight_array_w64-mfix,exceptions,16
+wight_array_w64-mfix,hold_slack_ns,0.005402
+wight_array_w64-mfix,max_delays_ns,13.443
+wight_array_w64-mfix,period_ns,0.943
+wight_array_w64-mfix,power_mw,148.007
+wight_array_w64-mfix,setup_slack_ns,0.008259
+wight_array_w64-mfix,synth_cells,19152
+wight_array_w64-mfix,timed_endpoints,35282
+wight_array_w64-mfix,wire_length_um,381773
 wight_array_w64-spares,bench_cycles,6005
 wight_array_w64-spares,bench_duplex_macs_per_cycle,24
 wight_array_w64-spares,bench_macs_per_cycle,48

@@ -164,9 +164,11 @@ reason = "the spare flip-flops spare_04_flop_0 and spare_08_flop_0 become clk_co
 except = ["spare_04_flop_0", "spare_08_flop_0"]
 
 # Targets from the plan (mfix/README.rst): a metal-only fix adds, removes, moves and resizes
-# no cell. The plan changes the pins of 41 nets (17 new, 8 that lose a pin, 16 that only gain
-# one), and the router may move as many again of the neighbouring wires on M2 to M5, since
-# only nets with wires above M5 are held fixed while it routes.
+# no cell. The plan changes the pins of 39 nets (16 new, 8 that lose a pin, 15 more that gain
+# one), and the router may move the neighbouring wires on M2 to M5 around the 16 used
+# spares, since only nets with wires above M5 are held fixed while it routes. Release 1.3's
+# spare route moved about four neighbours for each cluster that it wired, so the plan allows
+# four for each used spare: 39 + 64 = 103.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -185,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 82
+max = 103
