@@ -261,3 +261,21 @@ capacity; the detailed router then ended with no violation.
      -
      - 0
      - 3,907 um², 51.3%
+   * - `2026-12-23-mfix <2026-12-23-mfix.rst>`_
+       (release 1.4, first spares, rise at 21, gates at 04 and 08)
+     - metal fix, signed-off timing
+     - -29.7
+     - -29.7
+     - +5.3
+     -
+     - 0
+     - 3,907 um², 51.3%
+   * - `2026-12-23-mfix <2026-12-23-mfix.rst>`_
+       (release 1.4, final spares: SIGNOFF PASS)
+     - metal fix, signed-off timing
+     - +8.3
+     - 0
+     - +5.4
+     -
+     - 0
+     - 3,907 um², 51.3%
