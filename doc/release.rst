@@ -18,7 +18,86 @@ release       commit      what it holds
                           of the signed-off layout of 1.1
 1.3           b1f9c7d     spare cells on the tile and the strip of 1.2, for
                           metal-only fixes
+1.4           8b21486     ECC_ADDR_CLEAR and the ECC_OVERRUN interrupt on the
+                          strip of 1.3, a metal-only fix from its spares
 ============  ==========  ==================================================
+
+Release 1.4
+===========
+
+.. figure:: pictures/wight_array_w64_mfix.png
+
+   The strip of release 1.4: logic grey, SRAM halves and tiles blue, spare
+   clusters red, the 16 spares that the fix uses yellow.
+
+Release 1.4 is commit 8b21486. It adds CMD bit 9, ECC_ADDR_CLEAR, which re-arms
+ECC_ADDR without clearing the counters, and interrupt cause 10, ECC_OVERRUN, which
+tells software that ECC_ADDR.OVERRUN has risen, to the strip of release 1.3. The
+change is made in metal alone: 16 spare cells of the strip are wired into
+``u_core_regs`` on release 1.3's signed-off database, with no cell added,
+removed, moved or resized and the fill unchanged (``mfix/``). The RTL, the
+interface document and the bench with its model are patches on top of the
+release 1.2 patches. The tile and its views are release 1.3's. A user checks out
+8b21486 and runs ``make signoff-w64``, which builds every level of releases 1.1
+to 1.4 and runs the whole sign-off of each and the project's checks on every
+layout; ``make handoff-mfix`` builds the views of release 1.4.
+
+The fix's configuration (``signoff/wight_array_w64_mfix.toml``) has the
+derivative's locked limits, a ``[frozen]`` table against release 1.3's strip
+that keeps ports, pins, pin order, outline, placement, base layers, the clock
+tree and the layers M8, M9 and V7 to V9, and goals of no cell added, removed,
+moved or resized and at most 103 nets rerouted. The masks that change are M1 to
+M7 and V1 to V6 of the strip (``make masks-mfix-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - target
+     - limit
+     - strip of release 1.4
+     - run
+   * - verdict
+     - SIGNOFF PASS
+     - PASS, 30 passed; frozen, equiv, levels and goals among them
+     - ``runs/2026-12-23-mfix.rst``
+   * - cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+     - sign-off frozen
+   * - nets rerouted
+     - <= 103
+     - 90
+     - sign-off frozen
+   * - setup at SS, hold at FF
+     - slack >= 0
+     - +8.3 ps, +5.4 ps
+     - sign-off
+   * - flat timing
+     - slack >= 0
+     - setup +1.5 ps, hold +5.4 ps
+     - ``make checks-mfix``
+   * - power, static IR drop
+     - 2.0% per rail
+     - 148.0 mW; VDD 1.84%, VDD_ARR 0.99%, VSS 1.37%
+     - sign-off
+   * - scan
+     - every chain shifts
+     - 12 of 12; strip chain 9 two flip-flops longer
+     - ``make checks-mfix``
+   * - spares left within 30 um of every strip cell
+     - <= 30 um
+     - 413 spares, farthest 28.2 um
+     - ``make check-spares-mfix``
+   * - masks held
+     - M8, M9, V7 to V9
+     - unchanged, with the base layers
+     - ``make masks-mfix-compare``
+
+Also in this release: the top bench's blank-memory test compares with ``===``,
+so 12 of 12 tests pass in a four-state simulator too
+(``runs/2026-12-23-top-bench-blank-test.rst``), and the README is short, with the
+tables of each release here.
 
 Release 1.3
 ===========
@@ -132,6 +211,109 @@ and read them back: 48 judgements, no miss
 Also in this release: the top's assertions wait for a first reset, so the top
 bench passes from 20 random register states (``make sim-random-start``), and CI
 takes 15 to 16 min.
+
+Targets of the specification against release 1.3, as the README gave them then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 38 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - verdict
+     - SIGNOFF PASS
+     - tile PASS, 29 passed; strip PASS, 31 passed; both also with ``--release``
+     - ``runs/2026-12-23-spares.rst``, ``runs/2026-12-23-make-signoff-w64-clean.rst``
+   * - setup at SS, hold at FF
+     - slack >= 0
+     - tile +23.2 ps, +8.6 ps; strip +7.3 ps, +5.3 ps
+     - ``runs/2026-12-23-spares.rst``
+   * - flat timing across the hierarchy
+     - slack >= 0
+     - setup +7.1 ps, hold +5.4 ps
+     - ``runs/2026-12-23-spares.rst``
+   * - multiply-accumulates per cycle
+     - 48 simplex, 24 duplex, 16 triplex
+     - 48.0, 24.0, 16.0 (release 1.1)
+     - ``runs/2026-12-22-w64-signoff.rst``
+   * - clk_core skew, tiles and strip
+     - <= 100 ps
+     - 56.6 ps
+     - ``runs/2026-12-23-spares.rst``
+   * - clk_core insertion from the corner
+     - 600 ps
+     - 596.8 ps
+     - ``runs/2026-12-23-spares.rst``
+   * - utilization
+     - tile 56%, strip 52%
+     - tile 57.1%, strip 51.3%
+     - ``runs/2026-12-23-spares.rst``
+   * - outline (``die_area_um2`` goal)
+     - tile 7,600 um2, top 92,500 um2
+     - tile 7,372 um2 (release 1.0); top 90,691 um2 (release 1.1), both frozen since
+     - ``runs/2026-12-21-final-signoff.rst``, ``runs/2026-12-22-w64-signoff.rst``
+   * - channels
+     - <= 12 um
+     - 10.0 um (release 1.1)
+     - ``runs/2026-12-22-w64-signoff.rst``
+   * - SLVT share of all cells
+     - <= 32%
+     - 9.8%
+     - ``runs/2026-12-23-spares.rst``
+   * - static IR drop at the workload's power
+     - tile 0.4%, top 2.0%
+     - tile 0.16% (11.04 mW); top VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% (148.0 mW)
+     - ``runs/2026-12-23-spares.rst``
+   * - every tile-to-top net clamped
+     - all 196
+     - 196 of 196
+     - ``runs/2026-12-23-spares.rst``
+   * - array off and cuts
+     - nothing unknown
+     - 0 unknown
+     - ``runs/2026-12-23-spares.rst``
+   * - scan chains
+     - every chain shifts
+     - 12 of 12
+     - ``runs/2026-12-23-spares.rst``
+   * - memory BIST
+     - a stuck cell found in each half
+     - in every half
+     - ``runs/2026-12-23-spares.rst``
+   * - mutants caught
+     - sign-off's draw
+     - 29 of 30 (control 20 of 20), the survivor proved equivalent (release 1.2)
+     - ``runs/2026-12-22-eco-ecc-addr.rst``
+   * - coverage
+     - 90%
+     - 98.2% of lines, 96.2% of branches (release 1.2)
+     - ``runs/2026-12-22-eco-ecc-addr.rst``
+   * - spares
+     - about 1%
+     - tile 288 (1.09%), strip 429 (1.71%)
+     - ``runs/2026-12-23-spares.rst``
+   * - each spare kind within 30 um of every standard cell
+     - <= 30 um
+     - tile 21.9 um, strip 25.4 um
+     - ``runs/2026-12-23-spares.rst``
+   * - a metal-only fix
+     - possible
+     - two spares before a flip-flop's D, no cell changed, clean route
+     - ``runs/2026-12-23-spares.rst``
+   * - hand-off views
+     - each read back
+     - 48 judgements, no miss
+     - ``runs/2026-12-23-make-signoff-w64-clean.rst``
+   * - tile cells
+     - about 28,000
+     - 23,177 synthesized, 26,494 placed (release 1.0.1)
+     - ``runs/2026-12-22-make-signoff-clean.rst``
+   * - top cells
+     - about 17,000
+     - 19,558 synthesized, 25,095 placed (release 1.2)
+     - ``runs/2026-12-22-eco-ecc-addr.rst``
 
 Open for release 1.3: the top's 465 cells outside the strip (the clock trunk,
 repeaters, tie cells, 64 clamp gates and the tiles' clock gate) have no spare

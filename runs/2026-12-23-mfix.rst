@@ -153,6 +153,9 @@ Sign-off
      - ports, pins, pin order, outline, placement, clock tree, logic
      - ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7,
        V8, V9
+   * - synthesized cells (the reference netlist)
+     - 19,558 (release 1.2's)
+     - 19,152
    * - power, IR drop VDD, VDD_ARR, VSS
      - 148.0 mW, 1.84%, 0.99%, 1.37%
      - 148.0 mW, 1.84%, 0.99%, 1.37%

@@ -21,40 +21,40 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 | `wight_array_w64`, the derivative with 256x64 SRAM halves | 1.1 | 8166123 | SIGNOFF PASS | `make signoff-w64` |
 | `wight_array_w64-eco`, ECC_ADDR as a functional ECO | 1.2 | 383f048 | SIGNOFF PASS | `make signoff-w64` |
 | `wight_tile_spares` and `wight_array_w64-spares`, spare cells on the tile and the strip | 1.3 | b1f9c7d | SIGNOFF PASS for both | `make signoff-w64` |
+| `wight_array_w64-mfix`, ECC_ADDR_CLEAR and ECC_OVERRUN from the strip's spares, in metal alone | 1.4 | 8b21486 | SIGNOFF PASS | `make signoff-w64` |
 
 [doc/release.rst](doc/release.rst) describes each release with its pictures and full tables of results.
 
-## Targets and results of release 1.3
+## Targets and results of release 1.4
 
-Release 1.3 adds spare cells to the signed-off tile and strip of release 1.2. A clean clone
-repeated the working build's figures to the last digit in one `make signoff-w64` of 2 h 56 min.
-Where release 1.3 keeps a figure that an earlier release measured, that release is named.
+Release 1.4 adds ECC_ADDR_CLEAR and the ECC_OVERRUN interrupt to the strip of release 1.3 by
+rewiring its spare cells, in metal alone. The tile is release 1.3's. Where release 1.4
+keeps a figure that an earlier release measured, that release is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | tile PASS, 29 passed; strip PASS, 31 passed; both also with `--release` | `runs/2026-12-23-spares.rst`, `runs/2026-12-23-make-signoff-w64-clean.rst` |
-| setup at SS, hold at FF | slack >= 0 | tile +23.2 ps, +8.6 ps; strip +7.3 ps, +5.3 ps | `runs/2026-12-23-spares.rst` |
-| flat timing across the hierarchy | slack >= 0 | setup +7.1 ps, hold +5.4 ps | `runs/2026-12-23-spares.rst` |
-| multiply-accumulates per cycle | 48 simplex, 24 duplex, 16 triplex | 48.0, 24.0, 16.0 (release 1.1) | `runs/2026-12-22-w64-signoff.rst` |
-| clk_core skew, tiles and strip | <= 100 ps | 56.6 ps | `runs/2026-12-23-spares.rst` |
-| clk_core insertion from the corner | 600 ps | 596.8 ps | `runs/2026-12-23-spares.rst` |
-| utilization | tile 56%, strip 52% | tile 57.1%, strip 51.3% | `runs/2026-12-23-spares.rst` |
+| verdict | SIGNOFF PASS | strip PASS, 30 passed (frozen, equiv, levels and goals among them); tile as release 1.3 | `runs/2026-12-23-mfix.rst` |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 90 nets rerouted (goal 103) | `runs/2026-12-23-mfix.rst` |
+| masks that change | fewest; M8, M9 and their vias held | M1 to M7 and V1 to V6; base layers, M8, M9, V7 to V9 unchanged | `runs/2026-12-23-mfix.rst` |
+| setup at SS, hold at FF | slack >= 0 | strip +8.3 ps, +5.4 ps; tile +23.2 ps, +8.6 ps (release 1.3) | `runs/2026-12-23-mfix.rst` |
+| flat timing across the hierarchy | slack >= 0 | setup +1.5 ps, hold +5.4 ps | `runs/2026-12-23-mfix.rst` |
+| multiply-accumulates per cycle | 48 simplex, 24 duplex, 16 triplex | 48, 24, 16 | `runs/2026-12-23-mfix.rst` |
+| clk_core skew, tiles and strip | <= 100 ps | 55.8 ps | `runs/2026-12-23-mfix.rst` |
+| clk_core insertion from the corner | 600 ps | 597.0 ps | `runs/2026-12-23-mfix.rst` |
+| utilization | tile 56%, strip 52% | tile 57.1%, strip 51.3% | `runs/2026-12-23-mfix.rst` |
 | outline (`die_area_um2` goal) | tile 7,600 um2, top 92,500 um2 | tile 7,372 um2 (release 1.0); top 90,691 um2 (release 1.1), both frozen since | `runs/2026-12-21-final-signoff.rst`, `runs/2026-12-22-w64-signoff.rst` |
 | channels | <= 12 um | 10.0 um (release 1.1) | `runs/2026-12-22-w64-signoff.rst` |
-| SLVT share of all cells | <= 32% | 9.8% | `runs/2026-12-23-spares.rst` |
-| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (11.04 mW); top VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% (148.0 mW) | `runs/2026-12-23-spares.rst` |
-| every tile-to-top net clamped | all 196 | 196 of 196 | `runs/2026-12-23-spares.rst` |
-| array off and cuts | nothing unknown | 0 unknown | `runs/2026-12-23-spares.rst` |
-| scan chains | every chain shifts | 12 of 12 | `runs/2026-12-23-spares.rst` |
-| memory BIST | a stuck cell found in each half | in every half | `runs/2026-12-23-spares.rst` |
-| mutants caught | sign-off's draw | 29 of 30 (control 20 of 20), the survivor proved equivalent (release 1.2) | `runs/2026-12-22-eco-ecc-addr.rst` |
-| coverage | 90% | 98.2% of lines, 96.2% of branches (release 1.2) | `runs/2026-12-22-eco-ecc-addr.rst` |
-| spares | about 1% | tile 288 (1.09%), strip 429 (1.71%) | `runs/2026-12-23-spares.rst` |
-| each spare kind within 30 um of every standard cell | <= 30 um | tile 21.9 um, strip 25.4 um | `runs/2026-12-23-spares.rst` |
-| a metal-only fix | possible | two spares before a flip-flop's D, no cell changed, clean route | `runs/2026-12-23-spares.rst` |
-| hand-off views | each read back | 48 judgements, no miss | `runs/2026-12-23-make-signoff-w64-clean.rst` |
+| SLVT share of all cells | <= 32% | 9.8% | `runs/2026-12-23-mfix.rst` |
+| static IR drop at the workload's power | tile 0.4%, top 2.0% | tile 0.16% (release 1.3); top VDD 1.84%, VDD_ARR 0.99%, VSS 1.37% (148.0 mW) | `runs/2026-12-23-mfix.rst` |
+| every tile-to-top net clamped | all 196 | none unclamped | `runs/2026-12-23-mfix.rst` |
+| array off and cuts | nothing unknown | 0 unknown | `runs/2026-12-23-mfix.rst` |
+| scan chains | every chain shifts | 12 of 12; the strip chain with the new flip-flops two longer | `runs/2026-12-23-mfix.rst` |
+| memory BIST | a stuck cell found in each half | in every half | `runs/2026-12-23-mfix.rst` |
+| mutants caught | sign-off's draw | 96.7%, control 100%; the survivor proved equivalent (release 1.2) | `runs/2026-12-23-mfix.rst` |
+| coverage | 90% | 98.3% of lines, 96.4% of branches | `runs/2026-12-23-mfix.rst` |
+| spares left within 30 um of every cell | <= 30 um | tile 21.9 um (release 1.3); strip 28.2 um over 413 spares | `runs/2026-12-23-mfix.rst` |
 | tile cells | about 28,000 | 23,177 synthesized, 26,494 placed (release 1.0.1) | `runs/2026-12-22-make-signoff-clean.rst` |
-| top cells | about 17,000 | 19,558 synthesized, 25,095 placed (release 1.2) | `runs/2026-12-22-eco-ecc-addr.rst` |
+| top cells | about 17,000 | 19,152 synthesized; placed cells those of release 1.3, none added | `runs/2026-12-23-mfix.rst` |
 
 ## What is closed and what is open
 
@@ -78,18 +78,19 @@ tile and the strip alone.
 |---|---|
 | `make -j 4 ci THREADS=4` | the test command, which CI runs from `.ci/run` in 15 to 16 min (`runs/2026-12-22-ci-time.rst`) |
 | `make signoff` | rebuilds the tile and `wight_array` from a clean checkout to GDS, ECOs included, and runs the whole sign-off of each and the project's checks (`doc/checks.rst`) |
-| `make signoff-w64` | builds and signs off, in order, the tile, the derivative, its release 1.2 ECO and the release 1.3 spare levels, with `make checks-eco` and `make checks-spares` on their layouts |
+| `make signoff-w64` | builds and signs off, in order, the tile, the derivative, its release 1.2 ECO, the release 1.3 spare levels and the release 1.4 metal fix, with `make checks-eco`, `make checks-spares` and `make checks-mfix` on their layouts |
 | `make signoff-tile`, `make signoff-top` | the whole sign-off run of one level |
 | `make handoff` | builds the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC and UPF) under `build/handoff/` and reads each one back |
-| `make VARIANT=w64 handoff`, `make handoff-eco`, `make handoff-spares` | the same for releases 1.1, 1.2 and 1.3 |
+| `make VARIANT=w64 handoff`, `make handoff-eco`, `make handoff-spares`, `make handoff-mfix` | the same for releases 1.1, 1.2, 1.3 and 1.4 |
 | `make prove-sequencer-mutant`, `make prove-tile-mask-mutant` | prove the top's and the tile's surviving mutants equivalent |
 
 CI runs the reference model's self-test, the testbench and its mutants at both levels,
 the tile's flow through placement with its gates (no constraint that matches nothing, no
 unconnected supply, no illegal macro), the floorplan and scan check and the equivalence
 proof of the placed tile, and the early sign-off of both levels. It also runs the release
-1.2 ECO's function checks, reads both spare configurations, runs the top's bench from 20
-random register states and the self-tests of the spare and scan checks.
+1.2 ECO's and the release 1.4 fix's function checks, reads both spare configurations,
+runs the top's bench from 20 random register states and the self-tests of the spare,
+scan, chain, wire and mask checks.
 
 The project needs the sign-off command `signoff`, which is installed on the machine and
 judges every level. Only its SIGNOFF PASS signs a level off. Synthesis, layout,
@@ -111,6 +112,7 @@ pictures, KLayout for the GDS merge, Verilator for the testbench) come with the 
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts |
 | `eco/` | the release 1.2 functional ECO of `wight_array_w64`: patches, make rules, patch and layout scripts |
 | `spares/` | the release 1.3 spare cells: mix, sites, layout scripts, make rules |
+| `mfix/` | the release 1.4 metal-only fix: patches, the netlist edit and route, make rules |
 | `upf/` | power intent of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks |
