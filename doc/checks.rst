@@ -50,6 +50,20 @@ a spare flip-flop apart from the chains only while its clock, data, scan
 enable and scan input are on that tie net. ``make check-spares-selftest`` and
 ``make check-scan-spares-selftest`` run both on test layouts and netlists in
 ``tests/cases/spares`` and ``tests/cases/scan_spare`` that must pass or fail.
+``make checks-mfix`` runs them on the release 1.4 strip from
+``build/mfix/signoff_full``, with the spare tile and the fix's patched RTL, and
+writes to ``build/checks_w64_mfix``. Three checks belong to the fix. ``make
+check-spares-mfix`` measures the spares that remain, with the used ones named in
+``--used`` left out of coverage and tie-offs; ``make check-chains-mfix`` needs
+exactly one scan chain two flip-flops longer than release 1.3's and no other
+change (``mfix/check_chains.py``); and ``make masks-mfix-compare`` compares the
+strip's GDS of releases 1.3 and 1.4 layer by layer and fails when a held layer
+changed (``scripts/compare_masks.py``). The fix's final stage also compares
+every net's wires with release 1.3's and fails on a held layer
+(``mfix/route_diff.py``). Each has a self-test that must fail on a bad input:
+``make check-spares-selftest`` (cases ``used`` and ``used_missing``), ``make
+check-chains-mfix-selftest``, ``make check-compare-masks-selftest`` and ``make
+check-route-diff-selftest``.
 ``make sim-random-start`` runs the top's bench on the RTL from 20 random
 register states and needs every run to pass; ``make sim-random-start-selftest``
 shows it failing without the assertions' first-reset qualification.
