@@ -9,6 +9,32 @@ gives the runs that decided it, all on the working build from release 1.3's sign
 strip (``build/strip_spares/6_final.odb``), with four threads for the layout and eight or
 ten for sign-off.
 
+The plan as run
+---------------
+
+The edit's report (``build/mfix/reports/fix_plan.txt``) of the final run names the nets that
+the queries found, the spares used, and every net cut from a pin or joined to one::
+
+    report clear: eco_cell96 (AND3x1_ASAP7_75t_R) pin B carries bridge_wdata[8]
+    IRQ_STATUS write strobe: _10077_
+    IRQ_ENABLE write strobe, inverted: _10532_
+    read selects, inverted: IRQ_STATUS _08768_, IRQ_ENABLE _08801_
+    read data bit 10: _23332_ A1, inverted value _08982_
+    reset (low active) for spare_21_ao32_0: net2793, its driver 23.8 um away
+    reset (high active) for spare_08_aoi21_0: net2803, its driver 24.2 um away
+    clk_core leaves: 136
+    spare_04_flop_0 clock: clknet_leaf_25_clk_flop_tap_1_24640, its buffer 1.1 um away
+    spare_08_flop_0 clock: clknet_leaf_21_clk_flop_tap_2_24644, its buffer 2.2 um away
+    scan: u_core_regs.irq_status\[9\]$_SDFF_PP0_ -> spare_04_flop_0 -> spare_08_flop_0 -> u_core_regs.irq_enable\[5\]$_SDFFE_PP0P_
+    spares used: 16, spare_04_aoi21_0 spare_04_flop_0 spare_04_inv_0 spare_04_inv_1 spare_04_nand2_0 spare_05_ao32_0 spare_05_inv_0 spare_05_oai21_0 spare_08_aoi21_0 spare_08_flop_0 spare_08_inv_0 spare_08_nand2_0 spare_08_nor2_0 spare_08_oa211_0 spare_21_ao32_0 spare_21_buf_0
+    constant low: spare_05_oai21_0/A2
+    nets that lose a pin: 8, _00297_ _08983_ _20735_ eco_tap_net33 spare_04_tie_lo spare_05_tie_lo spare_08_tie_lo spare_21_tie_lo
+    nets that gain a pin: 33, _00297_ _00639_ _00640_ _00641_ _08768_ _08801_ _08982_ _10077_ _10532_ _20735_ clknet_leaf_21_clk_flop_tap_2_24644 clknet_leaf_25_clk_flop_tap_1_24640 eco_net1 eco_net27 mfix_ecc_addr_clear_bits mfix_irq_enable_10 mfix_irq_enable_10_held mfix_irq_enable_10_inverted mfix_irq_enable_10_next mfix_irq_enable_10_read mfix_irq_level_next mfix_irq_status_10 mfix_irq_status_10_inverted mfix_irq_status_10_kept mfix_irq_status_10_next mfix_irq_status_10_next_local mfix_irq_status_select mfix_read_10 mfix_read_10_inverted mfix_wdata_10 net2596 net2793 net2803
+    keeps its layers: _08768_ (M2-M7)
+    keeps its layers: eco_net1 (M2-M7)
+    keeps its layers: eco_net27 (M2-M7)
+    timing-critical, on its own layers: mfix_irq_status_10_next (M4-M7)
+
 Equivalence first
 -----------------
 
