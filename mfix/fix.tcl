@@ -331,8 +331,9 @@ note "read data bit 10: [$hold_gate getName] A1, inverted value [$read_value_inv
 # Four clusters around the register block: 04 holds IRQ_STATUS[10] and a read term, 21,
 # near ECC_ADDR.OVERRUN's next-value gate, IRQ_STATUS[10]'s next value, 05, between the old
 # irq_level gate and its flip-flop, the new irq_level term with the report clear's OR and
-# the IRQ_STATUS read select, and 08 IRQ_ENABLE[10] with the rest of the read multiplexer. No two clusters side by side give the same kind, so the remaining spares
-# still reach every cell within the plan's distance. Each used input leaves its cluster's
+# the IRQ_STATUS read select, and 08 IRQ_ENABLE[10] with the rest of the read multiplexer.
+# No two clusters side by side give the same kind, so the remaining spares still reach
+# every cell within the plan's distance. Each used input leaves its cluster's
 # tie net. An input that the function does not need repeats another input of its term, as
 # in the design's own gates, or stays on the tie net where a low input drops out of an OR.
 set used {}
@@ -430,8 +431,9 @@ join_pin $status_next_buffer Y $status_next
 join_pin $status_flop D $status_next
 join_pin $status_flop QN $status_inverted
 
-# IRQ_ENABLE[10]: written with IRQ_ENABLE, reset clears it. The held value is low in reset
-# or when the register is written, and the next value is (not written or bit 10) and held.
+# IRQ_ENABLE[10]: written with IRQ_ENABLE, reset clears it. The kept term is high when the
+# register is written or set and low in reset, and the next value is (not written or bit 10)
+# and kept.
 join_pin $enable_keep A1 $enable_write_inverted
 join_pin $enable_keep A2 $enable_inverted
 join_pin $enable_keep B [reset_near $enable_keep high]
@@ -565,8 +567,9 @@ note "nets that gain a pin: [llength $gained], [join $gained { }]"
 # Route
 # The router moves neighbouring wires to make way, on any layer, whatever their flags. So
 # the edited layout is written with the wires of the nets that lose a pin taken off, and in
-# this session every other routed net becomes a special net with its shapes as special
-# wires. The router then routes the changed nets alone, and make puts their wires into
+# this session every net with wires above the fix's layers becomes a special net with its
+# shapes as special wires. The router then routes the changed nets, moving only the other
+# nets on the fix's layers, and make puts the wires of all that it was free to move into
 # the edited DEF.
 foreach name $lost {
   set net [$block findNet $name]
@@ -638,7 +641,7 @@ note "nets held as special wires for the route: $held"
 
 # New nets and those that lost their wires keep to the fix's layers. A net that keeps its
 # wires may use the layers that it already has, since a narrower range has it routed anew.
-# The long new nets on the overrun's path to irq_level take the upper layers that the fix
+# The long new net on the overrun's path to irq_level takes the upper layers that the fix
 # changes anyway, for their lower resistance.
 set low_layer [lindex [split $::env(FIX_LAYERS) -] 0]
 foreach name $changed_nets {
