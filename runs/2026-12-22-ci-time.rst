@@ -55,3 +55,18 @@ signoff-w64`` of that commit ran its tile and derivative layouts beside it::
     rc=0 secs=878
 
 14 min 38 s, again with the machine shared.
+
+With the release 1.4 metal fix
+------------------------------
+
+CI now also runs the metal fix's bench, mutants and coverage
+(``ci-function-mfix``) and the self-tests of its chain, wire and mask checks.
+``.ci/run`` ran on a clean clone of commit 8b21486, the release's commit, with
+``build/`` a folder of the clone under /var/cache, HOME empty, and PATH,
+FLOW_HOME and PDK_ROOT the only variables::
+
+    ci: every check passed
+    EXIT 0 SECONDS 949
+
+15 min 49 s, with the clean-clone ``make signoff-w64`` of the same commit
+running its tile layout and sign-off beside it on eight threads.
