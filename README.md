@@ -27,9 +27,11 @@ memory BIST. The kit is ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV.
 
 ## Targets and results of release 1.4
 
-Release 1.4 adds ECC_ADDR_CLEAR and the ECC_OVERRUN interrupt to the strip of release 1.3 by
-rewiring its spare cells, in metal alone. The tile is release 1.3's. Where release 1.4
-keeps a figure that an earlier release measured, that release is named.
+Release 1.4 adds ECC_ADDR_CLEAR (CMD bit 9) and the ECC_OVERRUN interrupt (IRQ_STATUS and
+IRQ_ENABLE bit 10) to the strip of release 1.3 by rewiring its spare cells, in metal alone.
+For the SoC, the strip's masks M1 to M7 and V1 to V6 change, with the top's netlist and
+Liberty; pins, outline, bumps and the tile do not ([doc/integration.rst](doc/integration.rst)).
+Where release 1.4 keeps a figure that an earlier release measured, that release is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
