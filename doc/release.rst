@@ -87,7 +87,7 @@ M7 and V1 to V6 of the strip (``make masks-mfix-compare``).
      - ``make checks-mfix``
    * - spares left within 30 um of every strip cell
      - <= 30 um
-     - 413 spares, farthest 28.2 um
+     - 413 spares, farthest 29.0 um (AO32)
      - ``make check-spares-mfix``
    * - masks held
      - M8, M9, V7 to V9

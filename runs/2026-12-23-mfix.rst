@@ -95,7 +95,7 @@ The first ``--only`` runs of sign-off on the routed layout failed in two places:
 The spare check on the remaining spares (``make check-spares-mfix``) then failed: the first
 choice took the NAND2, AO32, AOI21, flip-flop and both inverters of sites 04 and 05, 13 um
 apart, and left cells 35.6 to 43.6 um from the next spare of five kinds. With no two
-neighbouring sites giving the same kind, every kind is again within 28.3 um.
+neighbouring sites giving the same kind, every kind is again within 29.0 um (AO32).
 
 Timing
 ------
@@ -231,7 +231,7 @@ The project's checks
      - every half
    * - spares left, farthest cell from each kind
      - 429, 25.4 um
-     - 413, 28.2 um (buffer)
+     - 413, 29.0 um (AO32)
    * - masks that change (``make masks-mfix-compare``)
      - base layers and metal of release 1.2
      - M1 to M7 and V1 to V6; M8, M9 and V7 to V9 held, base layers unchanged

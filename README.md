@@ -54,7 +54,7 @@ Where release 1.4 keeps a figure that an earlier release measured, that release 
 | memory BIST | a stuck cell found in each half | in every half | `runs/2026-12-23-mfix.rst` |
 | mutants caught | sign-off's draw | 96.7%, control 100%; the survivor proved equivalent (release 1.2) | `runs/2026-12-23-mfix.rst` |
 | coverage | 90% | 98.3% of lines, 96.4% of branches | `runs/2026-12-23-mfix.rst` |
-| spares left within 30 um of every cell | <= 30 um | tile 21.9 um (release 1.3); strip 28.2 um over 413 spares | `runs/2026-12-23-mfix.rst` |
+| spares left within 30 um of every cell | <= 30 um | tile 21.9 um (release 1.3); strip 29.0 um (AO32) over 413 spares | `runs/2026-12-23-mfix.rst` |
 | tile cells | about 28,000 | 23,177 synthesized, 26,494 placed (release 1.0.1) | `runs/2026-12-22-make-signoff-clean.rst` |
 | top cells | about 17,000 | 19,152 synthesized; placed cells those of release 1.3, none added | `runs/2026-12-23-mfix.rst` |
 
