@@ -94,6 +94,13 @@ M7 and V1 to V6 of the strip (``make masks-mfix-compare``).
      - unchanged, with the base layers
      - ``make masks-mfix-compare``
 
+A fresh clone of 8b21486 ran ``make signoff-w64`` as one command in 2 h 48 min with
+exit status 0: SIGNOFF PASS for all six configurations and 636 check judgements,
+the fix's final DEF equal to the working build's. On that build ``signoff run
+--release`` of the fix passed (31 passed, lock and record included), and ``make
+handoff-mfix`` built the views of release 1.4 and read back 48 judgements with
+no miss (``runs/2026-12-23-make-signoff-w64-mfix-clean.rst``).
+
 Also in this release: the top bench's blank-memory test compares with ``===``,
 so 12 of 12 tests pass in a four-state simulator too
 (``runs/2026-12-23-top-bench-blank-test.rst``), and the README is short, with the

@@ -53,3 +53,9 @@ handoff-mfix`` ran in the clone. Their results follow.
 ``make handoff-mfix`` built the views of release 1.4 into ``build/handoff_w64_mfix``
 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode and UPF for the tile and
 the top) and read them back: 48 judgements passed, none missed.
+
+``signoff run signoff/wight_array_w64_mfix.toml --release`` on this build, with the lock
+and ``runs/signoff.csv`` compared::
+
+    PASS  lock         2 of 2 items passed
+    SIGNOFF PASS wight_array_w64-mfix: 31 passed; not applicable: antenna, rebuilt, faults

@@ -35,7 +35,7 @@ Where release 1.4 keeps a figure that an earlier release measured, that release 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | strip PASS, 30 passed (frozen, equiv, levels and goals among them); tile as release 1.3 | `runs/2026-12-23-mfix.rst` |
+| verdict | SIGNOFF PASS | strip PASS, 30 passed (frozen, equiv, levels and goals among them), also with `--release` (31) on a fresh clean clone's build; tile as release 1.3 | `runs/2026-12-23-mfix.rst`, `runs/2026-12-23-make-signoff-w64-mfix-clean.rst` |
 | metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 90 nets rerouted (goal 103) | `runs/2026-12-23-mfix.rst` |
 | masks that change | fewest; M8, M9 and their vias held | M1 to M7 and V1 to V6; base layers, M8, M9, V7 to V9 unchanged | `runs/2026-12-23-mfix.rst` |
 | setup at SS, hold at FF | slack >= 0 | strip +8.3 ps, +5.4 ps; tile +23.2 ps, +8.6 ps (release 1.3) | `runs/2026-12-23-mfix.rst` |
