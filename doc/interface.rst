@@ -506,7 +506,7 @@ Take cycle k as the cycle in which a value is at the tile's pins.
    * - ``ctl_ctx_sel`` in cycle k
      - picks the active records from cycle k+2, because the tile registers
        them, and the voters take the new mode from k+3. The top keeps it stable
-       for four cycles before the next step.
+       for at least four cycles before the next step.
    * - ``ctl_dem_mask`` in cycle k
      - used by the tracker from cycle k+1 and by the voters from cycle k+2,
        because the switch registers each set's health once more
@@ -1266,8 +1266,9 @@ Further rules:
 - A LOAD of an inactive context runs while the stream goes on. It is served
   after every other load and is not started while an abort is pending. A LOAD
   of the active context runs like a switch: at the next packet boundary, after
-  the flush, and then the stream resumes four cycles after the load. An
-  uncorrectable word in such a flushed load sets STOPPED.
+  the flush and a DATAPATH_CLEAR of all tiles, and then the stream resumes four
+  cycles after the load. An uncorrectable word in such a flushed load sets
+  STOPPED.
 - CMD.LOADs still pending when the array goes off, in a cut or an orderly
   power-down, are dropped.
 
@@ -1550,6 +1551,9 @@ AHB reset alone
 
 While ``hresetn`` is low, the AHB slave and the ``hclk`` side of the bridge are
 in reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and ``irq`` is 0.
+The address, write flag and write data held for the core keep their values until
+the next transfer, so a request that has reached the core is carried out as
+issued.
 For two ``hclk`` edges after the release ``ahb_hreadyout`` is low.
 The core and the stream run on. An access whose request had reached the core is
 carried out there at most once, and after the release the bridge starts no new

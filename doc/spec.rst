@@ -197,10 +197,10 @@ Each element has ``NUM_CONTEXTS`` element records and the tile has
 ``NUM_CONTEXTS`` tile records, all held in flip-flops without reset and written
 through clock gates by the cfg port. ``ctl_ctx_sel``, registered in the tile,
 picks the active records. The tile may register the selected record once more,
-so the top holds adv low for four cycles after it changes ``ctl_ctx_sel``. A cfg
-write to an active record takes effect within two cycles, which is how the
-background rewrite repairs an upset bit while the stream runs. Writes to
-contexts at or above ``NUM_CONTEXTS`` are ignored.
+so the top holds adv low for at least four cycles after it changes
+``ctl_ctx_sel``. A cfg write to an active record takes effect within two cycles,
+which is how the background rewrite repairs an upset bit while the stream runs.
+Writes to contexts at or above ``NUM_CONTEXTS`` are ignored.
 
 
 Stream path and flow control
@@ -321,9 +321,10 @@ so back-pressure slows a flush but cannot overflow the FIFOs.
 After a flush, each delay-line register holds values computed from zero inputs,
 because a kernel cannot remember a value for longer than its latency. Each packet
 therefore starts from a zero state, and the array holds beats of at most one
-packet. A packet of n beats costs about n + 45 cycles in the workload's
-configuration, and only long packets come near the full rate. Packets of 4,096
-beats reach 98.9%.
+packet. A switch and a load of the active context also clear the data path
+(see `Context switch`_). A packet of n beats costs about n + 45 cycles in the
+workload's configuration, and only long packets come near the full rate. Packets
+of 4,096 beats reach 98.9%.
 
 A packet is open when some of its beats have been committed and its tlast beat
 has not. FLUSH on an open packet breaks it, because the zero steps would
@@ -340,13 +341,20 @@ CMD.SWITCH names the new context, and the switch runs as follows.
    committed beats have returned.
 3. The switch waits until the loaders have finished the word or load in
    progress, so that no tile runs a context that is still being written.
-4. ``ctl_ctx_sel`` of all eight tiles changes in one cycle, and STATUS shows the
+4. If the array has stepped since the last DATAPATH_CLEAR, DATAPATH_CLEAR goes to
+   all tiles and the lane stages are cleared. Registers that the old records fill
+   but no lane output reads keep their words across a flush, and the new records
+   could read them.
+5. ``ctl_ctx_sel`` of all eight tiles changes in one cycle, and STATUS shows the
    new context.
-5. The decision register stays low for four cycles, and commits resume.
+6. The decision register stays low for five cycles, until ``st_set_lost`` of the
+   new records has reached it, and commits resume. A lost set of the old records
+   stops nothing after the change.
 
 No beat mixes two contexts, and no comparator sees results of the old context.
-With the workload's configuration and idle loaders, the next packet's first
-commit comes about 50 cycles after the tlast commit of the last one.
+With idle loaders, the next packet's first commit comes L + 21 cycles after the
+tlast commit of the last one, for a lane latency of L steps in the old context
+(65 cycles in the workload's configuration).
 
 These steps are the switch in RUN. Outside RUN and DRAIN the array does not
 run, so a switch takes effect at once, and a switch still pending at a cut or at
@@ -651,8 +659,9 @@ tile as four 32-bit beats in consecutive cycles on the cfg port, beat 0 first.
 Its jobs, in order of priority when several wait, are:
 
 1. the LOAD state's load of all contexts
-2. the DATAPATH_CLEAR and reload of the active context for an abort, or a
-   CMD.LOAD of the active context (both with the array flushed)
+2. the DATAPATH_CLEAR and reload of the active context for an abort, the
+   DATAPATH_CLEAR before a switch or a CMD.LOAD of the active context, and that
+   CMD.LOAD (all with the array flushed)
 3. a strike reload with its TRACKER_CLEAR, and the TRACKER_CLEAR of HEALTH_CLEAR
 4. a CMD.LOAD of an inactive context, which runs while the stream goes on and is
    not granted while an abort is pending

@@ -259,6 +259,7 @@ package wight_bench_pkg;
     longint last_output_cycle;
     longint last_accept_cycle;
     longint output_cycles[$];
+    logic [64:0] output_words[$];
     bit off_guard;
     int off_guard_packet;
     bit feeding;
@@ -296,6 +297,7 @@ package wight_bench_pkg;
       output_cycles.delete();
       last_output_cycle = 0;
       last_accept_cycle = 0;
+      output_words.delete();
       off_guard = 0;
       off_guard_packet = 0;
       feeding = 0;
@@ -361,6 +363,7 @@ package wight_bench_pkg;
         output_count++;
         last_output_cycle = bus.cycle;
         output_cycles.push_back(bus.cycle);
+        output_words.push_back({bus.m_axis_tlast, bus.m_axis_tdata});
         sb.deliver(bus.m_axis_tdata, bus.m_axis_tlast, bus.cycle);
       end
       if (bus.pm_arr_on_ack && !ack_previous) ack_rises++;
@@ -1123,6 +1126,151 @@ package wight_bench_pkg;
       end
       check_health_clean("DR-03: no outvote or mismatch across switches");
       expect_reg(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "DROPPED across switches");
+      run_flushed_words();
+    endtask
+
+    // Run: words that a flush leaves behind, across a switch and a flushed load
+
+    // Two configurations of the bottom tiles whose lanes return the S input unchanged, with the
+    // top tiles empty. In the chain, E0 passes the S input and each other element the result of
+    // the one before, while the S port returns the S input register, so the chain still holds
+    // the last words of a packet when its flush ends. The single pass returns the lane through
+    // E5 alone, three steps later.
+    function void plan_pass(bit chain);
+      element_record_t records[NUM_ELEMENTS];
+      tile_record_t trec;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int e = 0; e < NUM_ELEMENTS; e++) records[e] = '0;
+        trec = '0;
+        if (t % 2 == 0 && chain) begin
+          for (int e = 0; e < NUM_ELEMENTS; e++)
+            records[e] = elem_record(OPCODE_PASS, 16'sd0, 5'd0, 1'b0,
+                                     (e == 0) ? SOURCE_SOUTH : result_source(e - 1), SOURCE_SOUTH,
+                                     1'b1, 1'b1);
+          trec = tile_record(SETS_SIMPLEX, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b1,
+                             SOURCE_SOUTH, 1'b0);
+        end else if (t % 2 == 0) begin
+          records[5] = elem_record(OPCODE_PASS, 16'sd0, 5'd0, 1'b0, SOURCE_SOUTH, SOURCE_SOUTH, 1'b1,
+                                   1'b1);
+          trec = tile_record(SETS_SIMPLEX, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b0, result_source(5),
+                             1'b1, SOURCE_SOUTH, 1'b0);
+        end
+        plan[t] = pack_tile(records, trec);
+      end
+    endfunction
+
+    function void random_beats(int length, output logic [63:0] beats[$]);
+      beats.delete();
+      for (int i = 0; i < length; i++) beats.push_back(random_beat());
+    endfunction
+
+    // Both configurations return the input, so the two packets must leave as they went in,
+    // each with its own tlast, and no word of the packet before them may appear
+    function void check_pass_words(int first_word, logic [63:0] earlier[$],
+                                   logic [63:0] expected[$], int packet_length, string label);
+      logic [64:0] word;
+      int count;
+      int stale;
+      int wrong;
+      int lasts[$];
+      string text;
+      count = output_words.size() - first_word;
+      stale = 0;
+      wrong = -1;
+      text = "";
+      for (int i = 0; i < count; i++) begin
+        word = output_words[first_word + i];
+        if (word[64]) begin
+          lasts.push_back(i);
+          text = {text, $sformatf(" %0d", i)};
+        end
+        foreach (earlier[k]) begin
+          if (word[63:0] == earlier[k]) begin
+            stale++;
+            break;
+          end
+        end
+        if (wrong < 0 && (i >= expected.size() || word[63:0] != expected[i] ||
+                          word[64] != ((i + 1) % packet_length == 0)))
+          wrong = i;
+      end
+      if (count != expected.size())
+        fail($sformatf("%0s: %0d beats left the array, expected %0d", label, count,
+                       expected.size()));
+      if (stale != 0)
+        fail($sformatf("%0s: %0d beats carry words of the packet before", label, stale));
+      if (wrong >= 0 && wrong < expected.size())
+        fail($sformatf("%0s: beat %0d is %h tlast %0d, expected %h tlast %0d", label, wrong,
+                       output_words[first_word + wrong][63:0], output_words[first_word + wrong][64],
+                       expected[wrong], (wrong + 1) % packet_length == 0));
+      if (lasts.size() != expected.size() / packet_length || (lasts.size() > 0 &&
+          lasts[0] != packet_length - 1))
+        fail($sformatf("%0s: tlast on beats%0s, expected every %0dth", label, text, packet_length));
+    endfunction
+
+    function void send_two(logic [63:0] beats[$], int packet_length);
+      foreach (beats[i]) stream.push(beats[i], (i + 1) % packet_length == 0);
+    endfunction
+
+    task run_flushed_words();
+      logic [63:0] earlier[$];
+      logic [63:0] beats[$];
+      int first_word;
+      longint start;
+
+      // A switch in the workload's configuration. Context 1 runs a simplex FIR, and the SRAM
+      // words of context 0 hold another one, which a load brings in. A SWITCH during a long
+      // packet in context 1 lands at its end, with a short packet waiting behind it.
+      reg_write(ADDR_CTRL, CTRL_RUN | CTRL_SCRUB);
+      set_stream(0, 100);
+      switch_context(1, "switch to the simplex context");
+      load_context(0, 8'hFF, "load of the second simplex context");
+      first_word = output_words.size();
+      start = sb.accepted_beats;
+      random_beats(100, earlier);
+      send_packet(earlier);
+      random_beats(20, beats);
+      send_packet(beats);
+      wait_accepted(start + 20, 2000, "long packet before the simplex switch");
+      switch_context(0, "switch between the simplex contexts");
+      wait_quiet(4000, 100, "packets around the simplex switch");
+
+      plan_pass(1'b1);
+      write_plan(2);
+      plan_pass(1'b0);
+      write_plan(3);
+      load_context(2, 8'hFF, "load of the pass chain");
+      load_context(3, 8'hFF, "load of the single pass");
+      switch_context(2, "switch to the pass chain");
+
+      // SWITCH during a long packet lands at its end, with two short packets waiting behind it
+      first_word = output_words.size();
+      start = sb.accepted_beats;
+      random_beats(100, earlier);
+      send_packet(earlier);
+      random_beats(40, beats);
+      send_two(beats, 20);
+      wait_accepted(start + 20, 2000, "long packet before the switch");
+      switch_context(3, "switch to the single pass after the long packet");
+      wait_quiet(4000, 100, "packets after the switch");
+      check_pass_words(first_word + 100, earlier, beats, 20, "switch after the long packet");
+
+      // flushed load: the single pass written into the chain's context while it runs
+      switch_context(2, "switch back to the pass chain");
+      random_beats(100, earlier);
+      send_packet(earlier);
+      wait_quiet(4000, 100, "long packet before the flushed load");
+      plan_pass(1'b0);
+      for (int part = 0; part < 3; part++)
+        for (int t = 0; t < NUM_TILES; t += 2) write_part(t, 2, part, plan[t][part]);
+      first_word = output_words.size();
+      load_context(2, 8'hFF, "flushed load of the single pass");
+      retarget();
+      random_beats(40, beats);
+      send_two(beats, 20);
+      wait_quiet(4000, 100, "packets after the flushed load");
+      check_pass_words(first_word, earlier, beats, 20, "flushed load after the long packet");
+      expect_reg(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "DROPPED across the flushed words");
     endtask
 
     // Run: duplex mismatch and abort (DR-04, DR-11, DR-23)
@@ -1632,6 +1780,7 @@ package wight_bench_pkg;
         fail($sformatf("ECC read of a single error: MEM_STATUS %b, data %h", status[1:0],
                        data[119:0]));
       mem_write(2, 5, {8'h00, sram_mirror[4][1][1]}, 1'b0);
+      check_full_reads();
 
       // DR-05: AHB writes kept, and loaded
       for (int p = 0; p < 3; p++)
@@ -1645,6 +1794,34 @@ package wight_bench_pkg;
       send_random_packets(6, 10, 40);
       wait_quiet(30000, 200, "stream on the rewritten context");
       irq_allowed = 32'h1 << IRQ_ECC_UNCORR;
+    endtask
+
+    // ECC reads return all 128 bits: an uncorrectable word as it is stored, and a clean one
+    // with the check bits computed from its data. Word 7 of SRAM 2 already holds an
+    // uncorrectable word, which the scrubber has counted, and gets it back.
+    task check_full_reads();
+      context_part_t stored;
+      logic [127:0] word;
+      logic [127:0] data;
+      logic [31:0] status;
+      int first;
+      int second;
+
+      stored = {$urandom(), $urandom(), $urandom(), $urandom()};
+      first = $urandom_range(127);
+      second = (first + 1 + $urandom_range(126)) % 128;
+      word = secded_encode(stored) ^ (128'h1 << first) ^ (128'h1 << second);
+      mem_write(2, 7, word, 1'b1);
+      mem_read(2, 7, 1'b0, data, status);
+      if (status[1:0] != 2'b10 || data !== word)
+        fail($sformatf("ECC read of a word with bits %0d and %0d flipped: MEM_STATUS %b, MEM_DATA %h, expected 10 and the stored %h",
+                       first, second, status[1:0], data, word));
+      mem_write(2, 7, 128'h3, 1'b1);
+
+      mem_read(2, 5, 1'b0, data, status);
+      if (status[1:0] != 2'b00 || data !== secded_encode(sram_mirror[4][1][1]))
+        fail($sformatf("ECC read of a clean word: MEM_STATUS %b, MEM_DATA %h, expected 00 and %h",
+                       status[1:0], data, secded_encode(sram_mirror[4][1][1])));
     endtask
 
     // Run: power (DR-07, DR-08, DR-11, DR-20, DR-24)
@@ -1807,6 +1984,125 @@ package wight_bench_pkg;
 
     // Run: resets (DR-12)
 
+    // AHB resets alone cut register writes while the stream runs. The slave raises its request
+    // on the third rising edge of hclk in a write, and two trials in three put the reset into
+    // the period after it, where the core takes the write before or after the reset acts. The
+    // rest fall anywhere in the write. The register then holds its old value or the new one,
+    // and the write reaches no other register: CMD is checked through CTRL, and MEM_DATA1
+    // through the SRAM word that MEM_ADDR names, which only a MEM_CMD write could change.
+    localparam int REQUEST_EDGE_PS = 6250;
+    localparam int RESET_TRIALS = 24;
+
+    task resets_in_writes();
+      logic [15:0] targets[6];
+      logic [15:0] address;
+      logic [15:0] shown;
+      logic [31:0] mask;
+      logic [31:0] previous;
+      logic [31:0] data;
+      logic [31:0] kept;
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] unused;
+      logic [31:0] location;
+      bit error;
+      bit aborted;
+      int delay_ps;
+      int cut;
+      int sram;
+      int word;
+
+      targets = '{ADDR_IRQ_ENABLE, ADDR_MEM_DATA0 + 16'h4, ADDR_CMD, ADDR_THRESHOLD, ADDR_CTRL,
+                  ADDR_MEM_ADDR};
+      cut = 0;
+      start_feed(20, 50);
+      for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+        address = targets[trial % 6];
+        shown = (address == ADDR_CMD) ? ADDR_CTRL : address;
+        reg_read(shown, previous);
+        case (address)
+          ADDR_IRQ_ENABLE: begin
+            mask = IRQ_ALL;
+            data = $urandom() & IRQ_ALL;
+          end
+          ADDR_CMD: begin
+            mask = 32'h7;
+            data = CMD_SET_MEM_VALID;
+          end
+          ADDR_THRESHOLD: begin
+            mask = 32'hF;
+            data = 32'($urandom_range(15, 1));
+          end
+          ADDR_CTRL: begin
+            mask = 32'h7;
+            data = (previous[1]) ? CTRL_RUN : (CTRL_RUN | CTRL_SCRUB);
+          end
+          ADDR_MEM_ADDR: begin
+            mask = 32'h3FF;
+            data = {22'h0, 2'($urandom_range(3)), 1'($urandom_range(1)), 3'd0,
+                    2'($urandom_range(2))};
+          end
+          default: begin
+            mask = 32'hFFFF_FFFF;
+            data = $urandom();
+          end
+        endcase
+        if (trial % 3 != 2) delay_ps = REQUEST_EDGE_PS + 1 + $urandom_range(2499);
+        else delay_ps = $urandom_range(22000);
+
+        @(negedge bus.hclk);
+        fork
+          ahb.transfer(1'b1, address, data, 3'd2, 1'b1, unused, error, aborted);
+          begin
+            #(delay_ps * 1ps);
+            bus.hresetn = 1'b0;
+            repeat ($urandom_range(4, 1)) @(negedge bus.hclk);
+            bus.hresetn = 1'b1;
+          end
+        join
+        if (aborted) cut++;
+
+        // read twice, so that a write carried out late shows too
+        reg_read(shown, first);
+        wait_cycles(20);
+        reg_read(shown, second);
+        kept = (address == ADDR_CMD) ? previous : data;
+        if ((first & mask) != (previous & mask) && (first & mask) != (kept & mask))
+          fail($sformatf("write of %h to %h cut %0d ps after it began: %h reads %h, neither %h before nor %h",
+                         data, address, delay_ps, shown, first & mask, previous & mask, kept & mask));
+        else if ((second & mask) != (first & mask))
+          fail($sformatf("write of %h to %h cut %0d ps after it began: %h reads %h, then %h",
+                         data, address, delay_ps, shown, first & mask, second & mask));
+      end
+      stop_feed();
+      note($sformatf("%0d of %0d register writes cut by an AHB reset", cut, RESET_TRIALS));
+      if (cut == 0) fail("no register write was cut by an AHB reset");
+      expect_reg(ADDR_STATUS, 32'h1 << STATUS_MEM_VALID, 32'h1 << STATUS_MEM_VALID,
+                 "MEM_VALID after the cut writes");
+
+      // the word that MEM_ADDR names, a context part that the bench wrote
+      reg_read(ADDR_MEM_ADDR, location);
+      sram = int'(location[9:8]);
+      word = int'(location[7:0]);
+      staged_address = location[9:0];
+      address_valid = 1;
+      staged_valid = 0;
+      if (word < 64 && word % 4 != 3)
+        expect_raw_word(sram, word,
+                        secded_encode(sram_mirror[2 * sram + word / 32][(word % 32) / 4][word % 4]),
+                        "SRAM word after the cut writes");
+      else
+        fail($sformatf("MEM_ADDR reads %h after the cut writes, which names no context part",
+                       location));
+      reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+      reg_write(ADDR_CTRL, CTRL_RUN | CTRL_SCRUB);
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      forget_staging();
+
+      // traffic for the core reset that follows
+      send_random_packets(30, 20, 50);
+    endtask
+
     task run_resets();
       sample_queue_t bottom;
       sample_queue_t top;
@@ -1862,6 +2158,7 @@ package wight_bench_pkg;
         if (output_count == outputs_before) fail("stream stopped during the AHB reset");
       end
       reg_write(ADDR_THRESHOLD, 32'h0);
+      resets_in_writes();
 
       // refused sizes and addresses
       ahb.transfer(1'b0, ADDR_ID, 32'h0, 3'd1, 1'b0, value, error, aborted);
@@ -2900,6 +3197,120 @@ package wight_bench_pkg;
       irq_allowed |= (32'h1 << IRQ_MISMATCH) | (32'h1 << IRQ_BROKEN) | (32'h1 << IRQ_DEMOTED);
     endtask
 
+    // Run: recovery from a lost set through SWITCH and ABORT
+
+    // Each bottom tile returns its lane through E0, which takes the S input times one. The
+    // chosen tile may add E1 and E2 as copies of E0, with its own coefficient for E1.
+    function tile_parts_t unit_parts(logic [1:0] mode, int copies, sample_t odd_coef);
+      element_record_t records[NUM_ELEMENTS];
+      for (int e = 0; e < NUM_ELEMENTS; e++) records[e] = '0;
+      for (int e = 0; e <= copies; e++)
+        records[e] = elem_record(OPCODE_MULADD, (e == 1) ? odd_coef : 16'sd1, 5'd0, 1'b0,
+                                 SOURCE_SOUTH, SOURCE_SOUTH, 1'b1, 1'b1);
+      return pack_tile(records, tile_record(mode, SOURCE_SOUTH, 1'b0, SOURCE_SOUTH, 1'b0,
+                                            result_source(0), 1'b1, SOURCE_SOUTH, 1'b0));
+    endfunction
+
+    function void send_lane_packet(int length, int lane, logic [15:0] sample);
+      logic [63:0] beats[$];
+      logic [63:0] beat;
+      for (int i = 0; i < length; i++) begin
+        beat = random_beat();
+        beat[16 * lane +: 16] = sample;
+        beats.push_back(beat);
+      end
+      send_packet(beats);
+    endfunction
+
+    // Context 0 runs E0 to E2 of the chosen tile as a triple whose E1 doubles its input, until
+    // E1 is demoted. Context 1 holds E1 enabled in a simplex set, so its set is lost, and
+    // context 2 leaves E1 out. The top tiles keep the contexts that the run gave them, which
+    // see no valid input.
+    task run_lost_set();
+      tile_parts_t parts[3][NUM_TILES];
+      logic [47:0] element_bit;
+      logic [31:0] status;
+      logic [31:0] irqs;
+      longint start;
+      bit resumed;
+      int column;
+
+      column = $urandom_range(3);
+      element_bit = 48'h1 << (12 * column + 1);
+      for (int ctx = 0; ctx < 3; ctx++)
+        for (int t = 0; t < NUM_TILES; t += 2)
+          parts[ctx][t] = unit_parts(SETS_SIMPLEX, 0, 16'sd1);
+      parts[0][2 * column] = unit_parts(SETS_TRIPLEX, 2, 16'sd2);
+      parts[1][2 * column] = unit_parts(SETS_SIMPLEX, 1, 16'sd1);
+      for (int part = 0; part < 3; part++)
+        for (int ctx = 0; ctx < 3; ctx++)
+          for (int t = 0; t < NUM_TILES; t += 2) write_part(t, ctx, part, parts[ctx][t][part]);
+      for (int ctx = 0; ctx < 3; ctx++)
+        load_context(ctx, 8'hFF, $sformatf("load of context %0d for the lost set", ctx));
+      set_stream(0, 100);
+      switch_context(0, "switch to the triple with a doubling E1");
+      command(CMD_HEALTH_CLEAR);
+      demotion = '0;
+      retarget();
+      reg_write(ADDR_THRESHOLD, 32'h1);
+
+      // a strike, then the reload brings the coefficient back and the next outvote demotes
+      irq_mark();
+      send_lane_packet(8, column, 16'd7);
+      expect_elements(element_bit, 48'h0, HOLD_OFF, HOLD_OFF + 800, "strike of the doubling E1");
+      wait_cycles(50);
+      send_lane_packet(16, column, 16'd7);
+      expect_irq(IRQ_DEMOTED, HOLD_OFF + 1000, "demotion of the doubling E1");
+      expect_elements(element_bit, element_bit, 0, 200, "doubling E1 demoted");
+      demotion = element_bit;
+      retarget();
+      wait_quiet(4000, 100, "stream idle before the lost set");
+
+      irq_mark();
+      switch_context(1, "switch to the lost set");
+      expect_irq(IRQ_SET_LOST, 1000, "set lost after the switch");
+      wait_status(32'h1 << STATUS_STOPPED, 32'h1 << STATUS_STOPPED, 500, "stopped by the lost set");
+
+      // SWITCH to context 2 while stopped, then ABORT
+      clear_irqs(IRQ_ALL);
+      active_ctx = 2;
+      current_config = new_config();
+      sb.use_configs(current_config, current_config);
+      command(CMD_SWITCH | (32'h2 << 16));
+      command(CMD_ABORT);
+      start = bus.cycle;
+      resumed = 0;
+      while (!resumed && bus.cycle - start < 1000) begin
+        read_status(status);
+        resumed = (status[10:8] == 3'd2) && !status[STATUS_STOPPED] && !status[STATUS_DISCARDING];
+      end
+      if (!resumed)
+        fail($sformatf("lost set: STATUS reads %h %0d cycles after SWITCH to context 2 and ABORT, expected context 2 with STOPPED clear",
+                       status, bus.cycle - start));
+
+      // SET_LOST is a level, so a clear once context 2 runs must hold
+      if (resumed) begin
+        clear_irqs(32'h1 << IRQ_SET_LOST);
+        expect_reg(ADDR_UNCHECKED, 32'h0000_FF00, 32'h0, "no set lost in context 2");
+        read_irqs(irqs);
+        if (irqs[IRQ_SET_LOST] || irqs[IRQ_MISMATCH])
+          fail($sformatf("lost set: IRQ_STATUS reads %h in context 2 after the clear", irqs));
+        send_random_packets(3, 10, 30);
+        wait_quiet(4000, 100, "stream in context 2 after the abort");
+        read_status(status);
+        if (status[STATUS_STOPPED])
+          fail($sformatf("lost set: STATUS reads %h after the stream in context 2", status));
+        read_irqs(irqs);
+        if (irqs[IRQ_SET_LOST] || irqs[IRQ_MISMATCH])
+          fail($sformatf("lost set: IRQ_STATUS reads %h after the stream in context 2", irqs));
+      end
+      command(CMD_HEALTH_CLEAR);
+      demotion = '0;
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      retarget();
+      irq_allowed |= (32'h1 << IRQ_SET_LOST) | (32'h1 << IRQ_DEMOTED);
+    endtask
+
     // Run: exact pair counts (DR-04)
 
     // A duplex chain of three taps whose odd element, if any, carries another coefficient. The
@@ -3148,6 +3559,7 @@ package wight_bench_pkg;
         "demotion": begin
           run_demotion();
           run_vote_faults();
+          run_lost_set();
         end
         "ecc": begin
           run_ecc();

@@ -1,6 +1,6 @@
 // AHB-Lite slave on hclk. ID and HSTATUS answer at once, and every other register is reached through
-// a four-phase request to the core domain, with the address and write data held until the request
-// falls. Odd sizes, unaligned addresses, addresses outside the register map and any core access while
+// a four-phase request to the core domain, with the address and write data held until the next
+// transfer. Odd sizes, unaligned addresses, addresses outside the register map and any core access while
 // the core is not ready end with a two-cycle ERROR response, decided here from the address phase, and
 // so does a transfer that arrives while the slave is still held by its reset synchronizer.
 module wight_ahb_slave (
@@ -109,6 +109,20 @@ module wight_ahb_slave (
     endcase
   end
 
+  // The bridge buses have no reset. An AHB reset alone can drop the request while the core
+  // is still taking it, so they hold until the next selected address phase. That comes three
+  // hclk edges after the reset edge at the earliest, long after the core has seen the request
+  // fall.
+  always_ff @(posedge hclk) begin
+    if (hrst_n && (state == S_IDLE) && select) begin
+      bridge_addr <= ahb_haddr;
+      bridge_write <= ahb_hwrite;
+    end
+    if (hrst_n && (state == S_DATA) && bridge_write) begin
+      bridge_wdata <= ahb_hwdata;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state <= S_IDLE;
@@ -116,9 +130,6 @@ module wight_ahb_slave (
       resp_q <= 1'b0;
       ahb_hrdata <= 32'd0;
       bridge_req <= 1'b0;
-      bridge_addr <= 16'd0;
-      bridge_write <= 1'b0;
-      bridge_wdata <= 32'd0;
     end else begin
       case (state)
         // Address and local read data load on every selected address phase, which keeps the
@@ -127,8 +138,6 @@ module wight_ahb_slave (
           resp_q <= 1'b0;
           ready_q <= 1'b1;
           if (select) begin
-            bridge_addr <= ahb_haddr;
-            bridge_write <= ahb_hwrite;
             ahb_hrdata <= ahb_haddr[2] ? {31'd0, ready_sync} : ID_VALUE;
             if (bad_access) begin
               ready_q <= 1'b0;
@@ -142,9 +151,6 @@ module wight_ahb_slave (
         end
 
         S_DATA: begin
-          if (bridge_write) begin
-            bridge_wdata <= ahb_hwdata;
-          end
           state <= S_ACK_LOW;
         end
 

@@ -318,13 +318,14 @@ module wight_core_regs #(
     end
   end
 
-  // The check bits of an ECC read are recomputed from the corrected data one cycle after it lands.
+  // The check bits of an ECC read are recomputed from the corrected data one cycle after it lands,
+  // except on an uncorrectable word, which is returned raw.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_data <= '0;
     end else if ((mem_state == M_WAIT) && mem_done[mem_channel] && mem_read) begin
       mem_data <= channel_word[mem_channel];
-    end else if (mem_state == M_CHECK) begin
+    end else if ((mem_state == M_CHECK) && !mem_status[1]) begin
       mem_data[127:120] <= encoded;
     end else if (write_access) begin
       case (bridge_addr)
@@ -448,5 +449,27 @@ module wight_core_regs #(
       default: read_value = 32'd0;
     endcase
   end
+
+  // The bridge's address, write flag and write data must hold while the core can take the
+  // request: from the slave's request on, through the synchronizer, until the acknowledge.
+  // At most one hclk edge falls between two clk_core edges, so the request seen at the last
+  // edge covers an hclk edge that has just dropped it.
+`ifndef SYNTHESIS
+  bit          reset_seen = 1'b0;
+  logic        request_q = 1'b0;
+  logic [48:0] bridge_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!(core_ready && (request_q || request_sync) && !bridge_ack)
+              || ({bridge_addr, bridge_write, bridge_wdata} === bridge_q));
+    end
+    request_q <= bridge_req;
+    bridge_q <= {bridge_addr, bridge_write, bridge_wdata};
+  end
+`endif
 
 endmodule

@@ -3,7 +3,8 @@
 // credit for the lane FIFOs in hand, and otherwise flushes zero words through until every committed
 // beat has returned. Mismatches stop the steps at once, and an abort then settles the advance
 // pipeline, clears the lane stages and the tiles, trims the partial beats out of the lane FIFOs and
-// reloads the active contexts.
+// reloads the active contexts. A switch or flushed load clears the tiles and the lane stages first
+// when steps have run since the last clear, because the flush empties only the lanes' own paths.
 module wight_flow_ctrl #(
   parameter int NUM_CONTEXTS = 4
 ) (
@@ -68,14 +69,21 @@ module wight_flow_ctrl #(
 
   localparam logic [4:0] CREDIT_LIMIT = 5'd11;
 
-  localparam logic [2:0] M_NORMAL = 3'd0;
-  localparam logic [2:0] M_SETTLE = 3'd1;
-  localparam logic [2:0] M_CLEAR = 3'd2;
-  localparam logic [2:0] M_CLEAR_WAIT = 3'd3;
-  localparam logic [2:0] M_RELOAD = 3'd4;
-  localparam logic [2:0] M_RELOAD_WAIT = 3'd5;
-  localparam logic [2:0] M_LOAD = 3'd6;
-  localparam logic [2:0] M_SWITCH_WAIT = 3'd7;
+  localparam logic [3:0] M_NORMAL = 4'd0;
+  localparam logic [3:0] M_SETTLE = 4'd1;
+  localparam logic [3:0] M_CLEAR = 4'd2;
+  localparam logic [3:0] M_CLEAR_WAIT = 4'd3;
+  localparam logic [3:0] M_RELOAD = 4'd4;
+  localparam logic [3:0] M_RELOAD_WAIT = 4'd5;
+  localparam logic [3:0] M_LOAD = 4'd6;
+  localparam logic [3:0] M_SWITCH_WAIT = 4'd7;
+  localparam logic [3:0] M_PURGE = 4'd8;
+  localparam logic [3:0] M_PURGE_WAIT = 4'd9;
+
+  // A new ctl_ctx_sel passes the tile control register and three tile cycles before st_set_lost
+  // follows it, and one more register behind the clamp, so the old records' status lasts for
+  // the switch's cycle and the five after it.
+  localparam logic [2:0] STATUS_WAIT = 3'd5;
 
   localparam logic [31:0] DRAIN_LIMIT = wight_pkg::DRAIN_LIMIT_CYCLES - 1;
   localparam logic [31:0] SWITCH_WAIT = wight_pkg::SWITCH_WAIT_CYCLES - 1;
@@ -84,7 +92,7 @@ module wight_flow_ctrl #(
   localparam logic [2:0] SWITCH_LAST = SWITCH_WAIT[2:0];
   localparam logic [3:0] CONTEXT_LIMIT = CONTEXTS_WORD[3:0];
 
-  logic [2:0]       mode;
+  logic [3:0]       mode;
   logic [3:0]       adv_q;
   logic [3:0][7:0]  outstanding;
   logic             packet_open;
@@ -104,6 +112,8 @@ module wight_flow_ctrl #(
   logic [11:0]      drain_timer;
   logic             drain_expired;
   logic [2:0]       wait_count;
+  logic             path_dirty;
+  logic [2:0]       status_wait;
 
   logic             outstanding_any;
   logic             returned;
@@ -121,6 +131,7 @@ module wight_flow_ctrl #(
   logic             flush_break;
   logic             flush_close_issue;
   logic             switch_accept;
+  logic             switch_ready;
   logic             switch_run;
   logic             switch_idle;
   logic             switch_apply;
@@ -128,7 +139,11 @@ module wight_flow_ctrl #(
   logic             load_of_active;
   logic             request_clear;
   logic             request_reload;
+  logic             request_purge;
+  logic             load_ready;
   logic             issue_flushed;
+  logic             purge_start;
+  logic             status_settling;
   logic             abort_active;
 
   // Credits. A step needs a FIFO word in every lane for itself and for each of the four steps that
@@ -146,10 +161,11 @@ module wight_flow_ctrl #(
   assign returned = !outstanding_any && (adv_q == 4'd0);
 
   // step decision
-  assign stop_event = mismatch || set_lost;
+  assign status_settling = switch_apply || (status_wait != 3'd0);
+  assign stop_event = mismatch || (set_lost && !status_settling);
   assign hold = (switch_pending || flushed_load_pending) && !packet_open;
   assign step_ok = (mode == M_NORMAL) && (seq_run || seq_drain) && !stopped && !stop_event
-                   && !abort_pending && !closing_pending && credit_ok;
+                   && !abort_pending && !closing_pending && credit_ok && (status_wait == 3'd0);
   assign commit = step_ok && seq_run && ctrl_run && mem_valid && head_valid && !discarding
                   && !flush_mode && !hold && (tlast_count < 8'd127);
   assign flush_step = step_ok && flush_mode && outstanding_any;
@@ -201,7 +217,7 @@ module wight_flow_ctrl #(
   assign drain_abort = seq_drain && drain_active && !drain_finished && (mode == M_NORMAL) && !abort_pending
                        && !returned && (stop_event || stopped || drain_expired);
 
-  assign lane_clear = (mode == M_CLEAR);
+  assign lane_clear = (mode == M_CLEAR) || (mode == M_PURGE);
   assign truncate = (mode == M_CLEAR) && !cut;
   assign hold_output = (mode == M_SETTLE) || (mode == M_CLEAR);
   assign truncate_drops_last = (mode == M_CLEAR) && !packet_open && outstanding_any && !flush_close;
@@ -310,9 +326,10 @@ module wight_flow_ctrl #(
   // Context switch. In RUN it waits for a flushed array and for every load, so a context loaded just
   // before it is complete. With the array not running it takes effect at once, which also lets a
   // pending switch land at a cut or at the end of DRAIN.
-  assign switch_run = seq_run && (mode == M_NORMAL) && switch_pending && !cmd_switch && !flushed_load_pending
-                      && !direct_load_pending && !packet_open && returned && !flow_req && !load_busy
-                      && !abort_pending && !stopped;
+  assign switch_ready = seq_run && (mode == M_NORMAL) && switch_pending && !cmd_switch && !flushed_load_pending
+                        && !direct_load_pending && !packet_open && returned && !flow_req && !load_busy
+                        && !abort_pending && !stopped;
+  assign switch_run = switch_ready && !path_dirty;
   assign switch_idle = switch_pending && !cmd_switch && !seq_run && !seq_drain;
   assign switch_apply = switch_run || switch_idle;
 
@@ -329,6 +346,30 @@ module wight_flow_ctrl #(
         switch_pending <= 1'b0;
         active_ctx <= switch_ctx;
       end
+    end
+  end
+
+  // Lost sets are taken from the new records only, and no step runs before they are.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_wait <= 3'd0;
+    end else if (switch_apply) begin
+      status_wait <= STATUS_WAIT;
+    end else if (status_wait != 3'd0) begin
+      status_wait <= status_wait - 3'd1;
+    end
+  end
+
+  // Words that the old records left in registers off the lanes' paths survive a flush. Any step
+  // marks the data path, and a DATAPATH_CLEAR of all tiles, from an abort or a purge, or the
+  // array going off clears the mark.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      path_dirty <= 1'b0;
+    end else if (commit || flush_step) begin
+      path_dirty <= 1'b1;
+    end else if (((mode == M_CLEAR_WAIT) || (mode == M_PURGE_WAIT)) && flow_done) begin
+      path_dirty <= 1'b0;
     end
   end
 
@@ -378,8 +419,11 @@ module wight_flow_ctrl #(
   // so only the request bit itself waits for the conditions below.
   assign request_clear = (mode == M_CLEAR);
   assign request_reload = (mode == M_RELOAD);
-  assign issue_flushed = seq_run && (mode == M_NORMAL) && !abort_pending && !stopped && hold
-                         && flushed_load_pending && returned && mem_valid && !flow_req;
+  assign request_purge = (mode == M_PURGE);
+  assign load_ready = seq_run && (mode == M_NORMAL) && !abort_pending && !stopped && hold
+                      && flushed_load_pending && returned && mem_valid && !flow_req;
+  assign issue_flushed = load_ready && !path_dirty;
+  assign purge_start = (switch_ready || load_ready) && path_dirty;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cut) begin
@@ -392,10 +436,10 @@ module wight_flow_ctrl #(
         flow_req <= 1'b0;
       end
     end else begin
-      flow_req <= issue_flushed || (request_clear && !abort_for_drain)
+      flow_req <= issue_flushed || (request_clear && !abort_for_drain) || request_purge
                   || (request_reload && mem_valid && seq_run);
-      flow_req_clear <= request_clear;
-      if (request_clear || request_reload) begin
+      flow_req_clear <= request_clear || request_purge;
+      if (request_clear || request_reload || request_purge) begin
         flow_req_ctx <= active_ctx;
         flow_req_tiles <= 8'hFF;
       end else begin
@@ -420,6 +464,18 @@ module wight_flow_ctrl #(
             mode <= M_LOAD;
           end else if (switch_apply) begin
             mode <= M_SWITCH_WAIT;
+          end else if (purge_start) begin
+            mode <= M_PURGE;
+          end
+        end
+
+        M_PURGE: begin
+          mode <= M_PURGE_WAIT;
+        end
+
+        M_PURGE_WAIT: begin
+          if (flow_done) begin
+            mode <= M_NORMAL;
           end
         end
 
@@ -477,6 +533,7 @@ module wight_flow_ctrl #(
     if (rst_n && reset_seen) begin
       assert (!(commit && flush_step));
       assert (!((mode == M_CLEAR) && (adv_q != 4'd0)));
+      assert (!((mode == M_PURGE) && (adv_q != 4'd0)));
       assert (!(closing_pending && (commit || flush_step)));
       assert (!(flush_close && commit));
     end
