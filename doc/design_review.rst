@@ -36,7 +36,7 @@ the README.
        Beat counts stay right, so nothing flags it.
      - serious
      - adv rises only to commit a beat that is already in the input buffer, with
-       an output credit held. The array steps without input only to flush (after
+       room in the lane FIFOs. The array steps without input only to flush (after
        tlast, before a switch or a load of the active context, on FLUSH), with
        zero data, so each packet starts from a zero state.
      - gaps

@@ -699,7 +699,8 @@ clamps to -32768 to 32767, and >>> is an arithmetic shift. Sums wrap modulo
        B + round(A*C / 2^s)
    * - 10
      - MULACC
-     - acc' = acc + A*C, result sat16((acc' + rnd) >>> s)
+     - acc' = acc + A*C, result sat16((acc' + rnd) >>> s). An invalid slot
+       gives the same result and leaves acc' = 0.
    * - 11
      - MUL
      - sat16((A*B + rnd) >>> s)
@@ -1003,7 +1004,8 @@ RW, W1C (write one to clear) and WO (write only). ID and HSTATUS are in the
      - BIST_STATUS
      - RO
      - 0
-     - [0] done, [7:4] fail bit of SRAM C at bit 4 + C, [15:8] 0 (the half
+     - [0] done, cleared when BIST_START is accepted, [7:4] fail bit of SRAM C
+       at bit 4 + C, [15:8] 0 (the half
        map of ``wight_array_w64``)
    * - 0x050
      - STRIKES0
@@ -1111,7 +1113,8 @@ STATUS
    * - 3
      - STOPPED
      - the stream is stopped by a mismatch, a lost set, or an uncorrectable word
-       in a load of the active context, until an abort completes
+       in a load of the active context, until an abort completes or the array
+       goes off
    * - 4
      - MEM_VALID
      - software has declared the SRAM contents valid
@@ -1468,8 +1471,8 @@ Health table and tracker
    * - demotion request and a cut
      - the cut drops the request, also in the cycle in which it would commit.
    * - requests of several elements
-     - served one at a time in ascending element index, each after its own 256
-       cycles
+     - served one at a time in ascending element index, the hold-off of each
+       starting when the one before has been served
    * - strike reload and a dirty active context
      - the strike waits until the flag clears. The element stays outvoted
        meanwhile, which the vote masks.

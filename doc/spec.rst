@@ -231,7 +231,7 @@ add the rest), eight return stages and the write into the lane FIFO.
 
 A configuration must keep four rules, which the hardware does not check:
 
-- All four lanes have the same latency, because credits are counted for the
+- All four lanes have the same latency, because the flow controller steps the
   four lanes together.
 - A beat returns within 112 steps of its commit, which leaves 100 steps from the
   bottom tile's S input register to its S output register, both included. The
@@ -243,7 +243,8 @@ A configuration must keep four rules, which the hardware does not check:
 - No operand is fed back into its own lane's path, for example by taking the
   word that returns at the bottom tile's N input as an operand of that tile. A
   loop keeps its values across a flush, so the next packet would not start from
-  zero.
+  zero. Likewise no operand reaches a lane's output over a longer path than the
+  lane's latency, such as a detour, since the flush lasts only that latency.
 
 The advance enable
 ------------------
@@ -263,7 +264,7 @@ A step either commits a beat or flushes. A commit needs all of the following:
 - the stream not stopped, and no abort, switch, flush or flushed load in
   progress
 - a beat in the input buffer, and no flush waiting after a tlast beat
-- a credit, and room in the tlast FIFO
+- room in the lane FIFOs and in the tlast FIFO
 
 A gap in the input stream therefore freezes the array, and a bubble cannot enter
 a delay line. Clearing CTRL.RUN in the middle of a packet freezes it the same
@@ -273,14 +274,14 @@ without input only to flush.
 Credits and buffer depths
 -------------------------
 
-Credits keep the lane FIFOs from overflowing. The flow controller has 16
-credits, less the words in a lane FIFO, less the steps that have been decided
-but whose slot has not yet reached the FIFO input. Each step costs a credit,
-because each step pushes one slot out of the last return stage. The credit comes
-back when the slot arrives invalid. A valid slot keeps its credit until its beat
-leaves the FIFOs.
+Each lane FIFO holds 16 words. A step writes one slot into every lane FIFO
+three cycles after the decision, and up to four earlier steps may still be in the
+advance pipeline. The flow controller therefore lets a step go only while no lane
+FIFO holds more than 11 words, which leaves an entry for the step itself and for
+each of those four. A slot that arrives invalid takes no entry, and a valid slot
+frees its entry when its beat leaves.
 
-At one beat per cycle, a credit is out for five cycles:
+At one beat per cycle, an entry is in use for five cycles:
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ At one beat per cycle, a credit is out for five cycles:
    * - cycle
      - event
    * - 0
-     - the decision register takes the step and spends a credit
+     - the decision register takes the step
    * - 3
      - the consumers see adv high, and at the end of the cycle the last return
        stage writes into the lane FIFOs
@@ -297,13 +298,15 @@ At one beat per cycle, a credit is out for five cycles:
      - the word is at the FIFO head, and the beat moves into the output register
        at the end of the cycle
    * - 5
-     - the freed credit is counted and can be spent again
+     - the word no longer counts in the FIFO
 
-Five credits would just keep one beat per cycle. With 16, the lane FIFOs also
-absorb back-pressure. While ``m_axis_tready`` is low they fill up to 16 words,
-and no beat is lost or repeated. When the sink takes beats again, the 16 queued
-beats cover the five cycles that the first new commit needs to arrive, and the
-output carries on without a gap. The spare entries also allow for a register
+At one beat per cycle a lane FIFO holds a word or two, far below the rule. The
+lane FIFOs also absorb back-pressure. While ``m_axis_tready`` is low they fill up
+to 16 words, and no beat is lost or repeated. With the sink stalled after a
+packet, the next packet is therefore committed only while no lane FIFO holds more
+than 11 words. When the sink takes beats again, the queued beats cover the five
+cycles that the first new commit needs to arrive, and the output carries on
+without a gap. The spare entries also allow for a register
 that placement may add to the adv or return paths.
 
 The input buffer has four entries, so that ``s_axis_tready`` can come from a
@@ -315,16 +318,16 @@ Flush
 A flush is a run of steps whose input words are zero with the valid bit clear.
 It lasts until every committed beat has returned to the lane FIFOs. A flush
 follows each tlast beat, precedes a context switch and a load of the active
-context, and runs on the FLUSH command. Flush steps need credits like commits,
-so back-pressure slows a flush but cannot overflow the FIFOs.
+context, and runs on the FLUSH command. Flush steps wait for room in the lane
+FIFOs like commits, so back-pressure slows a flush but cannot overflow them.
 
 After a flush, each delay-line register holds values computed from zero inputs,
 because a kernel cannot remember a value for longer than its latency. Each packet
 therefore starts from a zero state, and the array holds beats of at most one
 packet. A switch and a load of the active context also clear the data path
-(see `Context switch`_). A packet of n beats costs about n + 45 cycles in the
-workload's configuration, and only long packets come near the full rate. Packets
-of 4,096 beats reach 98.9%.
+(see `Context switch`_). A packet of n beats costs n + L + 4 cycles for a lane
+latency of L steps (n + 48 in the workload's configuration), and only long
+packets come near the full rate. Packets of 4,096 beats reach 98.8%.
 
 A packet is open when some of its beats have been committed and its tlast beat
 has not. FLUSH on an open packet breaks it, because the zero steps would
@@ -388,10 +391,11 @@ Software recovers with the ABORT command, which runs these steps.
 6. STOPPED clears, and commits resume four cycles later.
 
 Tracker counts are kept, since they are the evidence for demotion. With idle
-loaders an abort takes about 40 cycles (estimate). ABORT also works while the
-stream is not stopped, with the same steps. If the reload meets an uncorrectable
-word, the stream stays stopped and the ECC_UNCORR cause is raised. Software then
-rewrites the word and writes ABORT again.
+loaders an abort takes about 72 cycles from the command reaching the core to the
+end of the four-cycle wait, after which commits resume. ABORT also works while
+the stream is not stopped, with the same steps. If the reload meets an
+uncorrectable word, the stream stays stopped and the ECC_UNCORR cause is raised.
+Software then rewrites the word and writes ABORT again.
 
 Depth of the return path
 ------------------------
@@ -667,7 +671,9 @@ Its jobs, in order of priority when several wait, are:
    not granted while an abort is pending
 5. a background rewrite, which a loader starts only when it has no other job
 
-The first four are given to all four loaders together, one job at a time. A job
+The first four are given to all four loaders together, one job at a time, so the
+same word of two columns is checked in the same cycle unless an AHB access or a
+scrub has held one of the SRAMs. A job
 that has started runs to its end unless a cut cancels it, and CMD.LOADs still
 pending when the array goes off, in a cut or an orderly power-down, are dropped.
 A word takes nine cycles. The loader registers the address in the first, the
@@ -714,12 +720,13 @@ Scrubber
 --------
 
 With CTRL.SCRUB set, each scrubber reads the next word of its SRAM (0 to 255,
-wrapping) once the SRAM has had 64 cycles without another access since the last
-scrub. The 64 cycles are counted in total, not in a row. A single error
-is corrected, written back and counted in ECC_CORR. An uncorrectable word is
-counted in ECC_UNCORR, raises the ECC_UNCORR cause and is left as it is. A pass
-over the 256 words takes at least 16,384 cycles (15.5 us). The scrubbers run in
-all sequencer states, since the SRAMs are on VDD, and pause during BIST.
+wrapping, from word 0 after a core reset) once the SRAM has had 64 cycles
+without another access since the last scrub. The 64 cycles are counted in total,
+not in a row. A single error is corrected, written back and counted in ECC_CORR.
+An uncorrectable word is counted in ECC_UNCORR, raises the ECC_UNCORR cause and
+is left as it is. A pass over the 256 words takes at least 16,384 cycles
+(15.5 us). The scrubbers run in all sequencer states, since the SRAMs are on
+VDD, and pause during BIST.
 
 BIST
 ----
@@ -933,7 +940,8 @@ the cut two or three cycles later. It then:
    completes, and adds the emptied beats to DROPPED
 3. closes the broken packets
 4. adds to SUSPECT the beats that left on ``m_axis`` in the 256 cycles up to and
-   including the cycle in which the cut is seen, plus the presented beat
+   including the cycle in which the cut is seen, plus the presented beat (closing
+   beats included)
 5. cancels loads, an abort, a flush or a flushed load in progress, drops pending
    CMD.LOADs and demotion requests, clears STOPPED, and lets a pending switch
    take effect
