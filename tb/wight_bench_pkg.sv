@@ -990,6 +990,43 @@ package wight_bench_pkg;
       if (threshold != 0) check_health_clean("voters quiet on a healthy array");
     endtask
 
+    // Packet cost in the workload's configuration, for tb/measure_flow.sh: two packets back
+    // to back, each followed by its flush. Both run at the same latency, so the distance
+    // between their first output beats is the cost of the first.
+    task run_packets();
+      sample_queue_t bottom;
+      sample_queue_t top;
+      logic [63:0] first[$];
+      logic [63:0] second[$];
+      int first_index;
+      longint cost;
+
+      bottom = random_coefs(taps_per_tile(SETS_SIMPLEX));
+      top = random_coefs(taps_per_tile(SETS_SIMPLEX));
+      power_on_reset();
+      clear_memory();
+      plan_fir(SETS_SIMPLEX, bottom, top);
+      write_plan(0);
+      start_array(CTRL_RUN, 4'd0);
+
+      set_stream(0, 100);
+      for (int i = 0; i < 4096; i++) first.push_back(random_beat());
+      for (int i = 0; i < 64; i++) second.push_back(random_beat());
+      check_model_fir(first, current_config, bottom, top);
+      check_model_fir(second, current_config, bottom, top);
+      first_index = output_cycles.size();
+      send_packet(first);
+      send_packet(second);
+      wait_quiet(12000, 200, "two packets");
+      if (output_cycles.size() >= first_index + 4096 + 64) begin
+        cost = output_cycles[first_index + 4096] - output_cycles[first_index];
+        $display("FIGURE packet_cost_cycles %0d", cost);
+        $display("FIGURE packet_rate_pct %0.1f", 100.0 * 4096.0 / real'(cost));
+      end else begin
+        fail($sformatf("%0d of %0d beats left", output_cycles.size() - first_index, 4096 + 64));
+      end
+    endtask
+
     // Run: gaps and back-pressure (DR-01)
 
     task run_gaps();
@@ -3541,6 +3578,7 @@ package wight_bench_pkg;
 
     task run();
       case (test_name)
+        "packets": run_packets();
         "workload": run_steady(SETS_SIMPLEX, 3000, "macs_per_cycle", 48.0,
                                CTRL_RUN | CTRL_SCRUB | CTRL_REWRITE, 4'd0);
         "duplex": run_steady(SETS_DUPLEX, 1000, "duplex_macs_per_cycle", 24.0,
