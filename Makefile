@@ -224,12 +224,11 @@ gate-selftest: $(TILE)/3_place.def
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-function-eco ci-function-mfix ci-flow ci-top ci-spares
+.PHONY: ci ci-model ci-function-tile ci-function-array ci-function-w64 ci-flow ci-top ci-spares
 
-ci: ci-function-array ci-function-tile ci-function-w64 ci-function-eco ci-function-mfix ci-flow ci-top ci-model \
+ci: ci-function-array ci-function-tile ci-function-w64 ci-flow ci-top ci-model \
     prove-sequencer-mutant prove-tile-mask-mutant ci-spares sim-random-start sim-random-start-selftest \
-    check-spares-selftest check-scan-spares-selftest check-chains-mfix-selftest check-compare-masks-selftest \
-    check-route-diff-selftest
+    check-spares-selftest check-scan-spares-selftest
 	@echo "ci: every check passed"
 
 ci-function-array:
@@ -238,23 +237,14 @@ ci-function-array:
 ci-function-tile:
 	signoff run signoff/wight_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile
 
-ci-function-w64:
+# the derivative's patched sources, bench and model
+ci-function-w64: w64-sources
 	signoff run signoff/wight_array_w64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_w64
 
-# the release 1.2 ECO's patched sources, bench and model
-ci-function-eco: eco-sources
-	signoff run signoff/wight_array_w64_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_eco
-
-# the release 1.4 metal fix's patched sources, bench and model
-ci-function-mfix: mfix-sources
-	signoff run signoff/wight_array_w64_mfix.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/signoff_mfix
-
-# The release 1.3 spare configurations read the same sources as the tile's and the ECO's,
-# whose benches, mutants and coverage run above, so here they are read and their design
-# checked.
-ci-spares: eco-sources
+# The spare tile reads the tile's sources, whose bench, mutants and coverage run above, so
+# here its configuration is read and its design checked.
+ci-spares:
 	signoff run signoff/wight_tile_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/signoff_tile_spares
-	signoff run signoff/wight_array_w64_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/signoff_strip_spares
 
 # the tile through placement with its gates, checks and proof
 ci-flow: early-tile equiv-tile gate-tile gate-selftest check-tile
@@ -276,9 +266,8 @@ ci-model:
 	bash tests/model/run.sh
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the own checks,
-# for the released top, and for the derivative wight_array_w64 on the same tile with its
-# release 1.2 ECO, the release 1.3 spares and the release 1.4 metal fix
-.PHONY: signoff signoff-w64
+# for the released top on the tile, and for the derivative wight_array_w64 on the spare tile
+.PHONY: signoff signoff-w64 checks-w64 handoff-w64
 
 signoff:
 	$(MAKE) signoff-tile
@@ -287,26 +276,27 @@ signoff:
 
 signoff-w64:
 	$(MAKE) signoff-tile
+	$(MAKE) signoff-tile-spares
 	$(MAKE) VARIANT=w64 signoff-top
-	$(MAKE) VARIANT=w64 -k checks
-	$(MAKE) signoff-eco
-	$(MAKE) -k checks-eco
-	$(MAKE) signoff-spares
-	$(MAKE) -k checks-spares
-	$(MAKE) signoff-mfix
-	$(MAKE) -k checks-mfix
+	$(MAKE) -k checks-w64
+
+# The derivative's checks and hand-off read the spare tile's sign-off, which is made first and
+# then held as it is, like the top's.
+W64_OVERRIDES := VARIANT=w64 TILE_SIGNOFF=$(BUILD)/tile_spares/signoff_full HANDOFF_TILE_GDS=$(BUILD)/tile_spares/6_final.gds \
+  -o $(BUILD)/tile_spares/signoff_full/report.json -o $(BUILD)/top_w64/signoff_full/report.json
+
+checks-w64:
+	$(MAKE) signoff-tile-spares
+	$(MAKE) VARIANT=w64 signoff-top
+	$(MAKE) $(W64_OVERRIDES) -k checks check-spares-tile
+
+handoff-w64:
+	$(MAKE) signoff-tile-spares
+	$(MAKE) VARIANT=w64 signoff-top
+	$(MAKE) $(W64_OVERRIDES) handoff
 
 # Hand-off views for chip integration
 -include flow/handoff/handoff.mk
 
-# The functional ECO of the derivative, release 1.2
--include eco/eco.mk
-
-# Spare cells on the tile and the strip, release 1.3
+# Spare cells on the tile, release 1.3
 -include spares/spares.mk
-
-# Metal-only fix of the strip from its spares, release 1.4
--include mfix/mfix.mk
-
-# Mask comparison of two GDS files, for the metal-only fix
--include scripts/masks.mk

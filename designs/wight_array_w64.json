@@ -1,39 +1,39 @@
 {
  "top": "wight_array",
  "files": [
-  "rtl/wight_pkg.sv",
-  "rtl/common/wight_clamp.sv",
-  "rtl/common/wight_icg.sv",
-  "rtl/common/wight_reset_sync.sv",
-  "rtl/common/wight_sram.sv",
-  "rtl/common/wight_sync.sv",
-  "rtl/tile/wight_cfg_slave.sv",
-  "rtl/tile/wight_context_store.sv",
-  "rtl/tile/wight_element.sv",
-  "rtl/tile/wight_ports.sv",
-  "rtl/tile/wight_switch.sv",
-  "rtl/tile/wight_tile.sv",
-  "rtl/tile/wight_tracker.sv",
-  "rtl/tile/wight_voter.sv",
-  "rtl/top/wight_ahb_slave.sv",
-  "rtl/top/wight_array.sv",
-  "rtl/top/wight_bist.sv",
-  "rtl/top/wight_core_regs.sv",
-  "rtl/top/wight_ctx_channel.sv",
-  "rtl/top/wight_flow_ctrl.sv",
-  "rtl/top/wight_health_table.sv",
-  "rtl/top/wight_lane_fifo.sv",
-  "rtl/top/wight_lane_stages.sv",
-  "rtl/top/wight_load_ctrl.sv",
-  "rtl/top/wight_secded_dec.sv",
-  "rtl/top/wight_secded_enc.sv",
-  "rtl/top/wight_sequencer.sv",
-  "rtl/top/wight_stream_in.sv",
-  "rtl/top/wight_stream_out.sv",
-  "rtl/top/wight_tile_clamps.sv",
-  "rtl/top/wight_tile_ctl.sv",
-  "rtl/top/wight_tile_status.sv",
-  "rtl/top/wight_tlast_fifo.sv"
+  "build/w64/src/rtl/wight_pkg.sv",
+  "build/w64/src/rtl/common/wight_clamp.sv",
+  "build/w64/src/rtl/common/wight_icg.sv",
+  "build/w64/src/rtl/common/wight_reset_sync.sv",
+  "build/w64/src/rtl/common/wight_sram.sv",
+  "build/w64/src/rtl/common/wight_sync.sv",
+  "build/w64/src/rtl/tile/wight_cfg_slave.sv",
+  "build/w64/src/rtl/tile/wight_context_store.sv",
+  "build/w64/src/rtl/tile/wight_element.sv",
+  "build/w64/src/rtl/tile/wight_ports.sv",
+  "build/w64/src/rtl/tile/wight_switch.sv",
+  "build/w64/src/rtl/tile/wight_tile.sv",
+  "build/w64/src/rtl/tile/wight_tracker.sv",
+  "build/w64/src/rtl/tile/wight_voter.sv",
+  "build/w64/src/rtl/top/wight_ahb_slave.sv",
+  "build/w64/src/rtl/top/wight_array.sv",
+  "build/w64/src/rtl/top/wight_bist.sv",
+  "build/w64/src/rtl/top/wight_core_regs.sv",
+  "build/w64/src/rtl/top/wight_ctx_channel.sv",
+  "build/w64/src/rtl/top/wight_flow_ctrl.sv",
+  "build/w64/src/rtl/top/wight_health_table.sv",
+  "build/w64/src/rtl/top/wight_lane_fifo.sv",
+  "build/w64/src/rtl/top/wight_lane_stages.sv",
+  "build/w64/src/rtl/top/wight_load_ctrl.sv",
+  "build/w64/src/rtl/top/wight_secded_dec.sv",
+  "build/w64/src/rtl/top/wight_secded_enc.sv",
+  "build/w64/src/rtl/top/wight_sequencer.sv",
+  "build/w64/src/rtl/top/wight_stream_in.sv",
+  "build/w64/src/rtl/top/wight_stream_out.sv",
+  "build/w64/src/rtl/top/wight_tile_clamps.sv",
+  "build/w64/src/rtl/top/wight_tile_ctl.sv",
+  "build/w64/src/rtl/top/wight_tile_status.sv",
+  "build/w64/src/rtl/top/wight_tlast_fifo.sv"
  ],
  "inc": [],
  "clocks": [
@@ -66,14 +66,14 @@
  "bench": {
   "top": "wight_array_tb",
   "files": [
-   "model/wight_model_pkg.sv",
-   "tb/wight_tb_pkg.sv",
-   "tb/wight_bench_if.sv",
-   "tb/wight_bench_pkg.sv",
-   "tb/wight_ahb_checker.sv",
-   "tb/wight_axis_checker.sv",
-   "tb/fakeram_256x64.sv",
-   "tb/wight_array_tb.sv"
+   "build/w64/src/model/wight_model_pkg.sv",
+   "build/w64/src/tb/wight_tb_pkg.sv",
+   "build/w64/src/tb/wight_bench_if.sv",
+   "build/w64/src/tb/wight_bench_pkg.sv",
+   "build/w64/src/tb/wight_ahb_checker.sv",
+   "build/w64/src/tb/wight_axis_checker.sv",
+   "build/w64/src/tb/fakeram_256x64.sv",
+   "build/w64/src/tb/wight_array_tb.sv"
   ],
   "inc": [],
   "defines": [
@@ -96,8 +96,8 @@
    "+test=contexts"
   ]
  },
- "spec": "doc/spec.rst",
- "model": "model/wight_model_pkg.sv",
+ "spec": "build/w64/src/doc/spec.rst",
+ "model": "build/w64/src/model/wight_model_pkg.sv",
  "macros": [
   "wight_tile",
   "fakeram_256x64"

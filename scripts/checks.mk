@@ -150,7 +150,7 @@ ARRAY_CUT_STATES ?= off power_up reset load run drain clamp
 ARRAY_CUT_TOPS := array_cut_tb array_cut_registers
 ARRAY_CUT_SOURCES := tb/array_cut_tb.sv $(SRAM_MODEL) $(ARRAY_OFF)/wight_tile_cut.v \
   $(ARRAY_OFF)/cut_registers.sv $(TOP_NETLIST)
-ARRAY_CUT_RTL_SOURCES := $(TOP_RTL) $(filter-out $(TOP_RTL) rtl/tile/wight_tile.sv,$(TILE_RTL)) tb/array_cut_tb.sv \
+ARRAY_CUT_RTL_SOURCES := $(TOP_RTL) $(filter-out $(TOP_RTL) %rtl/tile/wight_tile.sv,$(TOP_SIM_TILE_RTL)) tb/array_cut_tb.sv \
   tb/array_cut_rtl_probes.sv $(SRAM_MODEL) $(ARRAY_OFF)/wight_tile_cut_rtl.v
 ARRAY_CUT_RUNS := $(foreach level,cut cut_rtl,$(foreach state,$(ARRAY_CUT_STATES),\
   $(ARRAY_OFF)/$(level)_$(state)_unknown.log $(ARRAY_OFF)/$(level)_$(state)_zero.log))

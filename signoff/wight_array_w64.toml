@@ -1,13 +1,14 @@
-# wight_array_w64: the released top with each context memory built of two 256x64 halves
+# wight_array_w64: the released top with each context memory built of two 256x64 halves, with
+# the derivative's own registers (its patched sources) and the spare tile
 include = "signoff/wight_array_w64.limits.toml"
 design = "designs/wight_array_w64.json"
 
-# Where the tile's views come from: its own build, or the stand-ins that
-# flow/top/tile_abstract.tcl writes (-D tile_views=build/top). The ECO's output is signed
-# off; the ECO itself reads sign-off's parasitics of the routed top, from a run with
+# Where the tile's views come from: the spare tile's build, or the stand-ins that
+# flow/top/tile_abstract.tcl writes (-D tile_views=build/top_w64). The ECO's output is
+# signed off; the ECO itself reads sign-off's parasitics of the routed top, from a run with
 # -D stage=5_route.
 [vars]
-tile_views = "build/tile"
+tile_views = "build/tile_spares"
 stage = "6_final"
 
 [files]
@@ -45,23 +46,23 @@ name = ["pm_arr_on_ack"]
 modes = ["func", "array_off"]
 output_ns = [0.0, 0.425]
 
-# the hardened tile, eight copies on VDD_ARR, with its own whole run
+# the spare tile, eight copies on VDD_ARR, with its own whole run
 [[macro]]
 name = "wight_tile"
 lef = "$tile_views/wight_tile.lef"
-gds = "build/tile/6_final.gds"
-report = "build/tile/signoff_full/report.json"
+gds = "build/tile_spares/6_final.gds"
+report = "build/tile_spares/signoff_full/report.json"
 lib = { slow = "$tile_views/wight_tile_slow.lib", typical = "$tile_views/wight_tile_typical.lib", fast = "$tile_views/wight_tile_fast.lib" }
 
 # the context memories' 256x64 halves, typical view only
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["build/w64/src/tb/fakeram_256x64.sv"]
 
 # directed runs on the sequencer's waits
 [[extra_bench]]
 top = "sequencer_timing_tb"
-files = ["tb/fakeram_256x64.sv", "tb/sequencer_timing_tb.sv"]
+files = ["build/w64/src/tb/fakeram_256x64.sv", "build/w64/src/tb/sequencer_timing_tb.sv"]
 plusargs = ["+test=power_up", "+test=clamp", "+test=cut", "+test=on_ack"]
 
 # AHB-Lite inputs that the slave does not need

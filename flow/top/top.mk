@@ -6,7 +6,10 @@
 # within 2 points of 52%, since the strip's traffic can cross a half on M6 alone, and
 # the router is told that M6 over the halves, which holds no pins there, is nearly
 # free. With one row of bumps over the strip, its M8 straps are 1.96 um wide every 6 um.
+# The derivative has the registers of its own patches (flow/top/derivative.mk), and its tiles
+# are the spare tile (spares/spares.mk).
 VARIANT ?=
+include flow/top/derivative.mk
 ifeq ($(VARIANT),w64)
 TOP_NAME := wight_array_w64
 TOP := $(BUILD)/top_w64
@@ -14,6 +17,12 @@ TOP_SRAM := fakeram_256x64
 TOP_DEFINES := WIGHT_CTX_W64
 TOP_LAYOUT := STRIP_HEIGHT=49.8 STRIP_M8_WIDTH=1.96 STRIP_M8_PITCH=6.0 M6_ADJUSTMENT=0.10
 TOP_GRID_POWER := STRIP_POWER_MW=23.3 SRAM_POWER_MW=3.0
+TOP_RTL := $(W64_TOP_RTL)
+TOP_SOURCES_STAMP := $(W64_SRC)/patched
+TOP_TILE_VIEWS ?= $(BUILD)/tile_spares
+TOP_TILE_GDS := $(BUILD)/tile_spares/6_final.gds
+TOP_TILE_SIGNOFF := $(BUILD)/tile_spares/signoff_full
+TOP_SIM_TILE_RTL := $(W64_TILE_RTL)
 else
 TOP_NAME := wight_array
 TOP := $(BUILD)/top
@@ -21,9 +30,13 @@ TOP_SRAM := fakeram_256x128
 TOP_DEFINES :=
 TOP_LAYOUT :=
 TOP_GRID_POWER :=
+TOP_RTL := rtl/wight_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SOURCES_STAMP :=
+TOP_TILE_GDS := $(TILE)/6_final.gds
+TOP_TILE_SIGNOFF := $(TILE_SIGNOFF)
+TOP_SIM_TILE_RTL := $(TILE_RTL)
 endif
 TOP_CONFIG := signoff/$(TOP_NAME).toml
-TOP_RTL := rtl/wight_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/wight_array/func.sdc
 TOP_SDCS := $(wildcard constraints/wight_array/*.sdc)
 TOP_SRAM_LIB := $(LIB_DIR)/$(TOP_SRAM).lib
@@ -125,7 +138,6 @@ $(TOP)/6_final.def: $(TOP)/eco.stamp
 
 # GDS: the kit's cells, the tile's own GDS, and the SRAM, which the kit ships as an
 # abstract only
-TOP_TILE_GDS := $(TILE)/6_final.gds
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_TILE_LEF)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
@@ -148,8 +160,8 @@ $(TOP_PICTURE): $(TOP)/6_final.def $(TOP_TILE_LEF) flow/top/picture.tcl
 # whose verdict the levels check takes.
 TOP_SIGNOFF := $(TOP)/signoff_full
 TOP_SIGNOFF_INPUTS := $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/synth/wight_array.v $(TOP_TILE_LIBS) $(TOP_TILE_LEF) \
-  $(TOP_TILE_GDS) $(TILE_SIGNOFF)/report.json $(TOP_SDCS) $(TOP_CONFIG) signoff/$(TOP_NAME).limits.toml \
-  designs/$(TOP_NAME).json doc/spec.rst $(SIGNOFF_SOURCES)
+  $(TOP_TILE_GDS) $(TOP_TILE_SIGNOFF)/report.json $(TOP_SDCS) $(TOP_CONFIG) signoff/$(TOP_NAME).limits.toml \
+  designs/$(TOP_NAME).json doc/spec.rst $(SIGNOFF_SOURCES) $(TOP_SOURCES_STAMP)
 
 $(TOP)/signoff.stamp: $(TOP_SIGNOFF_INPUTS) FORCE
 	$(call stamp,TILE_VIEWS=$(TOP_TILE_VIEWS))
