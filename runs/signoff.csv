@@ -8,16 +8,16 @@ wight_array,bench_triplex_macs_per_cycle,16
 wight_array,cell_area_um2,3754.13
 wight_array,core_area_um2,105405
 wight_array,die_area_um2,106872
-wight_array,excepted_endpoints,3566
+wight_array,excepted_endpoints,3572
 wight_array,exceptions,16
-wight_array,hold_slack_ns,0.005108
+wight_array,hold_slack_ns,0.005084
 wight_array,max_delays_ns,13.443
 wight_array,period_ns,0.943
-wight_array,power_mw,131.604
-wight_array,setup_slack_ns,0.095899
-wight_array,synth_cells,19452
+wight_array,power_mw,131.591
+wight_array,setup_slack_ns,0.05264
+wight_array,synth_cells,19419
 wight_array,timed_endpoints,34976
-wight_array,wire_length_um,341169
+wight_array,wire_length_um,375218
 wight_array_w64,bench_cycles,6005
 wight_array_w64,bench_duplex_macs_per_cycle,24
 wight_array_w64,bench_macs_per_cycle,48
@@ -27,16 +27,16 @@ wight_array_w64,bench_triplex_macs_per_cycle,16
 wight_array_w64,cell_area_um2,3827.26
 wight_array_w64,core_area_um2,89244.5
 wight_array_w64,die_area_um2,90691.2
-wight_array_w64,excepted_endpoints,3566
+wight_array_w64,excepted_endpoints,3590
 wight_array_w64,exceptions,16
-wight_array_w64,hold_slack_ns,0.005174
+wight_array_w64,hold_slack_ns,0.004781
 wight_array_w64,max_delays_ns,13.443
 wight_array_w64,period_ns,0.943
-wight_array_w64,power_mw,147.928
-wight_array_w64,setup_slack_ns,0.057916
-wight_array_w64,synth_cells,19419
+wight_array_w64,power_mw,147.984
+wight_array_w64,setup_slack_ns,0.059521
+wight_array_w64,synth_cells,19533
 wight_array_w64,timed_endpoints,35120
-wight_array_w64,wire_length_um,372837
+wight_array_w64,wire_length_um,361745
 wight_array_w64-eco,bench_cycles,6005
 wight_array_w64-eco,bench_duplex_macs_per_cycle,24
 wight_array_w64-eco,bench_macs_per_cycle,48
