@@ -1544,7 +1544,8 @@ The testbench runs (``+test=NAME``) are:
      - random input gaps with random back-pressure, each beat against the model
    * - switch
      - context switches between simplex, duplex and triplex in mid-stream, with
-       no mismatch or outvote
+       no mismatch or outvote, and a switch and a flushed load from a pass chain
+       whose unread registers hold words of the packet before
    * - mismatch
      - duplex mismatch, stop, abort and broken packets under back-pressure, and
        pair alarms. Then the exact value of all 24 pair counts, read by stepping
@@ -1553,20 +1554,22 @@ The testbench runs (``+test=NAME``) are:
      - outvotes under back-pressure, a cut inside the hold-off, two strikes,
        demotion and set lost. Then an outvoted member at every position of both
        triples in both rows, seen through every switch output, with exact counts
-       at thresholds 1 and 15 and at the ceiling, second strikes, and sets with
-       a demoted member
+       at thresholds 1 and 15 and at the ceiling, second strikes, sets with a
+       demoted member, and SWITCH with ABORT out of a lost set
    * - ecc
      - corrected and uncorrectable words in loads and scrubbing, and AHB writes
        racing the scrubber. Then the accumulator repair: a healthy triplex
        MULACC element with an upset accumulator stays in service after its
        strike with count 0, the TRACKER_CLEAR of HEALTH_CLEAR repairs none, and
-       a lasting fault in the same element is demoted at the second strike
+       a lasting fault in the same element is demoted at the second strike. An
+       ECC read of an uncorrectable word returns all 128 stored bits
    * - power
      - cuts with and without warning, a ``pm_arr_pgood`` glitch, orderly
        power-down under back-pressure, a cut during LOAD, suspect counting
    * - resets
-     - each reset alone in mid-traffic, and an access in the first cycle after
-       each reset ends
+     - each reset alone in mid-traffic, an access in the first cycle after each
+       reset ends, and register writes cut by an AHB reset at random points, with
+       the assertion that the bridge's buses hold under a live request
    * - bist
      - March C- on fault-free SRAMs, BIST with the array off followed by a
        power-up, a cut during LOAD, BIST refused while streaming, BIST in RUN,
