@@ -2076,7 +2076,7 @@ package wight_bench_pkg;
           end
           ADDR_MEM_ADDR: begin
             mask = 32'h3FF;
-            data = {22'h0, 2'($urandom_range(3)), 1'($urandom_range(1)), 3'd0,
+            data = {22'h0, 2'($urandom_range(3)), 2'b00, 1'($urandom_range(1)), 3'd0,
                     2'($urandom_range(2))};
           end
           default: begin
