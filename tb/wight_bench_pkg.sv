@@ -2088,11 +2088,15 @@ package wight_bench_pkg;
         else delay_ps = $urandom_range(22000);
 
         @(negedge bus.hclk);
+        // The reset is the master's too, so the master drops to IDLE with it, and it lasts
+        // over at least one rising edge of hclk, as a system reset does.
         fork
           ahb.transfer(1'b1, address, data, 3'd2, 1'b1, unused, error, aborted);
           begin
             #(delay_ps * 1ps);
             bus.hresetn = 1'b0;
+            ahb.park();
+            @(posedge bus.hclk);
             repeat ($urandom_range(4, 1)) @(negedge bus.hclk);
             bus.hresetn = 1'b1;
           end
