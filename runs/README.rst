@@ -279,3 +279,21 @@ capacity; the detailed router then ended with no violation.
      -
      - 0
      - 3,907 um², 51.3%
+   * - `2026-12-24-release-1.5 <2026-12-24-release-1.5.rst>`_
+       (``wight_array``, ``make signoff`` from a clean clone: SIGNOFF OPEN on the outline)
+     - new layout, signed-off timing
+     - +52.6
+     - 0
+     - +5.1
+     - 638 edges
+     - 0
+     - 3,768 um², 27.1%
+   * - `2026-12-24-release-1.5 <2026-12-24-release-1.5.rst>`_
+       (``wight_array_w64``, ``make signoff-w64`` from a clean clone: SIGNOFF PASS)
+     - new layout, signed-off timing
+     - +59.5
+     - 0
+     - +4.8
+     - 56 edges
+     - 0
+     - 3,814 um², 50.8%
