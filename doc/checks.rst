@@ -23,47 +23,21 @@ checks at another run, and each file has its own variable (``TILE_NETLIST``,
 ``TOP_DEF``, ``TOP_SPEF_DIR`` and so on). The tile's abstract comes from the
 top's own setting (``TOP_TILE_LEF``). Every run uses four threads. ``make
 checks`` runs both levels' whole sign-off first where it is missing or out of
-date; a check run alone reads what is there. With ``VARIANT=w64`` the checks
-judge the derivative ``wight_array_w64`` from ``build/top_w64/signoff_full``
-and write to ``build/checks_w64``.
-``make checks-eco`` runs the same checks, with the derivative's settings, on
-the release 1.2 ECO's layout from ``build/eco/signoff_full``, with the patched
-RTL where a check simulates the RTL, and writes to ``build/checks_w64_eco``. It
-makes the ECO's whole sign-off run first and then holds it as it is. Two checks
-belong to the ECO alone: ``make check-eco-except`` holds the configuration's
-frozen exceptions to the patch's report, and ``make check-eco-patch`` compares
-the final layout's netlist with the new synthesis at every register, clock gate
-enable, macro input and output over the patch's random patterns, and shows that
-the unpatched layout differs. Each is seen to fail on a bad input
-(``tests/cases/eco_except`` and the unpatched layout).
-
-``make checks-spares`` runs them on the release 1.3 layouts with spares, the
-spare tile's from ``build/tile_spares/signoff_full`` and the strip's from
-``build/strip_spares/signoff_full``, with the ECO's patched RTL, and writes to
-``build/checks_w64_spares``. With them runs ``make check-spares-layouts``,
-which measures the spares of each level (``scripts/check_spares.py``): the
-count by kind, the largest Manhattan distance from any standard cell to the
-nearest spare of each kind (at most 30 um, in the tile and in the strip below
-the tiles), each cluster's cells against the mix, and that every spare input is
-on its own cluster's tie net and every spare output open. The scan check counts
-a spare flip-flop apart from the chains only while its clock, data, scan
-enable and scan input are on that tie net. ``make check-spares-selftest`` and
-``make check-scan-spares-selftest`` run both on test layouts and netlists in
+date; a check run alone reads what is there. ``make checks-w64`` judges the
+derivative ``wight_array_w64`` from ``build/top_w64/signoff_full`` and its spare tile
+from ``build/tile_spares/signoff_full``, with the derivative's patched RTL where a check
+simulates the RTL, and writes to ``build/checks_w64``. It makes both sign-off runs first
+and then holds them as they are. With them runs ``make check-spares-tile``, which
+measures the spare tile's spares (``scripts/check_spares.py``): the count by kind, the
+largest Manhattan distance from any standard cell to the nearest spare of each kind (at
+most 30 um), each cluster's cells against the mix, and that every spare input is on its
+own cluster's tie net and every spare output open. The scan check counts a spare
+flip-flop apart from the chains only while its clock, data, scan enable and scan input
+are on that tie net. ``make check-spares-selftest`` and ``make
+check-scan-spares-selftest`` run both on test layouts and netlists in
 ``tests/cases/spares`` and ``tests/cases/scan_spare`` that must pass or fail.
-``make checks-mfix`` runs them on the release 1.4 strip from
-``build/mfix/signoff_full``, with the spare tile and the fix's patched RTL, and
-writes to ``build/checks_w64_mfix``. Three checks belong to the fix. ``make
-check-spares-mfix`` measures the spares that remain, with the used ones named in
-``--used`` left out of coverage and tie-offs; ``make check-chains-mfix`` needs
-exactly one scan chain two flip-flops longer than release 1.3's and no other
-change (``mfix/check_chains.py``); and ``make masks-mfix-compare`` compares the
-strip's GDS of releases 1.3 and 1.4 layer by layer and fails when a held layer
-changed (``scripts/compare_masks.py``). The fix's final stage also compares
-every net's wires with release 1.3's and fails on a held layer
-(``mfix/route_diff.py``). Each has a self-test that must fail on a bad input:
-``make check-spares-selftest`` (cases ``used`` and ``used_missing``), ``make
-check-chains-mfix-selftest``, ``make check-compare-masks-selftest`` and ``make
-check-route-diff-selftest``.
+The checks that belonged to the release 1.2 ECO, the strip's spares of release 1.3 and
+the metal fix of release 1.4 run at those releases' commits (the release notes).
 ``make sim-random-start`` runs the top's bench on the RTL from 20 random
 register states and needs every run to pass; ``make sim-random-start-selftest``
 shows it failing without the assertions' first-reset qualification.

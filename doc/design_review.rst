@@ -57,8 +57,9 @@ the README.
        which stalls the stream and counts against healthy elements.
      - serious
      - A switch happens only on a flushed array: the open packet is finished,
-       the array flushed, all tiles switched in one cycle, and the stream
-       resumed four cycles later.
+       the array flushed, the data path cleared when it has stepped since the
+       last clear, all tiles switched in one cycle, and the stream resumed five
+       cycles later.
      - switch
    * - DR-04
      - ``m_axis_tready`` is low for 20 cycles. An upset result register, frozen

@@ -460,8 +460,9 @@ The derivative wight_array_w64
 ``wight_array_w64`` is the same block with each context memory built of two
 ``fakeram_256x64`` halves. Its ports, clocks, modes, budgets, resets, scan and
 power-manager handshake are those of ``wight_array``, and the top module keeps
-that name, so an SoC can take either. ``make VARIANT=w64 handoff`` builds its
-views into ``build/handoff_w64`` and reads them back as for the released block.
+that name, so an SoC can take either. ``make handoff-w64`` builds its views, and
+those of the spare tile that it holds, into ``build/handoff_w64`` and reads them back
+as for the released block.
 What differs for the SoC:
 
 .. list-table::
@@ -495,118 +496,47 @@ What differs for the SoC:
        through them and the views that rest on them are estimates, as in the
        released block
 
-Release 1.2 of the derivative
------------------------------
+Its register map adds ECC_ADDR at 0x058, CMD bit 9 (ECC_ADDR_CLEAR) and interrupt cause
+10 (ECC_OVERRUN), which the interface document gives in the derivative's section. Its
+tiles are the spare tile, whose 288 spare cells per tile are tied off, never clocked
+and on no scan chain; the SoC's scan rule checks should list ``*spare_*`` flip-flops as
+intentionally unscanned. Its strip has no spare cells.
 
-Release 1.2 adds the register ECC_ADDR at 0x058 to ``wight_array_w64``. It holds
-the location of the first uncorrectable context word that a load, rewrite or
-scrub found, with bits 9:0 in the layout of MEM_ADDR, so that software can read
-the word back and repair it. The interface document describes it in the
-derivative's section. The change is a functional ECO on the signed-off layout of
-release 1.1 (``eco/``), and ``make handoff-eco`` builds its views into
-``build/handoff_w64_eco``. For the SoC:
+Release 1.5
+===========
+
+Release 1.5 mends four faults of the top and lays both blocks out again. Against
+release 1.0.1 of ``wight_array`` and release 1.4 of ``wight_array_w64``:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - item
-     - release 1.2 against release 1.1
-   * - register map
-     - 0x058 answers OKAY and reads ECC_ADDR; in release 1.1 it answered
-       ERROR. Software that never reads 0x058 sees no change.
+     - release 1.5
+   * - behaviour at the ports
+     - a switch and a load of the active context clear the data path first, so the
+       next packet's first commit comes L + 21 cycles after the last tlast commit
+       for a lane latency of L steps (65 in the workload's configuration, 8 more
+       than before). After a switch, a lost set of the old context no longer stops
+       the stream. An ECC read of an uncorrectable word returns all 128 stored bits.
+       An AHB reset alone carries out a request that has reached the core as issued.
+       The register map is unchanged.
    * - ports, pins, outline, bumps, clocks, modes and UPF
-     - unchanged; sign-off's frozen check compares ports, pin shapes, pin
-       order and the outline with release 1.1
-   * - Liberty, SDC and netlists
-     - new views from the ECO's layout. Timing arcs at the ports keep their
-       budgets, but their delays can move by a few picoseconds where the
-       router moved wires, so the SoC must take the new views with the new
-       netlist and parasitics.
+     - the same ports, outline, bumps, clocks, modes and UPF, and pins placed by the
+       same floorplan scripts and settings; the hand-off LEF gives every position
+   * - GDS, netlists, Liberty, SPEF and SDC
+     - new for both tops, from new layouts; the SoC must take the views together.
+       The tiles' GDS and views are those of releases 1.0.1 (``wight_array``) and
+       1.3 (the spare tile of ``wight_array_w64``)
    * - scan
-     - scan chain 4 (``scan_in[4]`` to ``scan_out[4]``) is 25 flip-flops
-       longer. The chain count and ends are unchanged, and a tester pattern
-       must shift for the longer chain.
-
-Release 1.3 of the derivative
------------------------------
-
-Release 1.3 adds spare cells to the tile and to the strip of release 1.2, so that
-the next functional fix can be made in metal alone (``spares/``). It changes the
-base layers and nothing that the SoC connects to. ``make handoff-spares`` builds
-its views into ``build/handoff_w64_spares``. For the SoC:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - item
-     - release 1.3 against release 1.2
-   * - ports, pins, outline, bumps, clocks, modes, UPF and register map
-     - unchanged; sign-off's frozen check compares ports, pin shapes, pin order,
-       the outline, placement, the clock tree and the logic with release 1.2
-   * - GDS of the tile and the top
-     - new: 16 spare clusters of 18 cells in each tile and 33 of 13 cells in
-       the strip, with fill cleared only around them
-   * - Liberty of the tile and the top
-     - new views from the layouts with spares. The tile's area grows by 1%, and
-       its arcs move by up to 0.25 ps; the top's move where the router moved
-       wires, so the SoC must take the new views with the new netlists and
-       parasitics.
-   * - netlists
-     - 289 flip-flops named ``spare_*`` (32 in each tile, 33 in the strip) with
-       clock, data, scan enable and scan input tied low by their cluster's
-       TIELO cell, never clocked and on no scan chain, and the spare gates with
-       tied inputs and open outputs. The SoC's scan rule checks should list
-       ``*spare_*`` flip-flops as intentionally unscanned.
-   * - scan
-     - unchanged: the same chains and lengths as release 1.2
-
-Release 1.4 of the derivative
------------------------------
-
-Release 1.4 changes the strip of release 1.3 in metal alone (``mfix/``). CMD bit 9,
-ECC_ADDR_CLEAR, re-arms ECC_ADDR without clearing the counters, and interrupt cause 10,
-ECC_OVERRUN, tells software that OVERRUN has risen. The interface document gives both in
-the derivative's section. Sixteen spare cells of the strip are wired into the logic, and
-no cell is added, removed, moved or resized. The tile is release 1.3's spare tile, with its
-GDS and views. ``make handoff-mfix`` builds the views into ``build/handoff_w64_mfix``.
-For the SoC:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - item
-     - release 1.4 against release 1.3
-   * - register map
-     - CMD bit 9 is ECC_ADDR_CLEAR; a write with bits 8 and 9 set acts as
-       COUNTERS_CLEAR. IRQ_STATUS and IRQ_ENABLE are 11 bits wide, and bit 10 is
-       ECC_OVERRUN with the rules of the other causes. Software that never sets
-       these bits sees no change, apart from bit 10 of IRQ_STATUS, which can now
-       read 1.
-   * - ``irq``
-     - also rises for ECC_OVERRUN when IRQ_ENABLE bit 10 is set
-   * - ports, pins, outline, bumps, clocks, modes, UPF and the tile
-     - unchanged; sign-off's frozen check compares ports, pin shapes, pin order,
-       the outline, placement, the base layers and the clock tree with release
-       1.3
-   * - masks of the strip
-     - M1 to M7 and V1 to V6 change; every layer below M1 (the base layers),
-       M8, M9 and V7 to V9 are those of release 1.3. The tile's masks do not
-       change.
-   * - the top's netlist and Liberty
-     - new: two spare flip-flops become ``irq_status[10]`` and ``irq_enable[10]``
-       under their spare names (``spare_04_flop_0`` and ``spare_08_flop_0``), and
-       14 spare gates drive logic. Arcs at the ports can move by a few
-       picoseconds where wires moved, so the SoC must take the new views with the
-       new netlist and parasitics.
-   * - scan
-     - the strip chain that holds ``u_core_regs.irq_status[9]`` is two flip-flops
-       longer; the chain count and ends are unchanged
+     - the same 12 chains and ends; the strip's chains are 1,700, 1,700, 1,700 and
+       97 flip-flops long in ``wight_array`` and 1,710, 1,710, 1,711 and 97 in
+       ``wight_array_w64``, so a tester pattern must be made again for the new
+       netlists
    * - spares
-     - 16 of the strip's 429 spares are used; 287 spare flip-flops stay unclocked
-       and off the chains (32 in each tile, 31 in the strip)
+     - the derivative's strip has none (release 1.3 to 1.4 had 429); the spare
+       tiles keep theirs
 
 What is not signed off
 ======================
@@ -615,5 +545,6 @@ The block counts as signed off only when one ``make signoff`` run passes at
 both levels. The tile passes. The top is open on its outline goal (106,872 um2
 against 92,500), and the project's utilization check misses the top's 52% target
 (27.1%), both because the SRAMs stand upright in a strip 92 um tall (the
-specification, Floorplan). The README's table gives the current state of each
-target, and ``signoff/pending`` lists every miss with its figure.
+specification, Floorplan). ``wight_array_w64`` and its spare tile pass. The
+README's table gives the current state of each target, and ``signoff/pending`` lists
+every miss with its figure, the derivative's strip without spares among them.

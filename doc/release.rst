@@ -20,7 +20,105 @@ release       commit      what it holds
                           metal-only fixes
 1.4           8b21486     ECC_ADDR_CLEAR and the ECC_OVERRUN interrupt on the
                           strip of 1.3, a metal-only fix from its spares
+1.5           f3d3339     four faults of the top mended, and new layouts of
+                          ``wight_array`` and ``wight_array_w64``
 ============  ==========  ==================================================
+
+The tree builds the layouts of the newest release alone. A layout of an earlier release
+is built by checking out its commit and running the command that its section names.
+
+Release 1.5
+===========
+
+.. figure:: pictures/wight_array_w64.png
+
+   The derivative of release 1.5: eight spare tiles above the strip with its eight
+   SRAM halves.
+
+Release 1.5 is commit f3d3339. It mends four faults of the top that ``wight_array`` and
+``wight_array_w64`` share, and lays both tops out again from their floorplans:
+
+- A switch or a load of the active context first sends DATAPATH_CLEAR to all tiles and
+  clears the lane stages when the array has stepped since the last clear. Registers
+  that the old records fill but no lane output reads kept their words across the flush,
+  and the new records read them as the first beats.
+- After a switch the flow controller takes no lost set and runs no step for five
+  cycles, until the tiles' status of the new records has reached it. A switch that
+  followed an abort used to stop the stream on the old context's lost set.
+- An ECC read of an uncorrectable word returns all 128 bits as stored, where the check
+  bits were recomputed from the raw data.
+- An AHB reset alone keeps the address, write flag and write data that the bridge holds
+  for the core, so a request that has reached the core is carried out as issued.
+
+Each fault has a test inside one of the top-level bench's runs (switch, demotion, ecc
+and resets) that fails on the RTL of release 1.4 and passes now
+(``runs/2026-12-24-top-faults.rst``). A switch now takes L + 21 cycles from the tlast
+commit to the next commit for a lane latency of L (65 in the workload's configuration,
+57 before); packet cost and abort time are unchanged (4,144 cycles for 4,096 beats,
+72 cycles). The specification and the interface document also give the flush's packet
+cost, the abort time and the lane FIFOs' rule as the design has them.
+
+``wight_array`` is laid out on the tile of release 1.0.1. The derivative is laid out
+from its own sources, the project's RTL with the ECC_ADDR patch of release 1.2 and the
+ECC_ADDR_CLEAR and ECC_OVERRUN patch of release 1.4 (``eco/rtl.patch`` and
+``mfix/rtl.patch``), on the spare tile of release 1.3, so its function and register map
+are those of release 1.4. Its strip has no spare cells. A user checks out f3d3339 and
+runs ``make signoff`` and ``make signoff-w64``; ``make handoff`` and ``make
+handoff-w64`` build the views. The earlier layouts of both tops are built at their own
+commits (the table above), with the ECO, strip-spare and metal-fix scripts that the
+tree keeps outside its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 29 29
+
+   * - target
+     - limit
+     - ``wight_array``
+     - ``wight_array_w64``
+   * - verdict
+     - SIGNOFF PASS
+     - OPEN on the outline goal alone, 28 passed
+     - PASS, 29 passed
+   * - setup at SS, hold at FF
+     - slack >= 0
+     - +52.6 ps, +5.1 ps (1.0.1: +95.9, +5.1)
+     - +59.5 ps, +4.8 ps (1.4: +8.3, +5.4)
+   * - flat timing
+     - slack >= 0
+     - setup +22.5 ps, hold +5.1 ps
+     - setup +22.5 ps, hold +2.6 ps
+   * - power, static IR drop
+     - 2.0% per rail
+     - 131.6 mW; VDD 1.21%, VDD_ARR 1.10%, VSS 1.07%
+     - 148.0 mW; VDD 1.92%, VDD_ARR 0.99%, VSS 1.37%
+   * - clk_core skew and insertion
+     - <= 100 ps; 600 ps
+     - 57.8 ps, 598.2 ps
+     - 55.7 ps, 598.9 ps
+   * - utilization of the strip
+     - 52%
+     - 27.1% (missed)
+     - 50.8%
+   * - SLVT share
+     - <= 32%
+     - 9.9%
+     - 9.7%
+   * - scan
+     - every chain shifts
+     - 12 of 12; strip chains 1,700, 1,700, 1,700 and 97
+     - 12 of 12; strip chains 1,710, 1,710, 1,711 and 97
+   * - mutants, coverage
+     - sign-off's draw; 90%
+     - 96.7%, control 100%; 98.3% and 96.5%
+     - 96.7%, control 100%; 98.4% and 96.6%
+   * - cells synthesized
+     - about 17,000
+     - 19,419
+     - 19,533
+
+The tile (setup +23.2 ps, hold +8.6 ps, 11.04 mW) and the spare tile are those of
+releases 1.0.1 and 1.3, rebuilt and signed off again with the new bench.
 
 Release 1.4
 ===========

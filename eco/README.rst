@@ -7,9 +7,11 @@ the ECC_UNCORR interrupt cause), but not where they are, so a repair had to
 read all 1,024 words through MEM_CMD. Release 1.2 adds ECC_ADDR, which holds
 the location of the first uncorrectable word. The derivative's base is frozen,
 so the change is made as a functional ECO on its signed-off routed database.
-``wight_array`` and release 1.1 of the derivative keep their sources, their
-databases and their verdicts, and ``make signoff-w64`` still builds release 1.1
-first.
+
+From release 1.5 on, the derivative is laid out afresh from its sources, to which the
+build applies ``rtl.patch``, ``interface.patch`` and ``bench.patch`` of this folder
+(``flow/top/derivative.mk``). The ECO's scripts and make rules below are outside the
+build; they run at commit 383f048 (release 1.2) with ``make signoff-w64``.
 
 This folder holds the whole change:
 
