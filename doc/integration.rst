@@ -505,8 +505,12 @@ intentionally unscanned. Its strip has no spare cells.
 Release 1.5
 ===========
 
-Release 1.5 mends four faults of the top and lays both blocks out again. Against
-release 1.0.1 of ``wight_array`` and release 1.4 of ``wight_array_w64``:
+Release 1.5 (f3d3339) mends four faults of the top and lays both blocks out again. The
+tree no longer builds the views of earlier layouts; an SoC that keeps one builds it at
+its commit with ``make handoff`` or the release's own hand-off target: ``wight_array``
+1.0.1 at ccd5e50, and the derivative's 1.1 at 8166123, 1.2 at 383f048, 1.3 at b1f9c7d
+and 1.4 at 8b21486. Against release 1.0.1 of ``wight_array`` and release 1.4 of
+``wight_array_w64``:
 
 .. list-table::
    :header-rows: 1
