@@ -18,7 +18,13 @@ The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a record in runs/ (named by its title), or one of the
 project's checks, whose results the checks document records. It does not say that the
 case passes. Results and figures come from the runs recorded in runs/ and in
-the README.
+the README. Of the findings on the release 1.2 ECO, the release 1.3 spares and the
+release 1.4 metal fix (DR-33 to DR-57), those covered by a bench run are covered by the
+derivative's bench, which keeps those runs. Those covered by a check, a frozen
+comparison or a hand-off of those layouts (``make checks-eco``, ``make
+check-spares-layouts``, ``make checks-mfix`` and the like) are covered at those
+releases' commits (383f048, b1f9c7d and 8b21486), since release 1.5 lays the derivative
+out afresh.
 
 .. list-table::
    :header-rows: 1
