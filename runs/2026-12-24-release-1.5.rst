@@ -90,11 +90,13 @@ on a routed database that the new layout replaces. ``signoff/pending`` lists thi
 Not run or not checked
 ----------------------
 
-- ``signoff run --release`` was not run on either top in this release.
-- The hand-off of the derivative (``make handoff-w64``) was run on the working build,
-  from the whole run of the same layout (48 judgements, no miss), not in the clean
-  clone. ``make handoff`` ran in the clean clone of ``wight_array`` after its sign-off:
-  48 judgements passed, none missed.
+- ``signoff run --release`` was run on the derivative alone, from the project with
+  ``build`` linked to the clean clone's build, so that the lock and the record were
+  compared: SIGNOFF PASS, 30 passed. ``wight_array`` was not, since its open outline goal
+  fails the release bars by design.
+- ``make handoff`` and ``make handoff-w64`` ran in the clean clones after their
+  sign-off, each building its views without running any sign-off again: 48 judgements
+  passed and none missed in each.
 - The figures that rest on the SRAMs' typical-only views, and the power and IR drop
   that rest on their stated power, are estimates, as sign-off notes.
 - The pins were placed by the same scripts and settings as in the earlier releases; no
