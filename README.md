@@ -43,7 +43,7 @@ checks of release 1.5 (`runs/2026-12-24-release-1.5.rst`).
 
 | target | limit | `wight_array` | `wight_array_w64` |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | OPEN on the outline goal alone, 28 passed | PASS, 29 passed |
+| verdict | SIGNOFF PASS | OPEN on the outline goal alone, 28 passed | PASS, 29 passed; also with `--release` (30) |
 | setup at SS, hold at FF | slack >= 0 | +52.6 ps, +5.1 ps | +59.5 ps, +4.8 ps |
 | flat timing across the hierarchy | slack >= 0 | setup +22.5 ps, hold +5.1 ps | setup +22.5 ps, hold +2.6 ps |
 | multiply-accumulates per cycle | 48 simplex, 24 duplex, 16 triplex | 48, 24, 16 | 48, 24, 16 |
